@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second reading of the plan against the requirements added R11 and R12. Each
+row gives the failing case, its severity, the fix now in the specification,
+and the test or run that covers it. Results name the run that produced them
+and are kept up to date in the run table of ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Empty (inner, middle) pairs each cost an enumerator cycle outside the
+       budget. At STUB_DEPTH 10, fifty empty pairs push the 448th triplet to
+       cycle 498, past the event period, and the event aborts.
+     - high
+     - The full STUB_DEPTH x STUB_DEPTH third-layer matrix of the current
+       inner stub is built at once and a priority encoder skips empty pairs.
+       An inner stub without candidates costs at most one cycle, and the
+       budget counts STUB_DEPTH such cycles.
+     - ``dts_top_tb +test=empty_pairs`` and ``dts_tile_tb
+       +test=tile_empty_pairs``: at least 448 triplets and no abort.
+   * - R2
+     - Lockstep tiles drain at one seed in six cycles. With a four-entry
+       tile FIFO a burst of 24 kept triplets froze the tile for up to 96
+       cycles and the event aborted at 24 seeds.
+     - high
+     - Eight-entry tile FIFO plus a four-entry leaf FIFO per tile, depths
+       checked against the model's seed stream for the sustained workload.
+     - ``dts_top_tb +test=workload`` (``FIGURE freeze_cycles`` must be 0)
+       and ``+test=burst``.
+   * - R3
+     - A freeze holds the last triplet's indices in the operand stage while
+       the next event rewrites the bank, so a seed of event N is built from
+       a stub of event N+2.
+     - high
+     - The operand stage copies the stubs, a bank is released only after its
+       last triplet has left that stage, and an abort drops triplets that
+       still hold only indices.
+     - ``dts_top_tb +test=abort`` and ``dts_tile_tb +test=tile_abort``.
+   * - R4
+     - Sector edges on the raw phi bits put phi = 0 inside a sector and make
+       the two nonant ends neighbours.
+     - high
+     - Sectors are decoded on phi + 8192 and the two outer edges have no
+       overlap.
+     - ``dts_top_tb +test=router``: phi -8192, -1, 0, 8191, both sides of
+       every inner edge, both ends of the overlap window.
+   * - R5
+     - Event starts riding on discarded words are lost, and a link that
+       trails after a compute reset stays one event behind.
+     - high
+     - The router takes the event-start flag from every word, aligns links
+       within S cycles, marks a late link missing for that event, tags stubs
+       with their bank and sends one close strobe.
+     - ``dts_top_tb +test=alignment`` and ``+test=router``, and
+       ``+test=reset_compute`` with the reset ending between two links'
+       event starts.
+   * - R6
+     - A compute reset clears the bridge's acknowledge before the APB side
+       sees it, so PREADY hangs and the request is executed again after the
+       reset.
+     - high
+     - The clock side acts only on a request that rises while it is out of
+       reset, the compute reset state is synchronized to ``pclk`` and ends
+       the access with PSLVERR, and each reset lasts at least four ``pclk``
+       periods.
+     - ``dts_top_tb +test=reset_compute``, ``+test=reset_apb`` and
+       ``+test=reset_both``.
+   * - R7
+     - A window or cut write lands in the middle of an event, so part of the
+       event uses the old value and no model can be bit-exact.
+     - medium
+     - Writes go to a written copy that is taken when an event's
+       enumeration starts.
+     - ``dts_top_tb +test=config`` and ``dts_tile_tb +test=tile_config``.
+   * - R8
+     - With the router and all column feet in the west half about 1,950
+       nets cross the centre line against about 1,390 M6 tracks.
+     - high
+     - Each column foot sits under its own column, the router by the stub
+       pins and the link merges by the seed pins, so about 570 nets cross.
+     - The top's global route congestion report, with the centre-line M6
+       usage recorded in ``runs/``.
+   * - R9
+     - The ``cells`` limit allows a tile far larger than the planned
+       outline.
+     - medium
+     - The limit stays at twice the estimate, and the outline is derived
+       from the synthesized area at RTL freeze.
+     - The trial synthesis cell count and area, and the outline derived from
+       them, recorded in ``runs/``.
+   * - R10
+     - The seed path latency was counted as three registers instead of four.
+     - low
+     - Four registers, within the bound of six.
+     - ``dts_top_tb +test=latency``.
+   * - R11
+     - Tiles saw only stubs and the close strobe. A tile frozen through the
+       start of event N+2, which has no stub in its sector, never released
+       the bank of event N, and the close of N+2 then enumerated N's stubs
+       as N+2.
+     - high
+     - The router sends an open strobe with the bank and event number to
+       every tile at the first event start. It aborts the old event and
+       empties the bank, whether or not a stub follows.
+     - ``dts_top_tb +test=abort`` (event N+2 without stubs in the frozen
+       tile's sector) and ``dts_tile_tb +test=tile_abort``.
+   * - R12
+     - Cuts changed at the next enumeration start while the last triplets of
+       the previous event were still in the calculator, so they were cut
+       with the next event's values.
+     - medium
+     - The cuts in force at an event's enumeration start travel with every
+       triplet of that event to the cut stage.
+     - ``dts_top_tb +test=config`` and ``dts_tile_tb +test=tile_config``,
+       with cut writes between closely spaced events.

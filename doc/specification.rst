@@ -1,0 +1,390 @@
+Riverbank-DTS specification
+===========================
+
+Riverbank-DTS is the barrel triplet seeder of the Level-1 track trigger
+processor. It receives the stubs of one phi nonant on four stub links, sorts
+them by phi into twelve sector tiles, forms displaced-track seeds from stub
+triplets in barrel layers L2, L3 and L4, and returns the seeds that pass the
+cuts on two seed links. Each seed carries its projections to L1, L5 and L6.
+
+The block is built in ASAP7 at 1.082 GHz (27 times the 40.079 MHz bunch
+clock) as two levels. The tile partition ``dts_tile`` is hardened once and
+placed twelve times. The top ``dts_top`` holds the stub router, the column
+feet, the seed merge network, the APB bridge, the reset logic and the tile
+array. There are no memory macros, so every buffer and table is built from
+flip-flops. Ports, registers and the behaviour seen at them are given in the
+interface description. The Python reference model in ``model/`` implements
+this specification and is bit-exact for seeds, drops and counters.
+
+Names
+-----
+
+===================================  ==============================================
+Item                                 Names
+===================================  ==============================================
+levels                               ``dts_tile``, ``dts_top``
+clocks                               ``clk`` (compute, 924 ps), ``pclk`` (APB, 10 ns)
+modes                                ``func``, ``shift`` (scan shift, both clocks at 10 ns)
+top port prefixes                    ``stub_``, ``seed_``, ``apb_``, ``scan_``
+resets                               ``rst_n`` (compute domain), ``presetn`` (APB domain)
+sizing parameter                     ``STUB_DEPTH``, entries per layer and event in a tile
+===================================  ==============================================
+
+Stub word
+---------
+
+Each stub link carries one 42-bit word per ``clk`` cycle.
+
+=========  ===========  ======================================================
+Bits       Field        Meaning
+=========  ===========  ======================================================
+0          valid        the word holds a stub
+1          event start  first word of a new event on this link
+5:2        layer        1 to 6 for barrel layers L1 to L6, other codes are not barrel
+12:6       r            radius, unsigned, 1 cm per LSB (0 to 127 cm)
+26:13      phi          two's complement, (2 pi / 9) / 16384 rad per LSB, nonant centre at 0
+34:27      z            two's complement, 1 cm per LSB
+41:35      bend         two's complement, bend in strip units
+=========  ===========  ======================================================
+
+The event-start flag is meaningful whatever the valid bit, the layer or the
+sector of the word. A link with no stub for an event still sends one word
+with the event-start flag set and valid low.
+
+Seed word
+---------
+
+Each seed link carries one 162-bit seed per transfer.
+
+==========  =====================  ===============================================
+Bits        Field                  Format
+==========  =====================  ===============================================
+3:0         event                  event number modulo 16
+7:4         sector                 0 to 11
+21:8        curvature              14-bit two's complement, see Arithmetic
+35:22       phi0                   14-bit two's complement, phi LSB
+47:36       impact parameter       12-bit two's complement, 256 phi LSB x cm per LSB
+61:48       tan lambda             14-bit two's complement, 2^-8 per LSB
+73:62       z0                     12-bit two's complement, 0.25 cm per LSB
+87:74       phi at L1              14-bit two's complement, phi LSB
+95:88       z at L1                8-bit two's complement, 1 cm per LSB
+109:96      phi at L5              as phi at L1
+117:110     z at L5                as z at L1
+131:118     phi at L6              as phi at L1
+139:132     z at L6                as z at L1
+142:140     projection saturated   bit 140 for L1, 141 for L5, 142 for L6
+146:143     L2 stub index          slot of the inner stub in its buffer
+150:147     L3 stub index          slot of the middle stub
+154:151     L4 stub index          slot of the outer stub
+161:155     inner bend             bend of the L2 stub
+==========  =====================  ===============================================
+
+A tile produces the seed without the sector field, as a 158-bit word made of
+bits 161:8 and 3:0. The merge network inserts the sector.
+
+Event handling
+--------------
+
+The router owns the event boundaries. Links may be skewed against each other
+by up to S = 16 cycles. Events arrive every 486 cycles (18 bunch crossings).
+
+*Alignment window.* An event start seen on any link while no window is open
+opens an alignment window, provided that at least H = 243 cycles (half the
+event period) have passed since the previous window opened, or no window has
+opened since reset. The cycle of that first event start is window cycle 0.
+A link whose event start arrives in window cycles 0 to S-1 is aligned for the
+new event. The window closes at the end of cycle S-1, or at the end of the
+cycle in which all four links have started, whichever is first.
+
+*Missing links.* A link that has not started when the window closes is
+missing for that event. Its missing-event counter counts once, and its valid
+words are discarded, and counted in its discarded-stub counter, until its
+next event start that opens or joins a window. An event start that arrives
+after the window has closed but fewer than H cycles after it opened is that
+link's late start. It joins no event, and the link stays missing. After a
+compute reset, every link is discarded without counting until its first event
+start.
+
+*Banks.* Events alternate between two banks in every tile. Each new window
+takes the other bank and the next event number (modulo 16, starting at 0 for
+the first event after a compute reset). Each routed stub carries the bank of
+its link's current event, so during a window two links may carry different
+banks in one cycle.
+
+*Strobes.* The router sends two strobes to every tile, aligned with the stub
+pipeline:
+
+- the open strobe, with the bank and the event number, in the cycle of the
+  first event start of the window, ahead of that cycle's stubs;
+- the close strobe, with the bank of the previous event, in the cycle after
+  the window closes. It is sent only if the previous event was opened after
+  the last compute reset.
+
+The open strobe releases a bank for the new event even when the new event has
+no stub in the tile's sector, so an old event can never be taken for the new
+one.
+
+Sector decode
+-------------
+
+The router decodes the sector on u = phi + 8192 (0 to 16383). The edges are
+E(s) = floor(s x 16384 / 12) for s = 0 to 12, that is 0, 1365, 2730, 4096,
+5461, 6826, 8192, 9557, 10922, 12288, 13653, 15018 and 16384. A stub belongs
+to sector s where E(s) <= u < E(s+1). With the overlap half-width W from its
+register, a stub also goes to sector s-1 if s >= 1 and u < E(s) + W, and to
+sector s+1 if s <= 10 and u >= E(s+1) - W. The two outer edges of the nonant
+(u = 0 and u = 16384) have no overlap. W is at most 511, so a stub reaches at
+most one neighbour on each side.
+
+Stubs of layers other than L2, L3 and L4, and words with valid low, are not
+routed to any tile. Their event-start flag is still used.
+
+Tile
+----
+
+*Stub buffers.* Each tile has one buffer for each of L2, L3 and L4. A buffer
+has two banks of STUB_DEPTH entries of 36 bits (r, phi, z and bend). In one
+cycle up to four stubs of one layer can arrive, and they are written in link
+order into consecutive free entries of the bank that each carries. A stub
+that finds its bank full, or finds its bank not open for filling, is dropped
+and counts in the layer's drop counter. The entry number of a stub is its
+index in the seed.
+
+*Bank states.* A bank is free, filling, closed, enumerating or draining. The
+open strobe makes a free bank filling and empty. An open strobe for a bank
+that is not free aborts the event that the bank holds (the abort counter
+counts once), drops its triplets that still hold only indices, and makes the
+bank filling and empty. The close strobe makes a filling bank closed. Closed
+banks are enumerated in the order in which they closed. A bank is draining
+from the cycle after its last triplet issues until that triplet has left the
+operand stage, and then free.
+
+*Enumerator.* For a closed bank with n2, n3 and n4 stubs in L2, L3 and L4,
+the enumerator walks inner stubs i = 0 to n2-1, middle stubs j = 0 to n3-1
+and outer stubs k = 0 to n4-1 in that nested order, and issues every triplet
+(i, j, k) that passes both windows. The windows come from the window table
+entry selected by bits 6:2 of the inner stub's bend.
+
+- Pair window: pair_lo <= phi(j) - phi(i) <= pair_hi.
+- Third-layer window: abs(phi(k) + phi(i) - 2 x phi(j)) <= third_half.
+
+For the current inner stub all STUB_DEPTH x STUB_DEPTH third-layer compares
+are made at once, and a priority encoder picks the next (j, k), so empty
+pairs cost no cycle. The compare matrix of the next inner stub is built
+while the current one issues. An inner stub with no candidate costs at most
+one cycle. The enumerator issues at most one triplet per cycle and stops
+after B = 448 triplets, or when the candidates run out. An event stopped at B
+with candidates left counts once in the truncation counter.
+
+*Operand stage.* The operand stage reads the three stubs of a triplet by
+index from the bank and copies them into its output register, with the
+indices, the inner bend, the event number and the cut values of the event.
+The window table and the cuts are taken from their written values when the
+enumeration of an event starts, and every triplet carries that event's cut
+values to the cut stage, so an event is evaluated with one set of values
+even while the next event's enumeration starts.
+
+*Triplet count.* Each triplet that leaves the operand stage counts towards
+its event's triplet count. When an event ends (its last triplet has left the
+operand stage, or it is aborted) the count is written to TRIPLETS_LAST and
+folded into TRIPLETS_MIN.
+
+Arithmetic
+----------
+
+All values are two's-complement integers. ``x >> n`` is an arithmetic shift
+right, which truncates toward minus infinity. ``sat(n, x)`` clamps x to
+[-2^(n-1), 2^(n-1) - 1]. Products and sums are exact unless a sat() is
+written. The reciprocal table is RECIP(0) = 0 and RECIP(n) = floor(65535 / n)
+for n = 1 to 127. Each division is one lookup in that table and one
+multiply. RECIP is indexed by the low seven bits of its argument.
+
+The inner, middle and outer stubs have radii r1, r2, r3, phi p1, p2, p3 and
+z z1, z2, z3. The track model is phi(r) = phi0 - b r - c / r and
+z(r) = z0 + t r, fitted through the three stubs in phi and through the inner
+and outer stubs in z. Internal values carry 8 fraction bits where noted.
+
+==========  ==============================================================  ==========================
+Step        Definition                                                      Notes
+==========  ==============================================================  ==========================
+1           dr12 = r2 - r1, dr23 = r3 - r2, dr13 = r3 - r1                  geometry ok if dr12 > 0 and dr23 > 0
+2           dp12 = p2 - p1, dp23 = p3 - p2, dz13 = z3 - z1
+3           D12 = sat(18, (dp12 x RECIP(dr12)) >> 8)                        slope, 8 fraction bits
+4           D23 = sat(18, (dp23 x RECIP(dr23)) >> 8)
+5           T = sat(14, (dz13 x RECIP(dr13)) >> 8)                          tan lambda field
+6           E = sat(16, ((D12 - D23) x RECIP(dr13)) >> 16)                  c / (r1 r2 r3), 8 fraction bits
+7           B2 = E x r3 - D12                                               b, 8 fraction bits
+8           curvature = sat(14, B2 >> 2)
+9           C8 = E x (r1 x r2 x r3)                                         c, 8 fraction bits
+10          impact parameter = sat(12, C8 >> 16)
+11          C = sat(24, C8 >> 8)                                            c, integer
+12          PHI0F = (p1 << 8) + B2 x r1 + E x (r2 x r3)                     phi0, 8 fraction bits
+13          phi0 = sat(14, PHI0F >> 8)
+14          Z0F = (z1 << 8) - T x r1                                        z0, 8 fraction bits
+15          z0 = sat(12, Z0F >> 6)
+16          for each projection layer at radius R:
+            PF = PHI0F - B2 x R - ((C x RECIP(R)) >> 8),
+            ZF = Z0F + T x R
+17          phi at R = sat(14, PF >> 8), z at R = sat(8, ZF >> 8)            projection saturated if either clamps
+==========  ==============================================================  ==========================
+
+The projection radii are 23 cm for L1, 88 cm for L5 and 108 cm for L6, so
+RECIP(R) is 2849, 744 and 606.
+
+*Cut stage.* A triplet is kept when the geometry is ok, abs(curvature) <=
+CUT_CURVATURE and abs(impact parameter) <= CUT_IMPACT, both taken from the
+values that the triplet carries. abs() of the most negative value is its
+positive magnitude (8192 and 2048).
+
+*Seed FIFO and freeze.* A kept triplet becomes a 158-bit tile seed and enters
+an eight-entry seed FIFO. The FIFO sends one seed per cycle to the leaf FIFO
+at the column foot while it holds a credit. It starts with four credits and
+regains one for each credit pulse from the column foot. When the FIFO holds
+seven or more entries after a cycle, a registered freeze signal is asserted
+for the next cycle. It enters the enable of every pipeline stage clock gate,
+so the enumerator, the operand stage, the calculator, the cut stage and the
+projector all hold. Stub writes, the strobes and the bank states are not
+frozen. Each frozen cycle counts in the FREEZE_CYCLES counter.
+
+Merge network
+-------------
+
+Each tile's seeds enter a four-entry leaf FIFO at its column foot. The column
+merge takes one seed per cycle from the three leaf FIFOs of its column,
+round-robin, into a column register. Columns 0 and 1 (sectors 0 to 5) feed
+seed link 0 and columns 2 and 3 (sectors 6 to 11) feed seed link 1, through a
+round-robin link merge and an output skid buffer of two entries. The sector
+is inserted at the column merge. ``seed_ready_0`` and ``seed_ready_1`` are
+registered at their pins, and a seed is transferred in each cycle in which
+valid and ready are both high at the pins. Seeds of one tile keep their
+order on the link. The order between tiles is free.
+
+Throughput and budget
+---------------------
+
+The enumerator of a tile has the time from the close of event N to the open
+of event N+2, which needs the bank of event N again. Event N closes at most S
+cycles after event N+1 opens, and N+2 opens 486 cycles after N+1, so at least
+486 - S cycles are available. The enumeration of event N then needs
+
+    T_start + B + STUB_DEPTH + T_operand <= 486 - S
+
+where T_start = 3 cycles is the time from the close strobe to the first
+issued triplet (bank select, window lookup and the first compare matrix),
+STUB_DEPTH counts the cycles that inner stubs with no candidate can cost, and
+T_operand = 2 cycles is the time for the last triplet to leave the operand
+stage. With B = 448 and S = 16 the left side is 461 at STUB_DEPTH 8 and 465 at
+12, against 470 available, so an abort can only follow freezes. Below
+STUB_DEPTH 8 a full event gives fewer than 448 triplets (7 x 7 x 7 = 343), so
+STUB_DEPTH is 8 to 12.
+
+The two seed links carry at most 2 x 486 / 12 = 81 seeds per tile and event
+on average. All tiles enumerate in the same cycles, so when the six tiles of
+a link all hold seeds each drains at one seed in six cycles. The eight-entry
+tile FIFO and the four-entry leaf FIFO absorb the bursts of the sustained
+workload (dense events, about 12% of triplets kept) with no freeze cycle.
+
+Latency
+-------
+
+=================================  ==================================================  ========  =====
+Path                               Registers                                           Cycles    Bound
+=================================  ==================================================  ========  =====
+stub pin to tile buffer            pin register, router, column register, tile          5         6
+                                   input register, buffer write
+tile seed register to seed pin     leaf FIFO, column merge, link merge, output          4         6
+                                   register
+=================================  ==================================================  ========  =====
+
+Configuration
+-------------
+
+Cuts, window tables and counters are reached over 32-bit APB. Writes to the
+window table and the cuts are held in written copies and take effect when an
+event's enumeration starts, so every event is evaluated with the values in
+force at that moment. The register map is in the interface description.
+
+Clocks and resets
+-----------------
+
+``clk`` drives the router, the merge network, the clock side of the APB
+bridge and every tile. ``pclk`` drives only the APB side of the bridge. The
+two domains meet in the bridge alone, through ``dts_sync`` two-flop
+synchronizers on a four-phase request and acknowledge, with the address and
+data held stable while the request is high. The clock side acts only on a
+request that rises while it is out of reset, so a request left high across a
+compute reset is never executed twice. The compute reset state reaches the
+APB side through its own synchronizer, and an access that meets a compute
+reset completes with PSLVERR and has no effect.
+
+All internal resets are synchronous, because the ASAP7 scan flops have no
+asynchronous reset. ``rst_n`` is synchronized to ``clk`` at the top and
+distributed through a reset pipeline of equal depth to the top logic and to
+every tile, so that all of them leave reset in the same cycle. ``presetn`` is
+synchronized to ``pclk``. Datapath flops have no reset and rely on valid
+bits.
+
+In ``shift`` mode ``scan_en`` is high and both clocks run at 10 ns. Every
+flop is a scan flop and every clock gate is opened by ``scan_en``. Chains
+hold at most 400 flops, stay within one clock domain and are stitched by
+placement within each level. A tile brings its chains to its own ``scan_in``
+and ``scan_out`` ports, and the top connects each tile chain to its own
+top-level pins.
+
+Floorplan
+---------
+
+The tile outline is a 4:3 rectangle with the long side south, sized from the
+synthesized cell area at 58% utilization. All tile signal pins are on the
+south edge on M5, because every tile connection comes from the top logic
+below it. The stub buffers and the seed FIFO lie along the south edge, the
+enumerator above them and the calculator in the northern half. Tile signals
+use M1 to M5, and the tile grid has M1 and M2 rails and M5 straps, with its
+supply pins on M5.
+
+The top places the tiles in four columns and three rows, all in R0, with
+channels of 12 um at most. Column c holds sectors 3c to 3c+2 from south to
+north. A band along the south edge holds each column foot under its own
+column, the router in the west half by the stub pins and the two link merges
+in the east half by the seed pins. Stub pins are on the west half of the
+south edge and seed pins on the east half, in the pin order of the interface
+description. APB, clock and reset pins are on the west edge and scan pins on
+the north edge. Top signals use M1 to M7, and the tiles leave M6 and M7 free,
+so the column buses run on M7 over the tiles and the east-west traffic runs
+on M6 over the bottom row and the band. The top grid is a mesh on M8 and M9
+with M6 and M7 straps that reach the tile M5 straps, taking at most 10% of
+the M6 and M7 tracks.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) the 924 ps cycle loses 28 ps of setup
+uncertainty, the 5% OCV derates (about 46 ps on a full path), the flop's
+clock-to-output and setup (about 90 ps), and about 18 ps for the scan
+multiplexer, so about 740 ps remain for logic and wire. Every signal between
+a tile and the top is registered at both ends, and the wire between them
+must fit in about half a cycle. Port registers at the top are clocked within
+46 ps of the mean arrival (5% of the period).
+
+Power
+-----
+
+There is one supply pair, VDD and VSS. The static drop limit of 3% is shared
+as 1% inside the tile and 2% in the top grid. The top is fed from the chip's
+bumps, one bump per rail on a 50 um pitch over M9. The SLVT share is at most
+32% of the cells at each level, and LVT is the main flavour.
+
+Sizes
+-----
+
+==========================  =============  =============
+Level                       Planned cells  ``cells`` limit
+==========================  =============  =============
+``dts_tile``                24,000         48,000
+``dts_top`` (own logic)     17,000         34,000
+all levels                  305,000
+==========================  =============  =============
+
+The ``cells`` limit is twice the estimate, because synthesis settings alone
+move the count by half. The tile outline follows from the synthesized area
+at RTL freeze.
