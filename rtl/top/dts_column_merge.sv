@@ -1,0 +1,74 @@
+module dts_column_merge
+  import dts_pkg::*;
+#(
+  parameter int COLUMN = 0
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic [ROWS-1:0]             head_valid,
+  input  logic [ROWS*TILE_SEED_W-1:0] head_data,
+  output logic [ROWS-1:0]             pop,
+  output logic                        column_valid,
+  output logic [SEED_W-1:0]           column_data,
+  input  logic                        column_ready
+);
+
+  logic [1:0] last_row;
+  logic [ROWS-1:0] grant;
+  logic [1:0] grant_row;
+  logic load;
+  logic [TILE_SEED_W-1:0] chosen;
+  logic [3:0] sector;
+  logic data_clk;
+
+  assign load = !column_valid || column_ready;
+
+  // round-robin, the row after the last one served has the highest priority
+  always_comb begin
+    grant = '0;
+    for (int offset = ROWS; offset >= 1; offset--) begin
+      if (head_valid[(int'(last_row) + offset) % ROWS]) begin
+        grant = '0;
+        grant[(int'(last_row) + offset) % ROWS] = 1'b1;
+      end
+    end
+  end
+
+  assign grant_row = grant[2] ? 2'd2 : (grant[1] ? 2'd1 : 2'd0);
+  assign pop = grant & {ROWS{load}};
+
+  always_comb begin
+    chosen = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      chosen = chosen | (head_data[r*TILE_SEED_W +: TILE_SEED_W] & {TILE_SEED_W{grant[r]}});
+    end
+  end
+
+  assign sector = 4'(COLUMN * ROWS) + 4'(grant_row);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_row <= 2'(ROWS - 1);
+      column_valid <= 1'b0;
+    end else if (load) begin
+      column_valid <= |head_valid;
+      if (|head_valid) begin
+        last_row <= grant_row;
+      end
+    end
+  end
+
+  // column register, sector inserted at bits 7:4
+  dts_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (load && (|head_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    column_data <= {chosen[TILE_SEED_W-1:4], sector, chosen[3:0]};
+  end
+
+endmodule

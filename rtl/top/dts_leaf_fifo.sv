@@ -1,0 +1,69 @@
+module dts_leaf_fifo
+  import dts_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   push,
+  input  logic [TILE_SEED_W-1:0] push_data,
+  input  logic                   pop,
+  output logic                   head_valid,
+  output logic [TILE_SEED_W-1:0] head_data,
+  output logic                   credit
+);
+
+  localparam int DEPTH = 4;
+
+  logic [TILE_SEED_W-1:0] entry [DEPTH];
+  logic [DEPTH-1:0] entry_clk;
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+  logic [2:0] count;
+
+  // entries, with one-hot pointers so the read is a plain and-or
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [TILE_SEED_W-1:0] stored;
+
+    dts_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_select[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      stored <= push_data;
+    end
+
+    assign entry[e] = stored;
+  end
+
+  // pointers and credit return
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
+      count <= '0;
+      credit <= 1'b0;
+    end else begin
+      if (push) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      count <= count + 3'(push) - 3'(pop);
+      credit <= pop;
+    end
+  end
+
+  assign head_valid = count != '0;
+
+  always_comb begin
+    head_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_data = head_data | (entry[e] & {TILE_SEED_W{read_select[e]}});
+    end
+  end
+
+endmodule

@@ -1,0 +1,38 @@
+include = "signoff/dts_tile.limits.toml"
+design = "designs/dts_tile.json"
+
+[files]
+synth = "build/dts_tile/1_synth.v"
+odb = "build/dts_tile/6_final.odb"
+gds = "build/dts_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dts_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dts_tile_shift.sdc"]
+
+# Every tile port is registered at both ends, so each level keeps half the period of a
+# path across the tile boundary.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.462]
+output_ns = [0.0, 0.462]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after global placement, and the RTL ties scan_out low until then"
+
+[power]
+workload = "test=tile_workload"

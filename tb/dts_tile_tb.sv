@@ -1,0 +1,461 @@
+module dts_tile_tb;
+
+  localparam int LINE_LIMIT = 16384;
+  localparam int WRITE_LIMIT = 1024;
+  localparam int SEED_LIMIT = 8192;
+  localparam int EVENT_LIMIT = 64;
+  localparam int COUNTER_WORDS = 6;
+  localparam int LEAF_DEPTH = 4;
+  localparam int DRAIN_CYCLES = 2000;
+  localparam int READ_HOLD_CYCLES = 3;
+  localparam int FREEZE_HOLD_CYCLES = 100;
+  localparam int RESET_CYCLES = 44;
+
+  // word indices of the tile register block
+  localparam logic [5:0] CFG_DROP_L2 = 6'd32;
+  localparam logic [5:0] CFG_FREEZE_CYCLES = 6'd37;
+  localparam logic [5:0] CFG_TRIPLETS_MIN = 6'd38;
+  localparam logic [5:0] CFG_TRIPLETS_LAST = 6'd39;
+  localparam logic [31:0] WINDOW_RESET = 32'hFF7F_F800;
+
+  logic clk;
+  logic rst_n;
+  logic [3:0] stub_valid;
+  logic [155:0] stub_data;
+  logic event_open;
+  logic event_open_bank;
+  logic [3:0] event_open_number;
+  logic event_close;
+  logic event_close_bank;
+  logic seed_valid;
+  logic [157:0] seed_data;
+  logic seed_credit;
+  logic cfg_write;
+  logic [5:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic [31:0] cfg_rdata;
+  logic scan_en;
+  logic [23:0] scan_in;
+  logic [23:0] scan_out;
+
+  dts_tile dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stub_valid(stub_valid),
+    .stub_data(stub_data),
+    .event_open(event_open),
+    .event_open_bank(event_open_bank),
+    .event_open_number(event_open_number),
+    .event_close(event_close),
+    .event_close_bank(event_close_bank),
+    .seed_valid(seed_valid),
+    .seed_data(seed_data),
+    .seed_credit(seed_credit),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  real clk_period_ns;
+
+  initial begin
+    clk_period_ns = 0.924;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk = 1'b0;
+    forever #(clk_period_ns * 0.5ns) clk = ~clk;
+  end
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  int unsigned random_state = 32'h7F4A_7C15;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  int failures = 0;
+
+  function automatic void fail(string reason);
+    failures++;
+    if (failures <= 100)
+      $display("BENCH FAIL %s", reason);
+  endfunction
+
+  // case files
+  string test_name;
+  string case_name;
+  string case_dir;
+  logic [167:0] input_lines [0:LINE_LIMIT-1];
+  logic [71:0] cfg_lines [0:WRITE_LIMIT-1];
+  logic [157:0] seed_expect [0:SEED_LIMIT-1];
+  logic [31:0] counter_expect [0:COUNTER_WORDS-1];
+  logic [31:0] meta [0:7];
+  int line_count;
+  int write_count;
+  int seed_total;
+  int prefix_event;
+
+  task automatic load_case(input string name);
+    if (!$value$plusargs("case=%s", case_dir))
+      case_dir = {"tests/cases/", name, "/"};
+    $readmemh({case_dir, "meta.hex"}, meta);
+    line_count = meta[0];
+    write_count = meta[1];
+    seed_total = meta[2];
+    prefix_event = (meta[5] == 32'hFFFF_FFFF) ? -1 : int'(meta[5]);
+    if (line_count > LINE_LIMIT || write_count > WRITE_LIMIT || seed_total > SEED_LIMIT)
+      $fatal(1, "BENCH FAIL case %s is larger than the bench arrays", name);
+    $readmemh({case_dir, "tile_in.hex"}, input_lines, 0, line_count - 1);
+    if (write_count > 0)
+      $readmemh({case_dir, "cfg.hex"}, cfg_lines, 0, write_count - 1);
+    if (seed_total > 0)
+      $readmemh({case_dir, "seeds.hex"}, seed_expect, 0, seed_total - 1);
+    $readmemh({case_dir, "counters.hex"}, counter_expect);
+    $display("case %s: %0d cycles, %0d writes, %0d seeds, %0d events", case_dir, line_count, write_count, seed_total, meta[3]);
+  endtask
+
+  // close strobes and the seeds that each event should give
+  int close_cycle [0:EVENT_LIMIT-1];
+  int close_total;
+  int event_seeds [0:15];
+
+  task automatic scan_case();
+    close_total = 0;
+    for (int c = 0; c < line_count; c++)
+      if (input_lines[c][166] && close_total < EVENT_LIMIT) begin
+        close_cycle[close_total] = c;
+        close_total++;
+      end
+    for (int e = 0; e < 16; e++)
+      event_seeds[e] = 0;
+    for (int i = 0; i < seed_total; i++)
+      event_seeds[seed_expect[i][3:0]]++;
+  endtask
+
+  // tile inputs and configuration writes
+  bit traffic_run = 1'b0;
+  bit config_run = 1'b0;
+  bit random_inputs = 1'b0;
+  int cycle_now = -1;
+  int write_next = 0;
+  bit min_cleared = 1'b0;
+  logic [5:0] read_addr = '0;
+  bit single_write = 1'b0;
+  logic [5:0] single_addr;
+  logic [31:0] single_data;
+
+  always @(posedge clk) begin
+    logic [167:0] line;
+    int cycle;
+    cycle = cycle_now + 1;
+    if (random_inputs) begin
+      line = 168'({random_next(), random_next(), random_next(), random_next(), random_next(), random_next()});
+      {event_close_bank, event_close, event_open_number, event_open_bank, event_open, stub_valid, stub_data} <= line;
+      cfg_write <= 1'b0;
+      cfg_addr <= 6'(random_next());
+      cfg_wdata <= random_next();
+    end else begin
+      line = (traffic_run && cycle < line_count) ? input_lines[cycle] : '0;
+      {event_close_bank, event_close, event_open_number, event_open_bank, event_open, stub_valid, stub_data} <= line;
+      cfg_write <= 1'b0;
+      cfg_addr <= read_addr;
+      cfg_wdata <= '0;
+      if (single_write) begin
+        cfg_write <= 1'b1;
+        cfg_addr <= single_addr;
+        cfg_wdata <= single_data;
+        single_write <= 1'b0;
+      end else if (traffic_run && !min_cleared && meta[6] != 32'hFFFF_FFFF && cycle >= int'(meta[6])) begin
+        cfg_write <= 1'b1;
+        cfg_addr <= CFG_TRIPLETS_MIN;
+        min_cleared <= 1'b1;
+      end else if (write_next < write_count && (traffic_run ? int'(cfg_lines[write_next][71:40]) <= cycle
+                                                            : config_run && cfg_lines[write_next][71:40] == 0)) begin
+        cfg_write <= 1'b1;
+        cfg_addr <= cfg_lines[write_next][37:32];
+        cfg_wdata <= cfg_lines[write_next][31:0];
+        write_next <= write_next + 1;
+      end
+      if (traffic_run)
+        cycle_now <= cycle;
+    end
+  end
+
+  // leaf FIFO at the column foot, one credit back per freed entry
+  int leaf_count = 0;
+  int pop_percent = 100;
+  int hold_from = -1;
+  int hold_to = -1;
+  int seed_got = 0;
+  int seeds_taken = 0;
+  int seeds_skipped = 0;
+  bit check_live = 1'b0;
+  bit valid_low_required = 1'b0;
+
+  function automatic void take_seed(logic [157:0] seed);
+    logic [157:0] expect_seed;
+    seeds_taken++;
+    forever begin
+      if (seed_got >= seed_total) begin
+        fail($sformatf("seed beyond the %0d expected at cycle %0d: %h", seed_total, cycle_now, seed));
+        return;
+      end
+      expect_seed = seed_expect[seed_got];
+
+      // the aborted event may end early, its remaining seeds are skipped
+      if (prefix_event >= 0 && expect_seed[3:0] == prefix_event[3:0] && seed[3:0] != expect_seed[3:0]) begin
+        seed_got++;
+        seeds_skipped++;
+        continue;
+      end
+
+      if (expect_seed !== seed)
+        fail($sformatf("seed %0d mismatch at cycle %0d: expected %h, got %h", seed_got, cycle_now, expect_seed, seed));
+      seed_got++;
+      return;
+    end
+  endfunction
+
+  function automatic bit seeds_done();
+    for (int i = seed_got; i < seed_total; i++)
+      if (!(prefix_event >= 0 && seed_expect[i][3:0] == prefix_event[3:0]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    bit pop;
+    pop = rst_n && leaf_count > 0 && (random_next() % 100) < pop_percent && !(cycle_now >= hold_from && cycle_now < hold_to);
+    if (pop)
+      leaf_count <= leaf_count - 1;
+    seed_credit <= pop;
+    if (valid_low_required && seed_valid !== 1'b0)
+      fail($sformatf("seed_valid is not low during reset at cycle %0d", cycle_now));
+    if (check_live && seed_valid === 1'bx)
+      fail($sformatf("seed_valid unknown at cycle %0d", cycle_now));
+    if (check_live && seed_valid === 1'b1) begin
+      if (leaf_count - int'(pop) >= LEAF_DEPTH)
+        fail($sformatf("seed at cycle %0d without a credit, the leaf FIFO is full", cycle_now));
+      leaf_count <= leaf_count - int'(pop) + 1;
+      take_seed(seed_data);
+    end
+  end
+
+  task automatic cfg_read(input logic [5:0] index, output logic [31:0] data);
+    @(posedge clk);
+    read_addr <= index;
+    repeat (READ_HOLD_CYCLES) @(posedge clk);
+    data = cfg_rdata;
+  endtask
+
+  task automatic cfg_write_word(input logic [5:0] index, input logic [31:0] data);
+    @(posedge clk);
+    single_write = 1'b1;
+    single_addr = index;
+    single_data = data;
+    @(posedge clk);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    string names [0:COUNTER_WORDS-1];
+    logic [5:0] index [0:COUNTER_WORDS-1];
+    names = '{"DROP_L2", "DROP_L3", "DROP_L4", "TRUNCATED", "ABORTED", "TRIPLETS_LAST"};
+    index = '{CFG_DROP_L2, CFG_DROP_L2 + 6'd1, CFG_DROP_L2 + 6'd2, CFG_DROP_L2 + 6'd3, CFG_DROP_L2 + 6'd4, CFG_TRIPLETS_LAST};
+    for (int i = 0; i < COUNTER_WORDS; i++) begin
+      cfg_read(index[i], data);
+      if (data !== counter_expect[i])
+        fail($sformatf("%s reads %0d, expected %0d", names[i], data, counter_expect[i]));
+    end
+  endtask
+
+  // counters clear on a write, TRIPLETS_LAST ignores one, every window entry reads back
+  task automatic check_registers();
+    logic [31:0] data;
+    logic [31:0] last;
+    logic [31:0] pattern [0:31];
+    cfg_read(CFG_TRIPLETS_LAST, last);
+    for (logic [5:0] index = CFG_DROP_L2; index <= CFG_TRIPLETS_LAST; index++)
+      cfg_write_word(index, random_next());
+    for (logic [5:0] index = CFG_DROP_L2; index <= CFG_TRIPLETS_LAST; index++) begin
+      cfg_read(index, data);
+      if (index == CFG_TRIPLETS_MIN && data !== 32'h0000_FFFF)
+        fail($sformatf("TRIPLETS_MIN reads 0x%h after a write, not 0xFFFF", data));
+      if (index == CFG_TRIPLETS_LAST && data !== last)
+        fail($sformatf("TRIPLETS_LAST reads 0x%h after a write, 0x%h before", data, last));
+      if (index < CFG_TRIPLETS_MIN && data !== '0)
+        fail($sformatf("counter at word %0d reads 0x%h after a clearing write", index, data));
+    end
+    for (int n = 0; n < 32; n++) begin
+      pattern[n] = random_next();
+      cfg_write_word(6'(n), pattern[n]);
+    end
+    for (int n = 0; n < 32; n++) begin
+      cfg_read(6'(n), data);
+      if (data !== pattern[n])
+        fail($sformatf("WINDOW[%0d] reads 0x%h, written 0x%h", n, data, pattern[n]));
+    end
+  endtask
+
+  task automatic check_reset_values();
+    logic [31:0] data;
+    for (logic [5:0] index = 0; index <= CFG_TRIPLETS_LAST; index++) begin
+      cfg_read(index, data);
+      if (data !== (index < CFG_DROP_L2 ? WINDOW_RESET : index == CFG_TRIPLETS_MIN ? 32'h0000_FFFF : 32'h0))
+        fail($sformatf("word %0d reads 0x%h after a reset", index, data));
+    end
+  endtask
+
+  task automatic reset_tile(input int cycles, input bit scramble);
+    @(posedge clk);
+    traffic_run <= 1'b0;
+    rst_n <= 1'b0;
+    random_inputs = scramble;
+    repeat (2) @(posedge clk);
+    valid_low_required = check_live;
+    leaf_count = 0;
+    repeat (cycles - 6) @(posedge clk);
+    random_inputs = 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    valid_low_required = 1'b0;
+    check_live = 1'b1;
+    cycle_now = -1;
+    write_next = 0;
+    min_cleared = 1'b0;
+    seed_got = 0;
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic start_case();
+    config_run = 1'b1;
+    while (write_next < write_count && cfg_lines[write_next][71:40] == 0)
+      @(posedge clk);
+    config_run = 1'b0;
+    @(posedge clk);
+    traffic_run <= 1'b1;
+  endtask
+
+  task automatic finish_case();
+    int limit;
+    while (cycle_now < line_count)
+      @(posedge clk);
+    limit = cycle_now + DRAIN_CYCLES;
+    while (!seeds_done() && cycle_now < limit)
+      @(posedge clk);
+    repeat (64) @(posedge clk);
+    traffic_run <= 1'b0;
+    if (!seeds_done())
+      fail($sformatf("%0d of %0d expected seeds received", seed_got, seed_total));
+    if (write_next < write_count)
+      fail($sformatf("only %0d of %0d configuration writes applied", write_next, write_count));
+    $display("seeds: %0d taken, %0d of the aborted event not sent", seeds_taken, seeds_skipped);
+    check_counters();
+  endtask
+
+  function automatic int busiest_event();
+    int busiest;
+    busiest = 0;
+    for (int e = 1; e < 16; e++)
+      if (event_seeds[e] > event_seeds[busiest])
+        busiest = e;
+    if (busiest >= close_total)
+      fail($sformatf("no close strobe for event %0d", busiest));
+    if (event_seeds[busiest] < 2 * LEAF_DEPTH + 4)
+      fail($sformatf("event %0d has only %0d seeds, too few to fill the tile", busiest, event_seeds[busiest]));
+    return busiest;
+  endfunction
+
+  longint watchdog_cycles = 100000;
+  longint clk_count = 0;
+
+  always @(posedge clk) begin
+    clk_count <= clk_count + 1;
+    if (clk_count > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: %0d clk cycles without the end of the run", clk_count);
+      $fatal(1, "watchdog");
+    end
+  end
+
+  initial begin
+    int seed_value;
+    int busiest;
+    logic [31:0] freeze;
+    logic [31:0] least;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "tile_workload";
+    if ($value$plusargs("seed=%d", seed_value))
+      random_state = random_state ^ seed_value;
+    case_name = (test_name == "tile_freeze" || test_name == "tile_reset") ? "tile_config" : test_name;
+    load_case(case_name);
+    scan_case();
+    watchdog_cycles = 20000 + 3 * longint'(line_count);
+
+    // reset as long as the shortest one at the top, 4 pclk periods
+    rst_n = 1'b0;
+    reset_tile(RESET_CYCLES, 1'b1);
+    start_case();
+
+    // credits withheld over the enumeration of the event with the most seeds
+    if (test_name == "tile_freeze") begin
+      busiest = busiest_event();
+      hold_from = close_cycle[busiest];
+      hold_to = close_cycle[busiest] + FREEZE_HOLD_CYCLES;
+      pop_percent = 50;
+      $display("credits withheld from cycle %0d to %0d, event %0d has %0d seeds", hold_from, hold_to, busiest, event_seeds[busiest]);
+    end
+
+    // reset while frozen with the pipeline full, then the whole case again
+    if (test_name == "tile_reset") begin
+      busiest = busiest_event();
+      hold_from = close_cycle[busiest];
+      hold_to = close_cycle[busiest] + FREEZE_HOLD_CYCLES;
+      while (cycle_now < hold_from + FREEZE_HOLD_CYCLES / 2)
+        @(posedge clk);
+      $display("reset at cycle %0d with credits withheld since cycle %0d", cycle_now, hold_from);
+      hold_from = -1;
+      hold_to = -1;
+      reset_tile(RESET_CYCLES, 1'b1);
+      start_case();
+    end
+
+    finish_case();
+
+    cfg_read(CFG_FREEZE_CYCLES, freeze);
+    if (test_name == "tile_freeze") begin
+      $display("FIGURE tile_freeze_cycles %0d", freeze);
+      if (freeze == 0 || int'(freeze) > FREEZE_HOLD_CYCLES + 8)
+        fail($sformatf("FREEZE_CYCLES reads %0d with credits withheld for %0d cycles", freeze, FREEZE_HOLD_CYCLES));
+    end else if (freeze != 0)
+      fail($sformatf("FREEZE_CYCLES reads %0d with every credit returned at once", freeze));
+
+    if (meta[6] != 32'hFFFF_FFFF) begin
+      cfg_read(CFG_TRIPLETS_MIN, least);
+      if (test_name == "tile_workload")
+        $display("FIGURE triplets_per_event %0d", least);
+      if (least != meta[7])
+        fail($sformatf("TRIPLETS_MIN reads %0d, expected %0d", least, meta[7]));
+    end
+
+    check_registers();
+    reset_tile(RESET_CYCLES, 1'b0);
+    check_reset_values();
+
+    $display("run %s: %0d clk cycles", test_name, clk_count);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else
+      $fatal(1, "%0d failures", failures);
+  end
+
+endmodule
