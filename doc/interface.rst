@@ -154,7 +154,7 @@ event                                           are dropped, triplets past the o
 ==============================================  ===================================================================
 
 In operation without freeze, a window or cut write that completes (PREADY
-high) between 32 cycles after the first event-start word of event N and the
+high) between 64 cycles after the first event-start word of event N and the
 first event-start word of event N+1, both at the pins, is used from event N
 on.
 
@@ -207,7 +207,7 @@ seed_credit            in         1      one leaf FIFO entry was freed
 cfg_write              in         1      configuration write this cycle
 cfg_addr               in         6      word index in the tile register block
 cfg_wdata              in         32     write data
-cfg_rdata              out        32     read data of the word that cfg_addr selected in the cycle before
+cfg_rdata              out        32     read data of the word that cfg_addr selected two cycles before
 scan_en                in         1      scan shift enable
 scan_in                in         24     scan chain inputs
 scan_out               out        24     scan chain outputs

@@ -7,6 +7,10 @@ package dts_pkg;
   localparam int TILE_SEED_W = 158;
   localparam int LINKS = 4;
 
+  // stub buffer depth and the index bits that it uses
+  localparam int STUB_DEPTH = 8;
+  localparam int INDEX_W = $clog2(STUB_DEPTH);
+
   // tile array
   localparam int TILES = 12;
   localparam int COLUMNS = 4;

@@ -38,27 +38,27 @@ module dts_enumerator
   logic               bank;
   logic               scan;
   logic               fed_all;
-  logic [SLOT_W-1:0] next_inner;
+  logic [SLOT_W-1:0]  next_inner;
   logic [COUNT_W-1:0] issued;
   logic               kill;
 
   // inner stub stage
-  logic               inner_load;
-  logic               inner_read_bank;
-  logic               inner_stage_valid;
-  logic               inner_stage_last;
-  logic               inner_stage_phantom;
-  logic [SLOT_W-1:0] inner_stage_index;
-  logic [13:0]        inner_stage_phi;
-  logic [31:0]        inner_stage_window;
-  logic [1:0][STUB_DEPTH-1:0] inner_more;
-  logic [1:0][STUB_DEPTH-1:0] inner_read;
+  logic                          inner_load;
+  logic                          inner_read_bank;
+  logic                          inner_stage_valid;
+  logic                          inner_stage_last;
+  logic                          inner_stage_phantom;
+  logic [SLOT_W-1:0]             inner_stage_index;
+  logic [13:0]                   inner_stage_phi;
+  logic [31:0]                   inner_stage_window;
+  logic [1:0][STUB_DEPTH-1:0]    inner_more;
+  logic [1:0][STUB_DEPTH-1:0]    inner_read;
   logic [2*STUB_DEPTH-1:0][13:0] inner_read_phi_term;
   logic [2*STUB_DEPTH-1:0][4:0]  inner_read_window_term;
-  logic [13:0]        inner_read_phi;
-  logic [4:0]         inner_read_window;
-  logic               inner_read_last;
-  logic               inner_read_phantom;
+  logic [13:0]                   inner_read_phi;
+  logic [4:0]                    inner_read_window;
+  logic                          inner_read_last;
+  logic                          inner_read_phantom;
 
   // The bank select of the middle and outer stubs would load one flop with every phi bit
   // of both layers, so it is kept as one enable flop per entry, taken at the start.
@@ -70,21 +70,21 @@ module dts_enumerator
   logic [STUB_DEPTH-1:0]       outer_valid_event;
 
   // window stage
-  logic [31:0][31:0]               window_active;
-  logic [31:0]                     window;
-  logic signed [14:0]              pair_low;
-  logic signed [14:0]              pair_high;
-  logic [7:0]                      half;
-  logic                            window_take;
-  logic                            window_stage_valid;
-  logic                            window_stage_last;
-  logic [SLOT_W-1:0]              window_stage_index;
-  logic [STUB_DEPTH-1:0]           pair_ok;
-  logic [STUB_DEPTH-1:0][13:0]     lower;
-  logic [STUB_DEPTH-1:0][13:0]     upper;
-  logic [STUB_DEPTH-1:0]           pair_ok_next;
-  logic [STUB_DEPTH-1:0][13:0]     lower_next;
-  logic [STUB_DEPTH-1:0][13:0]     upper_next;
+  logic [31:0][31:0]           window_active;
+  logic [31:0]                 window;
+  logic signed [14:0]          pair_low;
+  logic signed [14:0]          pair_high;
+  logic [7:0]                  half;
+  logic                        window_take;
+  logic                        window_stage_valid;
+  logic                        window_stage_last;
+  logic [SLOT_W-1:0]           window_stage_index;
+  logic [STUB_DEPTH-1:0]       pair_ok;
+  logic [STUB_DEPTH-1:0][13:0] lower;
+  logic [STUB_DEPTH-1:0][13:0] upper;
+  logic [STUB_DEPTH-1:0]       pair_ok_next;
+  logic [STUB_DEPTH-1:0][13:0] lower_next;
+  logic [STUB_DEPTH-1:0][13:0] upper_next;
 
   // matrix stage
   logic [STUB_DEPTH-1:0][STUB_DEPTH-1:0] candidate_next;
@@ -92,7 +92,7 @@ module dts_enumerator
   logic [STUB_DEPTH-1:0][STUB_DEPTH-1:0] remaining;
   logic                                  matrix_valid;
   logic                                  matrix_last;
-  logic [SLOT_W-1:0]                    matrix_index;
+  logic [SLOT_W-1:0]                     matrix_index;
   logic                                  any;
   logic                                  more;
   logic [STUB_DEPTH-1:0]                 pick_middle;

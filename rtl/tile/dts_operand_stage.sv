@@ -36,21 +36,24 @@ module dts_operand_stage #(
   output logic                                  drained
 );
 
-  logic                    take;
-  logic                    out_end;
-  logic                    out_live;
-  logic                    out_bank;
-  logic [1:0][13:0]        bank_cut_curvature;
-  logic [1:0][11:0]        bank_cut_impact;
-  logic [35:0]             inner_data;
-  logic [28:0]             middle_data;
-  logic [28:0]             outer_data;
-  logic [3:0]              inner_index;
-  logic [3:0]              middle_index;
-  logic [3:0]              outer_index;
-  logic [STUB_DEPTH-1:0]   inner_one_hot;
-  logic [STUB_DEPTH-1:0]   middle_one_hot;
-  logic [STUB_DEPTH-1:0]   outer_one_hot;
+  logic                          take;
+  logic                          out_end;
+  logic                          out_live;
+  logic                          out_bank;
+  logic [1:0][13:0]              bank_cut_curvature;
+  logic [1:0][11:0]              bank_cut_impact;
+  logic [2*STUB_DEPTH-1:0][35:0] inner_term;
+  logic [2*STUB_DEPTH-1:0][28:0] middle_term;
+  logic [2*STUB_DEPTH-1:0][28:0] outer_term;
+  logic [35:0]                   inner_data;
+  logic [28:0]                   middle_data;
+  logic [28:0]                   outer_data;
+  logic [3:0]                    inner_index;
+  logic [3:0]                    middle_index;
+  logic [3:0]                    outer_index;
+  logic [STUB_DEPTH-1:0]         inner_one_hot;
+  logic [STUB_DEPTH-1:0]         middle_one_hot;
+  logic [STUB_DEPTH-1:0]         outer_one_hot;
 
   // cuts of each bank's event, taken when its enumeration starts
   for (genvar b = 0; b < 2; b++) begin : g_cut
@@ -70,10 +73,6 @@ module dts_operand_stage #(
   end
 
   // stub reads by one-hot select
-  logic [2*STUB_DEPTH-1:0][35:0] inner_term;
-  logic [2*STUB_DEPTH-1:0][28:0] middle_term;
-  logic [2*STUB_DEPTH-1:0][28:0] outer_term;
-
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar e = 0; e < STUB_DEPTH; e++) begin : g_entry
       assign inner_term[b * STUB_DEPTH + e] = inner_entry[b][e] & {36{inner_select[b][e]}};

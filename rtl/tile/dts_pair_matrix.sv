@@ -9,8 +9,9 @@ module dts_pair_matrix #(
   output logic [STUB_DEPTH-1:0][STUB_DEPTH-1:0] candidate
 );
 
-  // Signed a >= b as a plain carry chain. The compares have slack, and a ripple chain is
-  // less than half the size of the lookahead adder that synthesis would build for them.
+  // Signed a >= b is written as a plain carry chain. These compares have slack, and the
+  // chain maps to about a quarter fewer cells than the lookahead adder that synthesis
+  // builds for a >= operator.
   function automatic logic at_least(input logic [13:0] a, input logic [13:0] b);
     logic carry;
     logic [13:0] left;

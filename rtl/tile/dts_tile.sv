@@ -1,7 +1,7 @@
 module dts_tile
   import dts_pkg::*;
 #(
-  parameter int STUB_DEPTH = 8
+  parameter int STUB_DEPTH = dts_pkg::STUB_DEPTH
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -27,18 +27,18 @@ module dts_tile
   localparam int COUNT_W = $clog2(BUDGET + 1);
 
   // input registers
-  logic                                reset_n;
-  logic [LINKS-1:0]                    stub_valid_q;
-  logic [LINKS-1:0][TILE_STUB_W-1:0]   stub_word;
-  logic                                open_q;
-  logic                                open_bank_q;
-  logic [3:0]                          open_number_q;
-  logic                                close_q;
-  logic                                close_bank_q;
-  logic                                credit_q;
-  logic                                cfg_write_q;
-  logic [5:0]                          cfg_addr_q;
-  logic [31:0]                         cfg_wdata_q;
+  logic                              reset_n;
+  logic [LINKS-1:0]                  stub_valid_q;
+  logic [LINKS-1:0][TILE_STUB_W-1:0] stub_word;
+  logic                              open_q;
+  logic                              open_bank_q;
+  logic [3:0]                        open_number_q;
+  logic                              close_q;
+  logic                              close_bank_q;
+  logic                              credit_q;
+  logic                              cfg_write_q;
+  logic [5:0]                        cfg_addr_q;
+  logic [31:0]                       cfg_wdata_q;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
@@ -73,12 +73,12 @@ module dts_tile
   assign scan_out = '0;
 
   // stubs by layer
-  logic [LINKS-1:0]          write_l2;
-  logic [LINKS-1:0]          write_l3;
-  logic [LINKS-1:0]          write_l4;
-  logic [LINKS-1:0]          write_bank;
-  logic [LINKS-1:0][35:0]    inner_word;
-  logic [LINKS-1:0][28:0]    outer_word;
+  logic [LINKS-1:0]       write_l2;
+  logic [LINKS-1:0]       write_l3;
+  logic [LINKS-1:0]       write_l4;
+  logic [LINKS-1:0]       write_bank;
+  logic [LINKS-1:0][35:0] inner_word;
+  logic [LINKS-1:0][28:0] outer_word;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link
     assign write_l2[l] = stub_valid_q[l] && (stub_word[l][37:36] == 2'd0);
@@ -90,21 +90,21 @@ module dts_tile
   end
 
   // bank states
-  logic                advance;
-  logic                freeze;
-  logic [1:0]          opening;
-  logic [1:0]          filling;
-  logic                abort;
-  logic                abort_bank;
-  logic                start;
-  logic                start_bank;
-  logic [1:0][3:0]     event_number;
-  logic                enumerator_idle;
-  logic                enumeration_end;
-  logic                truncate;
-  logic                drained;
-  logic                leaving;
-  logic                leaving_bank;
+  logic            advance;
+  logic            freeze;
+  logic [1:0]      opening;
+  logic [1:0]      filling;
+  logic            abort;
+  logic            abort_bank;
+  logic            start;
+  logic            start_bank;
+  logic [1:0][3:0] event_number;
+  logic            enumerator_idle;
+  logic            enumeration_end;
+  logic            truncate;
+  logic            drained;
+  logic            leaving;
+  logic            leaving_bank;
 
   assign advance = !freeze;
 

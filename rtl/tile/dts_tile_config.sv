@@ -28,19 +28,19 @@ module dts_tile_config
   localparam int WORDS = CFG_CUT_IMPACT + 1;
 
   logic [WORDS-1:0] selected;
-  logic [31:0]     window_data;
-  logic [15:0]     drop_l2_count;
-  logic [15:0]     drop_l3_count;
-  logic [15:0]     drop_l4_count;
-  logic [15:0]     truncated_count;
-  logic [15:0]     aborted_count;
-  logic [15:0]     freeze_count;
-  logic [15:0]     triplets_min;
-  logic [15:0]     triplets_last;
-  logic [15:0]     end_min;
-  logic [15:0]     abort_min;
-  logic            triplets_enable;
-  logic [31:0]     read_next;
+  logic [31:0]      window_data;
+  logic [15:0]      drop_l2_count;
+  logic [15:0]      drop_l3_count;
+  logic [15:0]      drop_l4_count;
+  logic [15:0]      truncated_count;
+  logic [15:0]      aborted_count;
+  logic [15:0]      freeze_count;
+  logic [15:0]      triplets_min;
+  logic [15:0]      triplets_last;
+  logic [15:0]      end_min;
+  logic [15:0]      abort_min;
+  logic             triplets_enable;
+  logic [31:0]      read_next;
 
   always_comb begin
     for (int n = 0; n < WORDS; n++) begin

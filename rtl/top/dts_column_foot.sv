@@ -88,6 +88,21 @@ module dts_column_foot
     assign stub_data[l*TILE_STUB_W +: TILE_STUB_W] = stored;
   end
 
+  // index bits above INDEX_W are zero at this STUB_DEPTH, so they are not
+  // stored, to avoid leaf flops on tile pins that have no timing arc
+  function automatic logic [TILE_SEED_W-1:0] live_bits();
+    logic [TILE_SEED_W-1:0] bits;
+    bits = '1;
+    for (int field = 139; field <= 147; field += 4) begin
+      for (int b = INDEX_W; b < 4; b++) begin
+        bits[field + b] = 1'b0;
+      end
+    end
+    return bits;
+  endfunction
+
+  localparam logic [TILE_SEED_W-1:0] LIVE_BITS = live_bits();
+
   // leaf fifos and column merge
   for (genvar r = 0; r < ROWS; r++) begin : g_leaf
     dts_leaf_fifo u_fifo (
@@ -95,7 +110,7 @@ module dts_column_foot
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .push       (seed_valid[r]),
-      .push_data  (seed_data[r*TILE_SEED_W +: TILE_SEED_W]),
+      .push_data  (seed_data[r*TILE_SEED_W +: TILE_SEED_W] & LIVE_BITS),
       .pop        (pop[r]),
       .head_valid (head_valid[r]),
       .head_data  (head_data[r*TILE_SEED_W +: TILE_SEED_W]),

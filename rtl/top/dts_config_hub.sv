@@ -1,8 +1,6 @@
 module dts_config_hub
   import dts_pkg::*;
-#(
-  parameter int STUB_DEPTH = 8
-) (
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,

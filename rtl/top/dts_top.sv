@@ -28,9 +28,6 @@ module dts_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  // the tiles keep their default depth, which PARAMS reports
-  localparam int STUB_DEPTH = 8;
-
   logic tile_rst_n;
   logic top_rst_n;
   logic apb_rst_n;
@@ -151,9 +148,7 @@ module dts_top
     .compute_ready  (compute_ready)
   );
 
-  dts_config_hub #(
-    .STUB_DEPTH (STUB_DEPTH)
-  ) u_hub (
+  dts_config_hub u_hub (
     .clk             (clk),
     .rst_n           (top_rst_n),
     .scan_en         (scan_en),
