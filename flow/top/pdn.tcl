@@ -1,0 +1,101 @@
+source flow/top/setup.tcl
+
+load_top_checkpoint $level_dir/2_floorplan.odb
+set block [ord::get_db_block]
+
+# supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# top grid
+# The cells in the band and the channels take their rails up through M5 straps.
+# M6 and M7 straps run over the whole die and reach the tiles' M5 straps from above,
+# and the M8 and M9 mesh carries the supply from the M9 pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TOP_M5_PITCH) -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width $::env(TOP_M6_WIDTH) -spacing 0.096 -pitch $::env(TOP_M6_PITCH) -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width $::env(TOP_M7_WIDTH) -spacing 0.096 -pitch $::env(TOP_M7_PITCH) -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width $::env(TOP_M8_WIDTH) -spacing 0.4 -pitch $::env(TOP_MESH_PITCH) -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $::env(TOP_M9_WIDTH) -spacing 0.4 -pitch $::env(TOP_MESH_PITCH) -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen puts V6 cuts 34 nm apart, under the 45 nm spacing of the rules, and its
+# V8 arrays fail the GDS check, so both connections get an explicit cut pitch.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tile grid
+set tile_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend tile_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells [lsort -unique $tile_masters] \
+  -halo [lrepeat 4 $::env(TOP_HALO)]
+add_pdn_connect -grid tiles -layers {M5 M6}
+
+pdngen
+
+# strap share of the signal tracks
+# A track counts as taken over the length of a strap when a minimum-width wire on it
+# would come closer to the strap than the wide-wire spacing.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set report [open $level_dir/reports/pdn_tracks.txt w]
+foreach {layer_name spacing} {M6 0.072 M7 0.072} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  if {$horizontal} {
+    lassign [$grid getGridPatternY 0] origin count step
+    set span [$die dx]
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+    set span [$die dy]
+  }
+  set reach [expr {round($spacing * $dbu) + [$layer getWidth] / 2}]
+  set covered {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {$horizontal} {
+          set low [$box yMin]
+          set high [$box yMax]
+          set length [$box getDX]
+        } else {
+          set low [$box xMin]
+          set high [$box xMax]
+          set length [$box getDY]
+        }
+        set first [expr {int(ceil(double($low - $reach - $origin) / $step))}]
+        set last [expr {int(floor(double($high + $reach - $origin) / $step))}]
+        for {set track $first} {$track <= $last} {incr track} {
+          dict incr covered $track $length
+        }
+      }
+    }
+  }
+  set taken 0.0
+  dict for {track length} $covered {
+    set taken [expr {$taken + min($length, $span)}]
+  }
+  set share [expr {100.0 * $taken / ($count * double($span))}]
+  puts $report [format "%s straps take %.1f%% of the tracks (%d tracks, %.3f um pitch)" \
+    $layer_name $share $count [expr {$step / double($dbu)}]]
+}
+close $report
+puts [exec cat $level_dir/reports/pdn_tracks.txt]
+
+check_supplies
+
+write_checkpoint 3_pdn

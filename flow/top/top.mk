@@ -1,0 +1,45 @@
+TOP_TCL := flow/top/setup.tcl $(COMMON_TCL)
+
+.PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-congestion top-pins top-clean
+
+top-synth: kit
+	$(STAGE) $(TOP_DIR) 1_synth --outputs 1_synth.v \
+	  --inputs $(TOP_RTL) flow/top/synth.tcl flow/common/synth.tcl flow/common/kit.tcl flow/common/cell_report.py \
+	  --set $(TOP_COMMON) $(TOP_SYNTH) \
+	  -- $(YOSYS) flow/top/synth.tcl
+
+top-floorplan: top-synth
+	$(STAGE) $(TOP_DIR) 2_floorplan --outputs 2_floorplan.odb \
+	  --inputs $(TOP_DIR)/1_synth.v $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIBS) flow/top/floorplan.tcl $(TOP_TCL) flow/common/scan.tcl \
+	  --set $(TOP_COMMON) $(TOP_FLOORPLAN) \
+	  -- $(OPENROAD) flow/top/floorplan.tcl
+
+top-pdn: top-floorplan
+	$(STAGE) $(TOP_DIR) 3_pdn --outputs 3_pdn.odb \
+	  --inputs $(TOP_DIR)/2_floorplan.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/pdn.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_PDN) \
+	  -- $(OPENROAD) flow/top/pdn.tcl
+
+top-gpl: top-pdn
+	$(STAGE) $(TOP_DIR) 4_1_global_place --outputs 4_1_global_place.odb \
+	  --inputs $(TOP_DIR)/3_pdn.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/global_place.tcl $(TOP_TCL) flow/common/scan.tcl \
+	  --set $(TOP_COMMON) $(TOP_PLACE) \
+	  -- $(OPENROAD) flow/top/global_place.tcl
+
+top-place: top-gpl
+	$(STAGE) $(TOP_DIR) 4_place --outputs 4_place.odb 4_place.png \
+	  --inputs $(TOP_DIR)/4_1_global_place.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/place.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_PLACE) \
+	  -- $(OPENROAD) flow/top/place.tcl
+
+top-congestion: top-place
+	$(STAGE) $(TOP_DIR) 4_congestion --outputs reports/4_congestion.rpt reports/4_centre_line.rpt \
+	  --inputs $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/congestion.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) \
+	  -- $(OPENROAD) flow/top/congestion.tcl
+
+top-pins: top-place
+	openroad -python -no_splash flow/top/check_pin_order.py $(TOP_DIR)/4_place.odb
+
+top-clean:
+	rm -rf $(TOP_DIR)
