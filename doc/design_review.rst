@@ -101,7 +101,9 @@ and are kept up to date in the run table of ``runs/``.
    * - R10
      - The seed path latency was counted as three registers instead of four.
      - low
-     - Four registers, within the bound of six.
+     - Four registers, within the bound of six. The credit FIFO that the
+       top floorplan later needed between column and link merge makes it
+       five, still within the bound.
      - ``dts_top_tb +test=latency``.
    * - R11
      - Tiles saw only stubs and the close strobe. A tile frozen through the

@@ -74,10 +74,10 @@ With no contention and no back-pressure:
 
 - a stub is written into its tile buffer 5 cycles after it is sampled at its
   pin, within the bound of 6;
-- a seed leaves the tile's seed register and appears at the seed pins 4
+- a seed leaves the tile's seed register and appears at the seed pins 5
   cycles later, within the bound of 6;
 - the first seed of an event, when its first triplet is kept, appears at the
-  seed pins ``FIRST_SEED_LATENCY`` = 27 cycles after the last event-start word
+  seed pins ``FIRST_SEED_LATENCY`` = 28 cycles after the last event-start word
   of the next event that closes its window is sampled at the pins.
 
 APB

@@ -253,7 +253,10 @@ Each tile's seeds enter a four-entry leaf FIFO at its column foot. The column
 merge takes one seed per cycle from the three leaf FIFOs of its column,
 round-robin, into a column register. Columns 0 and 1 (sectors 0 to 5) feed
 seed link 0 and columns 2 and 3 (sectors 6 to 11) feed seed link 1, through a
-round-robin link merge and an output skid buffer of two entries. The sector
+round-robin link merge and an output skid buffer of two entries. The link
+merges lie by the seed pins, up to 450 um from the column feet, so each
+column sends on credits into a four-entry link FIFO at its link merge, and
+only registers drive the long wires in either direction. The sector
 is inserted at the column merge. ``seed_ready_0`` and ``seed_ready_1`` are
 registered at their pins, and a seed is transferred in each cycle in which
 valid and ready are both high at the pins. Seeds of one tile keep their
@@ -292,8 +295,8 @@ Path                               Registers                                    
 =================================  ==================================================  ========  =====
 stub pin to tile buffer            pin register, router, column register, tile          5         6
                                    input register, buffer write
-tile seed register to seed pin     leaf FIFO, column merge, link merge, output          4         6
-                                   register
+tile seed register to seed pin     leaf FIFO, column merge, link FIFO, link merge,      5         6
+                                   output register
 =================================  ==================================================  ========  =====
 
 Configuration

@@ -9,15 +9,16 @@ module dts_top_tb;
   localparam int COUNTER_WORDS = SECTORS * 6 + 9;
   localparam int SKEW_CYCLES = 16;
   localparam int HALF_PERIOD_CYCLES = 243;
+  localparam int B_TRIPLETS = 448;
   localparam int RESET_PCLK_PERIODS = 4;
   localparam int APB_SETTLE_PCLK = 6;
   localparam int APB_TIMEOUT_PCLK = 200;
   localparam int DRAIN_CYCLES = 3000;
 
   // latency figures of the interface description
-  localparam int FIRST_SEED_LATENCY = 27;
+  localparam int FIRST_SEED_LATENCY = 28;
   localparam int STUB_PATH_CYCLES = 5;
-  localparam int SEED_PATH_CYCLES = 4;
+  localparam int SEED_PATH_CYCLES = 5;
   localparam int PATH_BOUND_CYCLES = 6;
   localparam int FIRST_SEED_BOUND = FIRST_SEED_LATENCY - STUB_PATH_CYCLES - SEED_PATH_CYCLES + 2 * PATH_BOUND_CYCLES;
 
@@ -401,7 +402,9 @@ module dts_top_tb;
     apb_pwdata <= '0;
   endtask
 
-  // the setup phase begins at the next free pclk edge
+  // the setup phase begins at the next free pclk edge, or at once after the previous access
+  realtime apb_done_time = -1.0;
+
   task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error, output bit abandoned);
     int waited;
@@ -411,7 +414,8 @@ module dts_top_tb;
     while (apb_busy)
       @(posedge pclk);
     apb_busy = 1'b1;
-    @(posedge pclk);
+    if ($realtime != apb_done_time)
+      @(posedge pclk);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -443,6 +447,7 @@ module dts_top_tb;
         fail($sformatf("APB read of 0x%h fails but reads 0x%h, not zero", addr, rdata));
     end
     apb_idle();
+    apb_done_time = abandoned ? -1.0 : $realtime;
     apb_busy = 1'b0;
   endtask
 
@@ -472,6 +477,13 @@ module dts_top_tb;
 
   task automatic wait_pclk(input int count);
     repeat (count) @(posedge pclk);
+  endtask
+
+  realtime release_time = 0.0;
+
+  task automatic settle_after_reset();
+    while ($realtime < release_time + APB_SETTLE_PCLK * 10ns)
+      @(posedge pclk);
   endtask
 
   task automatic wait_cycle(input int cycle);
@@ -506,8 +518,10 @@ module dts_top_tb;
     random_stubs = 1'b0;
     @(posedge pclk);
     #1ns;
-    if (compute)
+    if (compute) begin
       rst_n = 1'b1;
+      release_time = $realtime;
+    end
     if (apb) begin
       presetn = 1'b1;
       apb_abandon = 1'b0;
@@ -653,13 +667,9 @@ module dts_top_tb;
     return "EVENTS";
   endfunction
 
-  bit counter_skip [0:COUNTER_WORDS-1];
-
   task automatic check_counters();
     logic [31:0] data;
     for (int i = 0; i < COUNTER_WORDS; i++) begin
-      if (counter_skip[i])
-        continue;
       apb_read(counter_addr(i), data);
       if (data !== counter_expect[i])
         fail($sformatf("%s reads %0d, expected %0d", counter_name(i), data, counter_expect[i]));
@@ -682,7 +692,7 @@ module dts_top_tb;
   endtask
 
   // an access in the first pclk cycle after a compute reset may fail, but then without effect
-  task automatic access_after_compute_reset(input int variant);
+  task automatic access_after_compute_reset(input int variant, input bit restore);
     logic [31:0] rdata;
     logic [31:0] value;
     logic [31:0] reset_value;
@@ -717,10 +727,10 @@ module dts_top_tb;
         fail($sformatf("ID read right after a compute reset completes normally with 0x%h", rdata));
     end else begin
       apb_access(1'b1, addr, value, rdata, error, abandoned);
-      wait_pclk(APB_SETTLE_PCLK);
+      settle_after_reset();
       apb_expect(addr, error ? reset_value : value,
                  $sformatf("register written right after a compute reset, %s", error ? "with PSLVERR" : "successfully"));
-      if (!error)
+      if (!error && restore)
         apb_write(addr, reset_value);
     end
   endtask
@@ -737,11 +747,10 @@ module dts_top_tb;
     end
   end
 
-  // register map behaviour, with the counters of every fourth tile and the windows of one
+  // register map behaviour, with the counters and windows of every fourth tile
   task automatic check_registers(input int first_tile);
     logic [31:0] rdata;
     logic [31:0] last;
-    logic [31:0] pattern [0:31];
     logic [15:0] base;
     logic [15:0] unmapped [0:5];
     logic error;
@@ -784,13 +793,14 @@ module dts_top_tb;
                    $sformatf("tile %0d word 0x%h after a write", t, offset));
     end
 
-    base = ADDR_TILE + 16'(first_tile) * 16'h0100;
-    for (int n = 0; n < 32; n++) begin
-      pattern[n] = random_next();
-      apb_write(base + 16'(4 * n), pattern[n]);
+    // the complement of the reset value, so that with the reset check every bit takes both values
+    for (int t = first_tile; t < SECTORS; t += 4) begin
+      base = ADDR_TILE + 16'(t) * 16'h0100;
+      for (int n = 0; n < 32; n++)
+        apb_write(base + 16'(4 * n), ~WINDOW_RESET);
+      for (int n = 0; n < 32; n++)
+        apb_expect(base + 16'(4 * n), ~WINDOW_RESET, $sformatf("tile %0d WINDOW[%0d]", t, n));
     end
-    for (int n = 0; n < 32; n++)
-      apb_expect(base + 16'(4 * n), pattern[n], $sformatf("tile %0d WINDOW[%0d]", first_tile, n));
   endtask
 
   task automatic check_reset_values(input int first_tile);
@@ -800,9 +810,12 @@ module dts_top_tb;
     apb_expect(ADDR_CUT_IMPACT, CUT_IMPACT_RESET, "CUT_IMPACT after a compute reset");
     for (int i = 0; i < 9; i++)
       apb_expect(counter_addr(SECTORS * 6 + i), 32'h0, $sformatf("%s after a compute reset", counter_name(SECTORS * 6 + i)));
+    for (int t = first_tile; t < SECTORS; t += 4) begin
+      base = ADDR_TILE + 16'(t) * 16'h0100;
+      for (int n = 0; n < 32; n++)
+        apb_expect(base + 16'(4 * n), WINDOW_RESET, $sformatf("tile %0d WINDOW[%0d] after a compute reset", t, n));
+    end
     base = ADDR_TILE + 16'(first_tile) * 16'h0100;
-    for (int n = 0; n < 32; n++)
-      apb_expect(base + 16'(4 * n), WINDOW_RESET, $sformatf("tile %0d WINDOW[%0d] after a compute reset", first_tile, n));
     for (logic [15:0] offset = TILE_DROP_L2; offset <= TILE_TRIPLETS_LAST; offset += 4)
       apb_expect(base + offset, offset == TILE_TRIPLETS_MIN ? 32'h0000_FFFF : 32'h0,
                  $sformatf("tile %0d word 0x%h after a compute reset", first_tile, offset));
@@ -814,7 +827,7 @@ module dts_top_tb;
     finish_case();
     check_registers(first_tile);
     reset_pulse(1'b1, 1'b0, 1'b0, 1'b0);
-    wait_pclk(APB_SETTLE_PCLK);
+    settle_after_reset();
     check_reset_values(first_tile);
   endtask
 
@@ -839,12 +852,38 @@ module dts_top_tb;
       fail($sformatf("the sustained workload froze the tiles for %0d cycles", freeze_total));
   endtask
 
+  // round-robin at the column and link merges drains six equally loaded tiles of a link alike
   task automatic run_burst();
+    int freeze [0:SECTORS-1];
     int freeze_total;
+    int mean;
+    int tolerance;
+    logic [31:0] data;
     play_case();
     finish_case();
-    read_freeze_total(freeze_total);
+    freeze_total = 0;
+    for (int t = 0; t < SECTORS; t++) begin
+      apb_read(ADDR_TILE + 16'(t) * 16'h0100 + TILE_FREEZE_CYCLES, data);
+      freeze[t] = int'(data);
+      freeze_total += freeze[t];
+      $display("tile %0d FREEZE_CYCLES %0d", t, freeze[t]);
+    end
     $display("FIGURE burst_freeze_cycles %0d", freeze_total);
+    for (int link = 0; link < 2; link++) begin
+      bit equal_load;
+      equal_load = 1'b1;
+      mean = 0;
+      for (int t = 6 * link; t < 6 * link + 6; t++) begin
+        equal_load &= seed_count[t] == seed_count[6 * link];
+        mean += freeze[t];
+      end
+      mean = mean / 6;
+      tolerance = mean / 10 > 16 ? mean / 10 : 16;
+      if (equal_load)
+        for (int t = 6 * link; t < 6 * link + 6; t++)
+          if (freeze[t] > mean + tolerance || freeze[t] < mean - tolerance)
+            fail($sformatf("tile %0d froze %0d cycles against a mean of %0d over the equally loaded tiles of seed link %0d", t, freeze[t], mean, link));
+    end
   endtask
 
   // random ready on both links, then a long stall over the end of the last enumeration
@@ -881,7 +920,7 @@ module dts_top_tb;
     finish_case();
   endtask
 
-  task automatic run_latency();
+  task automatic run_latency(input int depth);
     int reference;
     int latency;
     reference = event_last_start[event_total - 1];
@@ -897,6 +936,106 @@ module dts_top_tb;
       if (latency > FIRST_SEED_BOUND)
         fail($sformatf("first seed %0d cycles after the closing event start, beyond %0d from the path bounds", latency, FIRST_SEED_BOUND));
     end
+    run_drop_event(depth);
+  endtask
+
+  // an event of the testbench's own that fills every tile. Each sector gets STUB_DEPTH stubs in L2
+  // and STUB_DEPTH + 2 and + 3 in L3 and L4, all at one radius and phi in the middle of the sector,
+  // so every tile drops, stops at the budget and keeps nothing for want of a valid geometry. L2
+  // stubs on both sides of every edge follow on all four links, and as the L2 banks are full, the
+  // L2 drops of each tile count the stubs routed to it.
+  function automatic int sector_edge(input int sector);
+    return sector * 16384 / 12;
+  endfunction
+
+  task automatic run_drop_event(input int depth);
+    int line;
+    int link;
+    int edge_count;
+    int overlap;
+    int edge_offsets [0:5];
+    int routed [0:SECTORS-1];
+    int positions [0:71];
+    logic [15:0] base;
+    logic [41:0] word;
+
+    reset_pulse(1'b1, 1'b0, 1'b0, 1'b0);
+    settle_after_reset();
+    line_count = 2 * HALF_PERIOD_CYCLES;
+    for (int c = 0; c < line_count; c++)
+      stub_lines[c] = '0;
+
+    // stubs in the middle of each sector
+    line = 0;
+    link = 0;
+    for (int layer = 2; layer <= 4; layer++)
+      for (int t = 0; t < SECTORS; t++)
+        for (int n = 0; n < depth + (layer == 2 ? 0 : layer - 1); n++) begin
+          word = '0;
+          word[0] = 1'b1;
+          word[5:2] = 4'(layer);
+          word[12:6] = 7'd40;
+          word[26:13] = 14'((sector_edge(t) + sector_edge(t + 1)) / 2 - 8192);
+          stub_lines[line][42*link +: 42] = word;
+          link++;
+          if (link == LINKS) begin
+            link = 0;
+            line++;
+          end
+        end
+
+    // positions around every inner edge and the ends of the nonant, each on all links
+    overlap = int'(OVERLAP_RESET);
+    edge_offsets = '{-overlap - 1, -overlap, -1, 0, overlap - 1, overlap};
+    edge_count = 0;
+    for (int e = 1; e < SECTORS; e++)
+      foreach (edge_offsets[i]) begin
+        positions[edge_count] = sector_edge(e) + edge_offsets[i];
+        edge_count++;
+      end
+    positions[edge_count] = 0;
+    positions[edge_count + 1] = 8191;
+    positions[edge_count + 2] = 8192;
+    positions[edge_count + 3] = 16383;
+    edge_count += 4;
+    for (int t = 0; t < SECTORS; t++)
+      routed[t] = 0;
+    for (int i = 0; i < edge_count; i++) begin
+      for (int t = 0; t < SECTORS; t++)
+        if ((positions[i] >= sector_edge(t) && positions[i] < sector_edge(t + 1))
+            || (t < SECTORS - 1 && positions[i] >= sector_edge(t + 1) && positions[i] < sector_edge(t + 1) + overlap)
+            || (t > 0 && positions[i] < sector_edge(t) && positions[i] >= sector_edge(t) - overlap))
+          routed[t] += LINKS;
+      line++;
+      for (int l = 0; l < LINKS; l++) begin
+        word = '0;
+        word[0] = 1'b1;
+        word[5:2] = 4'd2;
+        word[12:6] = 7'd40;
+        word[26:13] = 14'(positions[i] - 8192);
+        stub_lines[line][42*l +: 42] = word;
+      end
+    end
+
+    for (int l = 0; l < LINKS; l++) begin
+      stub_lines[0][42*l+1] = 1'b1;
+      stub_lines[line_count-1][42*l+1] = 1'b1;
+    end
+    for (int sector = 0; sector < SECTORS; sector++)
+      seed_count[sector] = 0;
+    $display("own event: %0d stub cycles, closed in cycle %0d", line + 1, line_count - 1);
+
+    start_traffic();
+    wait_cycle(line_count + B_TRIPLETS + 100);
+    for (int t = 0; t < SECTORS; t++) begin
+      base = ADDR_TILE + 16'(t) * 16'h0100;
+      apb_expect(base + TILE_DROP_L2, 32'(routed[t]), $sformatf("tile %0d DROP_L2 after the own event", t));
+      apb_expect(base + TILE_DROP_L2 + 16'h4, 32'd2, $sformatf("tile %0d DROP_L3 after the own event", t));
+      apb_expect(base + TILE_DROP_L2 + 16'h8, 32'd3, $sformatf("tile %0d DROP_L4 after the own event", t));
+      apb_expect(base + TILE_DROP_L2 + 16'hC, 32'd1, $sformatf("tile %0d TRUNCATED after the own event", t));
+      apb_expect(base + TILE_TRIPLETS_LAST, 32'(B_TRIPLETS), $sformatf("tile %0d TRIPLETS_LAST after the own event", t));
+    end
+    apb_expect(ADDR_EVENTS, 32'd2, "EVENTS after the own event");
   endtask
 
   // rst_n alone, then both resets, each in mid-traffic and followed by a replay
@@ -910,12 +1049,12 @@ module dts_top_tb;
     stop_playback();
     $display("rst_n alone at traffic cycle %0d", cycle_now);
     reset_pulse(1'b1, 1'b0, 1'b1, 1'b0);
-    access_after_compute_reset(0);
+    access_after_compute_reset(0, 1'b1);
     reset_pulse(1'b1, 1'b0, 1'b1, 1'b0);
-    access_after_compute_reset(1);
+    access_after_compute_reset(1, 1'b1);
     reset_pulse(1'b1, 1'b0, 1'b1, 1'b0);
-    access_after_compute_reset(3);
-    wait_pclk(APB_SETTLE_PCLK);
+    access_after_compute_reset(3, 1'b1);
+    settle_after_reset();
     apb_expect(ADDR_EVENTS, 32'h0, "EVENTS after a compute reset");
     apb_expect(ADDR_TILE + TILE_TRIPLETS_MIN, 32'hFFFF, "tile 0 TRIPLETS_MIN after a compute reset");
 
@@ -927,8 +1066,8 @@ module dts_top_tb;
     stop_playback();
     $display("both resets at traffic cycle %0d", cycle_now);
     reset_pulse(1'b1, 1'b1, 1'b1, 1'b0);
-    access_after_compute_reset(2);
-    wait_pclk(APB_SETTLE_PCLK);
+    access_after_compute_reset(2, 1'b1);
+    settle_after_reset();
     play_case();
     finish_case();
   endtask
@@ -978,7 +1117,6 @@ module dts_top_tb;
       if (rdata !== 32'h0000_0011 && rdata !== value)
         fail($sformatf("presetn at offset %0d: OVERLAP reads 0x%h, neither the old nor the interrupted value", offset, rdata));
       apb_write(ADDR_OVERLAP, 32'h0000_01F0);
-      wait_pclk(APB_SETTLE_PCLK);
       apb_expect(ADDR_OVERLAP, 32'h0000_01F0, $sformatf("OVERLAP after a write that follows presetn at offset %0d", offset));
     end
   endtask
@@ -1029,6 +1167,7 @@ module dts_top_tb;
           rst_n = 1'b0;
           #(RESET_PCLK_PERIODS * 10ns);
           rst_n = 1'b1;
+          release_time = $realtime;
         end
       join
       if (error)
@@ -1037,15 +1176,14 @@ module dts_top_tb;
       // a setup phase that begins well inside the reset must fail
       if (reset_time <= setup_time - 10ns && reset_time + RESET_PCLK_PERIODS * 10ns >= setup_time + 10ns && error !== 1'b1)
         fail($sformatf("write begun %0.1f ns into a compute reset completes without PSLVERR", (setup_time - reset_time) / 1ns));
-      access_after_compute_reset(offset);
-      wait_pclk(APB_SETTLE_PCLK);
+      access_after_compute_reset(offset, 1'b0);
       apb_expect(addr, reset_value, $sformatf("register after a compute reset at clk offset %0d from the write", offset - int'(30.0 / clk_period_ns)));
     end
     $display("%0d of %0d writes met by a compute reset completed with PSLVERR", errors, span);
 
     // reset released between the event starts of two links
     reset_pulse(1'b1, 1'b0, 1'b0, 1'b0);
-    wait_pclk(APB_SETTLE_PCLK);
+    settle_after_reset();
     @(negedge clk);
     rst_n = 1'b0;
     repeat (20) @(negedge clk);
@@ -1054,26 +1192,19 @@ module dts_top_tb;
     manual_start = 4'b0011;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
+    release_time = $realtime;
     repeat (12) @(negedge clk);
     manual_start = 4'b1100;
     $display("rst_n released 3 cycles after the event start of links 0 and 1 and 12 cycles before that of links 2 and 3");
 
-    // that event has no stub, and the case's events follow it with numbers one higher
+    // that event has no stub, links 0 and 1 miss it, and the case's events follow with numbers one higher
     event_shift = -1;
-    counter_skip[SECTORS * 6] = 1'b1;
-    counter_skip[SECTORS * 6 + 1] = 1'b1;
+    counter_expect[SECTORS * 6] = counter_expect[SECTORS * 6] + 1;
+    counter_expect[SECTORS * 6 + 1] = counter_expect[SECTORS * 6 + 1] + 1;
     counter_expect[COUNTER_WORDS - 1] = counter_expect[COUNTER_WORDS - 1] + 1;
-    wait_pclk(APB_SETTLE_PCLK);
     repeat (HALF_PERIOD_CYCLES) @(posedge clk);
     play_case();
     finish_case();
-    for (int l = 0; l < 2; l++) begin
-      logic [31:0] missing;
-      apb_read(ADDR_MISSING_EVENTS + 16'(4 * l), missing);
-      $display("MISSING_EVENTS[%0d] reads %0d, %0d from the case", l, missing, counter_expect[SECTORS * 6 + l]);
-      if (missing != counter_expect[SECTORS * 6 + l] && missing != counter_expect[SECTORS * 6 + l] + 1)
-        fail($sformatf("MISSING_EVENTS[%0d] reads %0d, expected %0d or one more", l, missing, counter_expect[SECTORS * 6 + l]));
-    end
   endtask
 
   initial begin
@@ -1083,8 +1214,6 @@ module dts_top_tb;
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed_value))
       random_state = random_state ^ seed_value;
-    for (int i = 0; i < COUNTER_WORDS; i++)
-      counter_skip[i] = 1'b0;
     restart_checker();
 
     case (test_name)
@@ -1121,7 +1250,7 @@ module dts_top_tb;
     apb_expect(ADDR_ID, BLOCK_ID, "ID");
     apb_read(ADDR_PARAMS, params);
     $display("PARAMS: STUB_DEPTH %0d, B %0d, S %0d", params[7:0], params[23:8], params[31:24]);
-    if (params[23:8] != 16'd448 || params[31:24] != 8'd16 || params[7:0] < 8'd8 || params[7:0] > 8'd12)
+    if (params[23:8] != 16'(B_TRIPLETS) || params[31:24] != 8'(SKEW_CYCLES) || params[7:0] < 8'd8 || params[7:0] > 8'd12)
       fail($sformatf("PARAMS reads 0x%h", params));
 
     case (test_name)
@@ -1129,7 +1258,7 @@ module dts_top_tb;
       "burst": run_burst();
       "backpressure": run_backpressure();
       "abort": run_abort();
-      "latency": run_latency();
+      "latency": run_latency(int'(params[7:0]));
       "reset_compute": run_reset_compute();
       "reset_apb": run_reset_apb();
       "reset_bridge": run_reset_bridge();

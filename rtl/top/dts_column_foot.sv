@@ -25,7 +25,7 @@ module dts_column_foot
   output logic [ROWS-1:0]              seed_credit,
   output logic                         column_valid,
   output logic [SEED_W-1:0]            column_data,
-  input  logic                         column_ready,
+  input  logic                         column_credit,
 
   input  logic [ROWS-1:0]              request_write,
   input  logic                         request_load,
@@ -129,7 +129,7 @@ module dts_column_foot
     .pop          (pop),
     .column_valid (column_valid),
     .column_data  (column_data),
-    .column_ready (column_ready)
+    .column_credit(column_credit)
   );
 
   // configuration register stage

@@ -11,18 +11,23 @@ module dts_column_merge
   output logic [ROWS-1:0]             pop,
   output logic                        column_valid,
   output logic [SEED_W-1:0]           column_data,
-  input  logic                        column_ready
+  input  logic                        column_credit
 );
+
+  localparam int LINK_DEPTH = 4;
 
   logic [1:0] last_row;
   logic [ROWS-1:0] grant;
   logic [1:0] grant_row;
+  logic [2:0] credits;
   logic load;
   logic [TILE_SEED_W-1:0] chosen;
   logic [3:0] sector;
   logic data_clk;
 
-  assign load = !column_valid || column_ready;
+  // the link merge is far away in the band, so it is fed on credits and
+  // only registers cross the distance
+  assign load = (|head_valid) && credits != '0;
 
   // round-robin, the row after the last one served has the highest priority
   always_comb begin
@@ -51,18 +56,20 @@ module dts_column_merge
     if (!rst_n) begin
       last_row <= 2'(ROWS - 1);
       column_valid <= 1'b0;
-    end else if (load) begin
-      column_valid <= |head_valid;
-      if (|head_valid) begin
+      credits <= 3'(LINK_DEPTH);
+    end else begin
+      column_valid <= load;
+      if (load) begin
         last_row <= grant_row;
       end
+      credits <= credits - 3'(load) + 3'(column_credit);
     end
   end
 
   // column register, sector inserted at bits 7:4
   dts_clock_gate u_gate (
     .clk         (clk),
-    .enable      (load && (|head_valid)),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

@@ -70,6 +70,12 @@ module dts_config_hub
   logic overlap_clk;
   logic tile_clk;
   logic response_clk;
+  logic sample_clk;
+  logic [31:0] column_sample [COLUMNS];
+  logic [31:0] global_sample;
+  logic [1:0] sample_column;
+  logic sample_tile;
+  logic sample_mapped;
   logic write_cut;
 
   dts_sync u_request_sync (
@@ -260,23 +266,40 @@ module dts_config_hub
     tile_row <= 2'(tile_index % 4'(ROWS));
   end
 
+  // read samples, taken one step before the response because the column
+  // feet lie across the whole band
+  dts_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (busy && step == 3'd6),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    column_sample <= column_rdata;
+    global_sample <= global_value;
+    sample_column <= column_index;
+    sample_tile <= tile_hit;
+    sample_mapped <= mapped;
+  end
+
   // response, held until the next command
   dts_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (busy && step == 3'd6),
+    .enable      (busy && step == 3'd7),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (!mapped) begin
+    if (!sample_mapped) begin
       response_rdata <= '0;
-    end else if (tile_hit) begin
-      response_rdata <= column_rdata[column_index];
+    end else if (sample_tile) begin
+      response_rdata <= column_sample[sample_column];
     end else begin
-      response_rdata <= global_value;
+      response_rdata <= global_sample;
     end
-    response_error <= !mapped;
+    response_error <= !sample_mapped;
   end
 
 endmodule

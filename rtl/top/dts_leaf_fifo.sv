@@ -1,20 +1,22 @@
 module dts_leaf_fifo
   import dts_pkg::*;
-(
+#(
+  parameter int WIDTH = TILE_SEED_W
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   push,
-  input  logic [TILE_SEED_W-1:0] push_data,
+  input  logic [WIDTH-1:0]       push_data,
   input  logic                   pop,
   output logic                   head_valid,
-  output logic [TILE_SEED_W-1:0] head_data,
+  output logic [WIDTH-1:0]       head_data,
   output logic                   credit
 );
 
   localparam int DEPTH = 4;
 
-  logic [TILE_SEED_W-1:0] entry [DEPTH];
+  logic [WIDTH-1:0] entry [DEPTH];
   logic [DEPTH-1:0] entry_clk;
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
@@ -22,7 +24,7 @@ module dts_leaf_fifo
 
   // entries, with one-hot pointers so the read is a plain and-or
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic [TILE_SEED_W-1:0] stored;
+    logic [WIDTH-1:0] stored;
 
     dts_clock_gate u_gate (
       .clk         (clk),
@@ -62,7 +64,7 @@ module dts_leaf_fifo
   always_comb begin
     head_data = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      head_data = head_data | (entry[e] & {TILE_SEED_W{read_select[e]}});
+      head_data = head_data | (entry[e] & {WIDTH{read_select[e]}});
     end
   end
 

@@ -83,7 +83,7 @@ module dts_top
 
   logic [COLUMNS-1:0] column_valid;
   logic [SEED_W-1:0] column_data [COLUMNS];
-  logic [COLUMNS-1:0] column_ready;
+  logic [COLUMNS-1:0] column_credit;
   logic [1:0] merge_valid;
   logic [SEED_W-1:0] merge_data [2];
   logic [1:0] merge_ready;
@@ -202,7 +202,7 @@ module dts_top
       .seed_credit       (tile_seed_credit[c*ROWS +: ROWS]),
       .column_valid      (column_valid[c]),
       .column_data       (column_data[c]),
-      .column_ready      (column_ready[c]),
+      .column_credit     (column_credit[c]),
       .request_write     (hub_write[c*ROWS +: ROWS]),
       .request_load      (hub_load),
       .request_addr      (hub_addr),
@@ -224,7 +224,7 @@ module dts_top
     .scan_en      (scan_en),
     .column_valid (column_valid[1:0]),
     .column_data  ({column_data[1], column_data[0]}),
-    .column_ready (column_ready[1:0]),
+    .column_credit(column_credit[1:0]),
     .merge_valid  (merge_valid[0]),
     .merge_data   (merge_data[0]),
     .merge_ready  (merge_ready[0])
@@ -248,7 +248,7 @@ module dts_top
     .scan_en      (scan_en),
     .column_valid (column_valid[3:2]),
     .column_data  ({column_data[3], column_data[2]}),
-    .column_ready (column_ready[3:2]),
+    .column_credit(column_credit[3:2]),
     .merge_valid  (merge_valid[1]),
     .merge_data   (merge_data[1]),
     .merge_ready  (merge_ready[1])
