@@ -1,0 +1,115 @@
+CHECKS_DIR := build/checks
+CHECK_THREADS := 2
+CHECK_PYTHON := openroad -python -no_splash -threads $(CHECK_THREADS)
+
+# databases and netlists judged
+# The sign-off run leaves the final netlist and its extracted parasitics of
+# each level under its output folder, and flat timing reads those.
+TILE_FINAL_ODB ?= $(TILE_DIR)/6_final.odb
+TOP_FINAL_ODB ?= $(TOP_DIR)/6_final.odb
+SIGNOFF_OUT ?= build/signoff
+FLAT_TILE_NETLIST ?= $(SIGNOFF_OUT)/dts_tile/layout/final.v
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/dts_top/layout/final.v
+FLAT_TILE_SPEF ?= $(SIGNOFF_OUT)/dts_tile/parasitics/%.spef
+FLAT_TOP_SPEF ?= $(SIGNOFF_OUT)/dts_top/parasitics/%.spef
+FLAT_CLOCKS ?= propagated
+FLAT_SDC ?=
+
+.PHONY: checks check-floorplan-tile check-floorplan-top check-placed-top check-final \
+  check-scan-tile check-scan-top check-reset check-flat check-flat-placed
+
+checks: check-final check-scan-tile check-scan-top check-reset check-flat
+
+# floorplan, flavours and scan chains
+check-floorplan-tile:
+	$(CHECK_PYTHON) checks/floorplan.py dts_tile --floorplan $(TILE_DIR)/2_floorplan.odb \
+	  --placed $(TILE_DIR)/4_1_global_place.odb --synthesized $(TILE_DIR)/1_synth.v \
+	  --settings $(TILE_COMMON) $(TILE_FLOORPLAN) $(TILE_PLACE)
+
+check-floorplan-top:
+	$(CHECK_PYTHON) checks/floorplan.py dts_top --floorplan $(TOP_DIR)/2_floorplan.odb \
+	  --settings $(TOP_COMMON) $(TOP_FLOORPLAN) $(TOP_PLACE)
+
+check-placed-top:
+	$(CHECK_PYTHON) checks/floorplan.py dts_top --floorplan $(TOP_DIR)/2_floorplan.odb \
+	  --placed $(TOP_DIR)/4_place.odb --synthesized $(TOP_DIR)/1_synth.v \
+	  --settings $(TOP_COMMON) $(TOP_FLOORPLAN) $(TOP_PLACE)
+
+# Both levels are judged before the target fails.
+check-final:
+	status=0; \
+	$(CHECK_PYTHON) checks/floorplan.py dts_tile --placed $(TILE_FINAL_ODB) --synthesized $(TILE_DIR)/1_synth.v \
+	  --settings $(TILE_COMMON) $(TILE_FLOORPLAN) $(TILE_PLACE) || status=1; \
+	$(CHECK_PYTHON) checks/floorplan.py dts_top --placed $(TOP_FINAL_ODB) --synthesized $(TOP_DIR)/1_synth.v \
+	  --settings $(TOP_COMMON) $(TOP_FLOORPLAN) $(TOP_PLACE) || status=1; \
+	exit $$status
+
+# scan shift simulation
+$(CHECKS_DIR)/dts_tile/%.v: $(TILE_DIR)/%.odb
+	@mkdir -p $(@D)
+	ODB=$< NETLIST=$@.part $(OPENROAD) -threads $(CHECK_THREADS) checks/write_netlist.tcl > $@.log 2>&1
+	mv $@.part $@
+
+$(CHECKS_DIR)/dts_top/%.v: $(TOP_DIR)/%.odb
+	@mkdir -p $(@D)
+	ODB=$< NETLIST=$@.part $(OPENROAD) -threads $(CHECK_THREADS) checks/write_netlist.tcl > $@.log 2>&1
+	mv $@.part $@
+
+SCAN_TILE_NETLIST ?= $(CHECKS_DIR)/dts_tile/$(basename $(notdir $(TILE_FINAL_ODB))).v
+SCAN_TOP_NETLIST ?= $(CHECKS_DIR)/dts_top/$(basename $(notdir $(TOP_FINAL_ODB))).v
+
+check-scan-tile: $(SCAN_TILE_NETLIST)
+	python3 checks/scan_shift.py $(SCAN_TILE_NETLIST) --top dts_tile --chains TILE_SCAN_CHAINS \
+	  --work $(CHECKS_DIR)/scan_dts_tile
+
+# The tiles are simulated from their own netlist, so the top run shifts every
+# chain of the block.
+check-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
+	python3 checks/scan_shift.py $(SCAN_TOP_NETLIST) --top dts_top --chains SCAN_CHAINS \
+	  --block dts_tile=$(SCAN_TILE_NETLIST) --work $(CHECKS_DIR)/scan_dts_top
+
+# four-state reset simulation
+check-reset:
+	status=0; \
+	python3 checks/reset_sim.py dts_tile --work $(CHECKS_DIR)/reset || status=1; \
+	python3 checks/reset_sim.py dts_top --work $(CHECKS_DIR)/reset || status=1; \
+	exit $$status
+
+# flat timing, one corner and mode a session
+FLAT_RUNS := slow-func slow-shift fast-func fast-shift
+
+check-flat check-flat-placed: | kit
+	@mkdir -p $(CHECKS_DIR)/flat; status=0; \
+	for run in $(FLAT_RUNS); do \
+	  corner=$${run%-*}; mode=$${run#*-}; \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_DIR=$(CHECKS_DIR)/flat FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(FLAT_SDC) \
+	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_TILE_SPEF=$(subst %,$$corner,$(FLAT_TILE_SPEF)) FLAT_TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) \
+	  VT_LIST="$(VT_LIST)" sta -no_splash -exit -threads $(CHECK_THREADS) checks/flat_timing.tcl \
+	    > $(CHECKS_DIR)/flat_$$run.log 2>&1 || status=1; \
+	  grep -E '^(error|note|flat timing)' $(CHECKS_DIR)/flat_$$run.log || status=1; \
+	done; \
+	exit $$status
+
+# Before routing, flat timing runs on the placed levels with estimated wires
+# and ideal clocks. Its figures are then no sign-off result.
+PLACED_STAGE ?= 4_place
+
+check-flat-placed: FLAT_CLOCKS = ideal
+check-flat-placed: FLAT_TILE_NETLIST = $(CHECKS_DIR)/dts_tile/$(PLACED_STAGE).v
+check-flat-placed: FLAT_TOP_NETLIST = $(CHECKS_DIR)/dts_top/$(PLACED_STAGE).v
+check-flat-placed: FLAT_TILE_SPEF = $(CHECKS_DIR)/dts_tile/$(PLACED_STAGE)_%.spef
+check-flat-placed: FLAT_TOP_SPEF = $(CHECKS_DIR)/dts_top/$(PLACED_STAGE)_%.spef
+check-flat-placed: $(foreach level,dts_tile dts_top,$(CHECKS_DIR)/$(level)/$(PLACED_STAGE).v \
+  $(foreach corner,slow fast,$(CHECKS_DIR)/$(level)/$(PLACED_STAGE)_$(corner).spef))
+
+# estimated parasitics of a placed level, for flat timing before routing
+$(CHECKS_DIR)/dts_tile/%_slow.spef $(CHECKS_DIR)/dts_tile/%_fast.spef: $(TILE_DIR)/%.odb | kit
+	@mkdir -p $(@D)
+	ODB=$< SPEF=$(CHECKS_DIR)/dts_tile/$*.spef LEVEL_DIR=$(CHECKS_DIR)/dts_tile THREADS=$(CHECK_THREADS) VT_LIST="$(VT_LIST)" \
+	  $(OPENROAD) checks/estimate_spef.tcl > $(CHECKS_DIR)/dts_tile/$*_spef.log 2>&1
+
+$(CHECKS_DIR)/dts_top/%_slow.spef $(CHECKS_DIR)/dts_top/%_fast.spef: $(TOP_DIR)/%.odb | kit
+	@mkdir -p $(@D)
+	ODB=$< SPEF=$(CHECKS_DIR)/dts_top/$*.spef LEVEL_DIR=$(CHECKS_DIR)/dts_top THREADS=$(CHECK_THREADS) VT_LIST="$(VT_LIST)" \
+	  $(OPENROAD) checks/estimate_spef.tcl > $(CHECKS_DIR)/dts_top/$*_spef.log 2>&1
