@@ -16,6 +16,7 @@
       "+test=tile_config",
       "+test=tile_abort",
       "+test=tile_drop",
+      "+test=tile_cut_tail",
       "+test=tile_freeze"
     ]
   },

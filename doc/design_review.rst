@@ -123,5 +123,7 @@ and are kept up to date in the run table of ``runs/``.
      - medium
      - The cuts in force at an event's enumeration start travel with every
        triplet of that event to the cut stage.
-     - ``dts_top_tb +test=config`` and ``dts_tile_tb +test=tile_config``,
-       with cut writes between closely spaced events.
+     - ``dts_tile_tb +test=tile_cut_tail``: the next event's enumeration
+       starts while the last eight triplets of the previous one are in the
+       calculator, three of which only the old cut keeps (passes). Also
+       ``dts_top_tb +test=config`` and ``dts_tile_tb +test=tile_config``.

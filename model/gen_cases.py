@@ -1176,6 +1176,47 @@ def case_tile_drop(depth):
     return case, [f"drops {tile.drops}", f"cuts {cuts}"]
 
 
+def case_tile_cut_tail(depth):
+    rng = random.Random(2006)
+    sector = 6
+    windows = [physics_window(index) for index in range(32)]
+    used = set()
+    first = barrel(dense_event(rng, sector, windows, depth, used))
+    second = barrel(dense_event(rng, sector, windows, depth, used))
+
+    # the second event is closed long before the first one ends, so its
+    # enumeration starts while the first event's last triplets are still in
+    # the calculator
+    stream = TileStream()
+    stream.open(0, 0, 0)
+    stream.spread(rng, 3, 40, 0, first)
+    stream.open(60, 1, 1)
+    stream.close(62, 0)
+    stream.spread(rng, 63, 100, 1, second)
+    stream.close(120, 1)
+    stream.open(2400, 0, 2)
+
+    cfg = [(n, index, windows[index]) for n, index in enumerate(sorted(used))]
+    case = TileCase("tile_cut_tail", stream.lines(), cfg, 2, depth)
+    curvature, impact = tune_tile_cuts(case, 0.50)
+    tight = curvature // 16
+    case.cfg = case.cfg + [(300, model.CFG_CUT_CURVATURE, tight)]
+
+    tile = run_tile_case(case)
+    leading = tile.events[0]
+    inner, middle, outer = leading.buffers
+    tail = []
+    for i, j, k in leading.triplets[-8:]:
+        fit = model.fit_triplet(inner[i], middle[j], outer[k])
+        if model.passes_cuts(fit, curvature, impact) and not model.passes_cuts(fit, tight, impact):
+            tail.append((i, j, k))
+    if len(tail) < 3:
+        raise AssertionError("tile_cut_tail: too few of the last eight triplets tell the two cuts apart")
+    if leading.config.cut_curvature != curvature or tile.events[1].config.cut_curvature != tight:
+        raise AssertionError("tile_cut_tail: the cut write does not fall between the two enumeration starts")
+    return case, [f"sector {sector}", f"{len(tail)} of the last 8 triplets of event 0 are kept only with the old cut"]
+
+
 TOP_CASES = {
     "workload": case_workload,
     "burst": case_burst,
@@ -1192,6 +1233,7 @@ TILE_CASES = {
     "tile_config": case_tile_config,
     "tile_abort": case_tile_abort,
     "tile_drop": case_tile_drop,
+    "tile_cut_tail": case_tile_cut_tail,
 }
 
 
