@@ -69,6 +69,56 @@ tile-place: tile-gpl
 	  --set $(TILE_COMMON) $(TILE_PLACE) \
 	  -- $(OPENROAD) flow/tile/place.tcl
 
+# clock tree, routing and finish
+.PHONY: tile-cts tile-grt tile-route tile-final
+
+tile-cts: tile-place
+	$(STAGE) $(TILE_DIR) 5_cts --outputs 5_cts.odb \
+	  --inputs $(TILE_DIR)/4_place.odb $(TILE_SDC) flow/tile/cts.tcl $(COMMON_TCL) \
+	  --set $(TILE_COMMON) $(TILE_CTS) \
+	  -- $(OPENROAD) flow/tile/cts.tcl
+
+tile-grt: tile-cts
+	$(STAGE) $(TILE_DIR) 6_1_global_route --outputs 6_1_global_route.odb \
+	  --inputs $(TILE_DIR)/5_cts.odb $(TILE_SDC) flow/tile/global_route.tcl $(COMMON_TCL) \
+	  --set $(TILE_COMMON) $(TILE_ROUTE) \
+	  -- $(OPENROAD) flow/tile/global_route.tcl
+
+tile-route: tile-grt
+	$(STAGE) $(TILE_DIR) 6_route --outputs 6_route.odb 6_route.spef \
+	  --inputs $(TILE_DIR)/6_1_global_route.odb $(TILE_SDC) flow/tile/route.tcl $(COMMON_TCL) \
+	  --set $(TILE_COMMON) $(TILE_ROUTE) \
+	  -- $(OPENROAD) flow/tile/route.tcl
+
+tile-final: tile-route
+	$(STAGE) $(TILE_DIR) 6_final --outputs 6_final.odb 6_final.def 6_final.v 6_final.spef \
+	  --inputs $(TILE_DIR)/6_route.odb $(TILE_SDC) flow/tile/finish.tcl $(COMMON_TCL) \
+	  --set $(TILE_COMMON) $(TILE_FINISH) \
+	  -- $(OPENROAD) flow/tile/finish.tcl
+	$(STAGE) $(TILE_DIR) 6_gds --outputs 6_final.gds \
+	  --inputs $(TILE_DIR)/6_final.def flow/common/gds.py $(TILE_GDS_LEFS) $(TILE_GDS_LIBS) \
+	  -- $(PYTHON_EXE) flow/common/gds.py --def $(TILE_DIR)/6_final.def --top dts_tile \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TILE_GDS_LEFS) --gds $(TILE_GDS_LIBS) \
+	  --out $(TILE_DIR)/6_final.gds
+
+# views
+tile_view_after_4_place := tile-place
+tile_view_after_5_cts := tile-cts
+tile_view_after_6_final := tile-final
+TILE_VIEW_ODB := $(TILE_DIR)/$(TILE_VIEW_SOURCE).odb
+
+.PHONY: tile-views
+
+tile-views: $(tile_view_after_$(TILE_VIEW_SOURCE))
+	$(STAGE) $(TILE_DIR) views_slow --outputs dts_tile_slow.lib dts_tile.lef \
+	  --inputs $(TILE_VIEW_ODB) $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).spef) $(TILE_SDC) flow/tile/views.tcl $(COMMON_TCL) \
+	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=slow \
+	  -- $(OPENROAD) flow/tile/views.tcl
+	$(STAGE) $(TILE_DIR) views_fast --outputs dts_tile_fast.lib \
+	  --inputs $(TILE_VIEW_ODB) $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).spef) $(TILE_SDC) flow/tile/views.tcl $(COMMON_TCL) \
+	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=fast \
+	  -- $(OPENROAD) flow/tile/views.tcl
+
 tile-clean:
 	rm -rf $(TILE_DIR)
 
@@ -80,11 +130,13 @@ tile-clean:
 SIGNOFF_JOBS ?= 5
 CI_DIR := build/ci
 
-.PHONY: ci test model-test function-tile function-top early-tile early-top
+.PHONY: ci test model-test function-tile function-top early-tile early-top ci-floorplan
 
 test: ci
 
-ci: model-test function-tile function-top early-tile early-top
+# .ci/run calls this with -j3, so the two function runs and the flow go
+# side by side at about 14 threads in all.
+ci: model-test function-tile function-top early-tile early-top ci-floorplan check-reset
 
 model-test:
 	python3 -m pytest model -q -p no:cacheprovider
@@ -100,3 +152,12 @@ early-tile: tile-gpl
 
 early-top: top-synth
 	signoff run signoff/dts_top.toml --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/dts_top_early
+
+# The top floorplan needs the tile's abstract, taken from its placement here.
+ci-floorplan: tile-gpl
+	$(MAKE) check-floorplan-tile
+	$(MAKE) TILE_VIEW_SOURCE=4_place tile-views
+	$(MAKE) TILE_VIEW_SOURCE=4_place top-floorplan
+	$(MAKE) check-floorplan-top
+
+include checks/checks.mk

@@ -62,7 +62,7 @@ as the seed outputs.
      - ``clk``
      - 4.5 ns, 0, cut
      - 4.5 ns, 0
-   * - ``scan_in[319]``, ``scan_out[319]``
+   * - ``scan_in[327]``, ``scan_out[327]``
      - ``pclk``
      - 4.5 ns, 0, cut
      - 4.5 ns, 0
@@ -74,7 +74,7 @@ as the seed outputs.
 The tester drives and samples the scan pins with the same 4.5 ns budget in
 both modes. In the functional mode the paths from and to them are then cut,
 because the chains carry no functional data while ``scan_en`` is low. The
-flops of the bridge's ``pclk`` side form scan chain 319, so that pair of
+flops of the bridge's ``pclk`` side form scan chain 327, so that pair of
 ports is timed on ``pclk``. Every other chain must stay on ``clk``.
 
 Tile ports

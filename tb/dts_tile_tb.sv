@@ -277,7 +277,7 @@ module dts_tile_tb;
     end
   endtask
 
-  // counters clear on a write, TRIPLETS_LAST ignores one, every window entry reads back
+  // counters clear on a write, TRIPLETS_LAST ignores one, window entries read back distinct values
   task automatic check_registers();
     logic [31:0] data;
     logic [31:0] last;
@@ -302,6 +302,15 @@ module dts_tile_tb;
       cfg_read(6'(n), data);
       if (data !== pattern[n])
         fail($sformatf("WINDOW[%0d] reads 0x%h, written 0x%h", n, data, pattern[n]));
+    end
+
+    // the complement of the reset value, so that with the reset check every bit takes both values
+    for (int n = 0; n < 32; n++)
+      cfg_write_word(6'(n), ~WINDOW_RESET);
+    for (int n = 0; n < 32; n++) begin
+      cfg_read(6'(n), data);
+      if (data !== ~WINDOW_RESET)
+        fail($sformatf("WINDOW[%0d] reads 0x%h, written 0x%h", n, data, ~WINDOW_RESET));
     end
   endtask
 
@@ -374,6 +383,136 @@ module dts_tile_tb;
     return busiest;
   endfunction
 
+  // events of the testbench's own, with stubs around the edges of distinct windows in all 32
+  // entries. Every stub has one radius, so no seed is kept, and TRIPLETS_LAST after each event
+  // must equal the triplets that pass both windows.
+  localparam int WINDOW_EVENTS = 16;
+  localparam int WINDOW_SPACING = 300;
+  localparam int INNER_STUBS = 4;
+  localparam int OUTER_STUBS = 6;
+
+  int window_expect [0:WINDOW_EVENTS-1];
+
+  function automatic logic [38:0] tile_stub(input int layer, input int bank, input int phi, input int bend);
+    logic [38:0] word;
+    word = '0;
+    word[6:0] = 7'd50;
+    word[20:7] = 14'(phi);
+    word[35:29] = 7'(bend);
+    word[37:36] = 2'(layer);
+    word[38] = 1'(bank);
+    return word;
+  endfunction
+
+  task automatic build_window_events();
+    int pair_lo [0:31];
+    int pair_hi [0:31];
+    int third_half [0:31];
+    int inner_phi [0:INNER_STUBS-1];
+    int inner_entry [0:INNER_STUBS-1];
+    int middle_phi [0:OUTER_STUBS-1];
+    int outer_phi [0:OUTER_STUBS-1];
+    int offset;
+    int cycle;
+    int link;
+    int bank;
+    int sum;
+    int count;
+
+    for (int n = 0; n < 32; n++) begin
+      pair_lo[n] = -int'(random_next() % 600);
+      pair_hi[n] = int'(random_next() % 600);
+      third_half[n] = int'(random_next() % 200);
+      cfg_lines[n] = {32'd0, 2'b00, 6'(n), 8'(third_half[n]), 12'(pair_hi[n]), 12'(pair_lo[n])};
+    end
+    write_count = 32;
+    line_count = WINDOW_EVENTS * WINDOW_SPACING;
+    for (int c = 0; c < line_count; c++)
+      input_lines[c] = '0;
+
+    for (int e = 0; e < WINDOW_EVENTS; e++) begin
+      bank = e % 2;
+      cycle = e * WINDOW_SPACING;
+      input_lines[cycle][160] = 1'b1;
+      input_lines[cycle][161] = 1'(bank);
+      input_lines[cycle][165:162] = 4'(e);
+
+      // middle stubs at the pair window edges of the first inner stub, outer ones at the third window edges
+      for (int i = 0; i < INNER_STUBS; i++) begin
+        inner_entry[i] = (INNER_STUBS * e + i) % 32;
+        inner_phi[i] = int'(random_next() % 2000) - 1000 + (i == 0 ? 0 : int'(random_next() % 7) - 3);
+      end
+      for (int i = 1; i < INNER_STUBS; i++)
+        inner_phi[i] = inner_phi[0] + int'(random_next() % 9) - 4;
+      for (int j = 0; j < OUTER_STUBS; j++) begin
+        offset = j % 2 == 0 ? pair_lo[inner_entry[0]] : pair_hi[inner_entry[0]];
+        middle_phi[j] = inner_phi[0] + offset + int'(random_next() % 3) - 1;
+      end
+      for (int k = 0; k < OUTER_STUBS; k++) begin
+        offset = third_half[inner_entry[0]] * (k % 2 == 0 ? 1 : -1) + int'(random_next() % 3) - 1;
+        outer_phi[k] = 2 * middle_phi[k] - inner_phi[0] + offset;
+      end
+
+      link = 0;
+      cycle++;
+      for (int i = 0; i < INNER_STUBS; i++) begin
+        input_lines[cycle][156 + link] = 1'b1;
+        input_lines[cycle][39*link +: 39] = tile_stub(0, bank, inner_phi[i], inner_entry[i] * 4 + int'(random_next() % 4));
+        link = (link + 1) % 4;
+        cycle++;
+      end
+      for (int j = 0; j < OUTER_STUBS; j++) begin
+        input_lines[cycle][156 + link] = 1'b1;
+        input_lines[cycle][39*link +: 39] = tile_stub(1, bank, middle_phi[j], 0);
+        link = (link + 1) % 4;
+        cycle++;
+      end
+      for (int k = 0; k < OUTER_STUBS; k++) begin
+        input_lines[cycle][156 + link] = 1'b1;
+        input_lines[cycle][39*link +: 39] = tile_stub(2, bank, outer_phi[k], 0);
+        link = (link + 1) % 4;
+        cycle++;
+      end
+      input_lines[cycle + 4][166] = 1'b1;
+      input_lines[cycle + 4][167] = 1'(bank);
+
+      count = 0;
+      for (int i = 0; i < INNER_STUBS; i++)
+        for (int j = 0; j < OUTER_STUBS; j++)
+          for (int k = 0; k < OUTER_STUBS; k++) begin
+            sum = outer_phi[k] + inner_phi[i] - 2 * middle_phi[j];
+            if (middle_phi[j] - inner_phi[i] >= pair_lo[inner_entry[i]] && middle_phi[j] - inner_phi[i] <= pair_hi[inner_entry[i]]
+                && sum <= third_half[inner_entry[i]] && -sum <= third_half[inner_entry[i]])
+              count++;
+          end
+      window_expect[e] = count;
+    end
+
+    seed_total = 0;
+    prefix_event = -1;
+    meta[6] = 32'hFFFF_FFFF;
+    counter_expect = '{0, 0, 0, 0, 0, window_expect[WINDOW_EVENTS - 1]};
+    $display("own window events: %0d triplets in the last", window_expect[WINDOW_EVENTS - 1]);
+  endtask
+
+  task automatic check_window_events();
+    logic [31:0] data;
+    int least;
+    least = 32'hFFFF;
+    for (int e = 0; e < WINDOW_EVENTS; e++) begin
+      while (cycle_now < e * WINDOW_SPACING + WINDOW_SPACING - 10)
+        @(posedge clk);
+      cfg_read(CFG_TRIPLETS_LAST, data);
+      if (data !== 32'(window_expect[e]))
+        fail($sformatf("own window event %0d: TRIPLETS_LAST reads %0d, %0d triplets pass the windows", e, data, window_expect[e]));
+      if (window_expect[e] < least)
+        least = window_expect[e];
+    end
+    cfg_read(CFG_TRIPLETS_MIN, data);
+    if (data !== 32'(least))
+      fail($sformatf("TRIPLETS_MIN reads %0d after the own window events, expected %0d", data, least));
+  endtask
+
   longint watchdog_cycles = 100000;
   longint clk_count = 0;
 
@@ -396,8 +535,12 @@ module dts_tile_tb;
     if ($value$plusargs("seed=%d", seed_value))
       random_state = random_state ^ seed_value;
     case_name = (test_name == "tile_freeze" || test_name == "tile_reset") ? "tile_config" : test_name;
-    load_case(case_name);
-    scan_case();
+    if (test_name == "tile_windows")
+      build_window_events();
+    else begin
+      load_case(case_name);
+      scan_case();
+    end
     watchdog_cycles = 20000 + 3 * longint'(line_count);
 
     // reset as long as the shortest one at the top, 4 pclk periods
@@ -427,6 +570,9 @@ module dts_tile_tb;
       reset_tile(RESET_CYCLES, 1'b1);
       start_case();
     end
+
+    if (test_name == "tile_windows")
+      check_window_events();
 
     finish_case();
 

@@ -65,8 +65,8 @@ module dts_top_tb;
   logic apb_pready;
   logic apb_pslverr;
   logic scan_en;
-  logic [319:0] scan_in;
-  logic [319:0] scan_out;
+  logic [327:0] scan_in;
+  logic [327:0] scan_out;
 
   dts_top dut (
     .clk(clk),
@@ -936,23 +936,23 @@ module dts_top_tb;
       if (latency > FIRST_SEED_BOUND)
         fail($sformatf("first seed %0d cycles after the closing event start, beyond %0d from the path bounds", latency, FIRST_SEED_BOUND));
     end
-    run_drop_event(depth);
+    run_drop_event(depth, int'(OVERLAP_RESET));
+    run_drop_event(depth, 341);
   endtask
 
   // an event of the testbench's own that fills every tile. Each sector gets STUB_DEPTH stubs in L2
   // and STUB_DEPTH + 2 and + 3 in L3 and L4, all at one radius and phi in the middle of the sector,
   // so every tile drops, stops at the budget and keeps nothing for want of a valid geometry. L2
   // stubs on both sides of every edge follow on all four links, and as the L2 banks are full, the
-  // L2 drops of each tile count the stubs routed to it.
+  // L2 drops of each tile count the stubs routed to it. It is run at two overlap widths.
   function automatic int sector_edge(input int sector);
     return sector * 16384 / 12;
   endfunction
 
-  task automatic run_drop_event(input int depth);
+  task automatic run_drop_event(input int depth, input int overlap);
     int line;
     int link;
     int edge_count;
-    int overlap;
     int edge_offsets [0:5];
     int routed [0:SECTORS-1];
     int positions [0:71];
@@ -961,6 +961,8 @@ module dts_top_tb;
 
     reset_pulse(1'b1, 1'b0, 1'b0, 1'b0);
     settle_after_reset();
+    if (overlap != int'(OVERLAP_RESET))
+      apb_write(ADDR_OVERLAP, 32'(overlap));
     line_count = 2 * HALF_PERIOD_CYCLES;
     for (int c = 0; c < line_count; c++)
       stub_lines[c] = '0;
@@ -985,7 +987,6 @@ module dts_top_tb;
         end
 
     // positions around every inner edge and the ends of the nonant, each on all links
-    overlap = int'(OVERLAP_RESET);
     edge_offsets = '{-overlap - 1, -overlap, -1, 0, overlap - 1, overlap};
     edge_count = 0;
     for (int e = 1; e < SECTORS; e++)
@@ -1023,7 +1024,7 @@ module dts_top_tb;
     end
     for (int sector = 0; sector < SECTORS; sector++)
       seed_count[sector] = 0;
-    $display("own event: %0d stub cycles, closed in cycle %0d", line + 1, line_count - 1);
+    $display("own event with W %0d: %0d stub cycles, closed in cycle %0d", overlap, line + 1, line_count - 1);
 
     start_traffic();
     wait_cycle(line_count + B_TRIPLETS + 100);

@@ -31,12 +31,59 @@ proc check_supplies {{legal 1}} {
   }
 }
 
+# An endpoint that is fed only from inputs named in EXCEPTED_INPUTS (ports
+# whose paths the SDC cuts or bounds with a written reason) is left untimed on
+# purpose, so it is not counted as unconstrained. Anything else fails.
 proc check_constraints {} {
   utl::redirectStringBegin
   check_setup -verbose
   set text [string trim [utl::redirectStringEnd]]
-  if {$text ne ""} {
-    puts $text
+  if {$text eq ""} {
+    return
+  }
+  set excepted {}
+  if {[info exists ::env(EXCEPTED_INPUTS)]} {
+    set excepted $::env(EXCEPTED_INPUTS)
+  }
+  set remaining {}
+  set in_endpoints 0
+  foreach line [split $text \n] {
+    if {[regexp {unconstrained endpoints} $line]} {
+      set in_endpoints 1
+      continue
+    }
+    if {$in_endpoints && [regexp {^\s+(\S+)$} $line -> name]} {
+      set pins [get_pins -quiet $name]
+      if {[llength $pins] == 0} {
+        set pins [get_ports -quiet $name]
+      }
+      set sources [all_fanin -to $pins -startpoints_only]
+      set allowed [expr {[llength $excepted] > 0 && [llength $sources] > 0}]
+      foreach source $sources {
+        set source_name [get_full_name $source]
+        if {[llength [get_ports -quiet $source_name]] == 0} {
+          set allowed 0
+        }
+        set matched 0
+        foreach pattern $excepted {
+          if {[string match $pattern $source_name]} {
+            set matched 1
+          }
+        }
+        if {!$matched} {
+          set allowed 0
+        }
+      }
+      if {!$allowed} {
+        lappend remaining $line
+      }
+      continue
+    }
+    set in_endpoints 0
+    lappend remaining $line
+  }
+  if {[llength $remaining] > 0} {
+    puts [join $remaining \n]
     error "check_setup is not clean"
   }
 }

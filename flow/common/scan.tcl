@@ -141,7 +141,9 @@ proc scan_stitch {chains max_length} {
   foreach {clock flops} $domains {
     incr domain_index
     if {$domain_index < $domain_count} {
-      set count [expr {max(1, round(double([llength $flops]) / $total * [llength $chains]))}]
+      # leave at least one chain for each domain still to come
+      set spare [expr {[llength $chains] - $next - ($domain_count - $domain_index)}]
+      set count [expr {min(max(1, round(double([llength $flops]) / $total * [llength $chains])), $spare)}]
     } else {
       set count [expr {[llength $chains] - $next}]
     }
@@ -163,6 +165,19 @@ proc scan_stitch {chains max_length} {
       set north [lsort -real -index 2 [lrange $strip 0 [expr {$half - 1}]]]
       set south [lsort -real -decreasing -index 2 [lrange $strip $half end]]
       set order [lmap entry [concat $north $south] {lindex $entry 0}]
+
+      # a synchronizer's first stage goes to the head of its chain, so that no
+      # chain ends on one and shifts an unsynchronized value out
+      set first_stages {}
+      set others {}
+      foreach flop $order {
+        if {[regexp {_sync/stage1} [$flop getName]]} {
+          lappend first_stages $flop
+        } else {
+          lappend others $flop
+        }
+      }
+      set order [concat $first_stages $others]
 
       set previous [port_inner_net scan_in\[$chain\]]
       foreach flop $order {

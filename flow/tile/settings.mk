@@ -23,3 +23,25 @@ TILE_PDN := STRAP_PITCH=10.8 STRAP_OFFSET=2.7
 # placement
 TILE_PLACE := PLACE_DENSITY=0.68 SCAN_MAX_LENGTH=400 \
   PLACE_GUIDES="u_seed_pipeline* 0.5 1"
+
+# clock tree
+# The hold margin covers the 4 to 6 ps by which hold inside the tile reads
+# worse in flat timing at the top.
+TILE_CTS := CTS_BUFFERS=BUFx12 CTS_ROOT_BUFFER=BUFx16f CTS_DELAY_BUFFER=BUFx2 CTS_GATE_TOLERANCE=6 \
+  SETUP_MARGIN=10 HOLD_MARGIN=10
+
+# routing
+# Global routing keeps LAYER_ADJUSTMENT on every layer, and the detailed
+# router gets eight threads.
+TILE_ROUTE := SETUP_MARGIN=10 HOLD_MARGIN=10 THREADS=8
+
+# finish
+TILE_FINISH := FILL_CELLS="FILLER FILLERxp5"
+PYTHON_EXE ?= python3
+TILE_VT_TAGS := $(subst SLVT,SL,$(subst RVT,R,$(subst LVT,L,$(VT_LIST))))
+TILE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(TILE_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+TILE_GDS_LIBS := $(foreach tag,$(TILE_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# timing views and abstract, also from 4_place or 5_cts for an early start of the top
+TILE_VIEW_SOURCE ?= 6_final

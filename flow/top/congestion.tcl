@@ -4,8 +4,10 @@ load_top_checkpoint $level_dir/4_place.odb
 set block [ord::get_db_block]
 
 # global route estimate
-# Congestion is allowed here, because the overflow is the figure to record.
-global_route -allow_congestion -congestion_report_file $level_dir/reports/4_congestion.rpt
+# Congestion is allowed here, because the overflow is the figure to record. The
+# clock and scan enable nets, still without their trees, are left out.
+global_route -allow_congestion -skip_large_fanout_nets 1000 \
+  -congestion_report_file $level_dir/reports/4_congestion.rpt
 
 # centre line on M6
 # A net crosses the centre line on M6 when one of its M6 guides spans it. The

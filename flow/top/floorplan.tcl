@@ -64,8 +64,9 @@ set die_width [snap_up [expr {2 * $edge + 4 * $column_pitch - ($column_pitch - $
 
 # band blocks
 # Each block instantiated in dts_top keeps its instance name as the prefix of its cells.
-# The column feet go under their own column, the router, bridge and reset in the
-# west half by the stub and APB pins, and the link merges in the east half by the seed pins.
+# The column feet go under their own column, the router, bridge, hub and reset in the
+# west half by the stub and APB pins, and the link merges and seed skid buffers in the
+# east half by the seed pins. Cells of dts_top itself count to the west half.
 set band_plan {
   {^g_column\\\[(\d)\\\]\.u_foot$} column
   {^u_router$} west

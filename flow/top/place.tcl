@@ -5,8 +5,12 @@ estimate_parasitics -placement
 
 # electrical repair
 # The column buses run from the band over up to two tiles, so their repeaters
-# go into the channels and the band.
+# go into the channels and the band. scan_en is held at 0 in the functional
+# constraints, which would leave its 12,000 loads on the port buffer, so the
+# case is lifted while repair runs.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # band repeaters
 # The legalizer keeps cells that belong to no group out of the band regions,
@@ -110,7 +114,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set class [area_class [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  dict set cell_area $class [expr {[dict get $cell_area $class] + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+  dict set cell_area $class [expr {[dict get $cell_area $class] + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
   dict incr cell_count $class
 }
 set fh [open $level_dir/reports/4_place_areas.rpt w]

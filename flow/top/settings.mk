@@ -25,4 +25,7 @@ TOP_PDN := TOP_HALO=1.08 TOP_M5_PITCH=10.8 TOP_M6_WIDTH=0.288 TOP_M6_PITCH=10.8 
   TOP_M7_WIDTH=0.288 TOP_M7_PITCH=10.8 TOP_M8_WIDTH=1.6 TOP_M9_WIDTH=1.6 TOP_MESH_PITCH=21.6
 
 # placement
-TOP_PLACE := PLACE_DENSITY=0.75 TOP_MAX_DISPLACEMENT="80 60" TOP_SCAN_FIRST=288 TOP_SCAN_CHAINS=32 SCAN_MAX_LENGTH=400
+# The SDC cuts the scan inputs in the functional mode and bounds the two
+# asynchronous resets with set_max_delay, so endpoints fed only from them are
+# untimed on purpose.
+TOP_PLACE := EXCEPTED_INPUTS="scan_in* rst_n presetn" PLACE_DENSITY=0.75 TOP_MAX_DISPLACEMENT="80 60" TOP_SCAN_FIRST=288 TOP_SCAN_CHAINS=40 SCAN_MAX_LENGTH=400

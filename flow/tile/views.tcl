@@ -1,0 +1,46 @@
+source flow/common/setup.tcl
+
+# Each corner is written in a session of its own. With both corners loaded,
+# write_timing_model gives the fast view the slow clock-to-output, which would
+# hide hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set source $::env(VIEW_SOURCE)
+set stage [file rootname [file tail $source]]
+
+read_db $source
+foreach lib [kit_liberty [dict get $kit_corners $corner] $::env(VT_LIST)] {
+  read_liberty $lib
+}
+source $kit_platform/liberty_suppressions.tcl
+
+# The clock is propagated from stage 5 on, where the tree exists. The SDC
+# leaves the driving cell off the clock port for abstract views.
+set ::abstract_view 1
+set ::clock_tree_built [expr {[string index $stage 0] >= 5}]
+set spef [file rootname $source].spef
+if {[file exists $spef]} {
+  read_spef $spef
+  read_constraints $::env(SDC_FILE)
+  set_analysis
+} else {
+  read_constraints $::env(SDC_FILE)
+  set_analysis
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name dts_tile_$corner -cell_name $::env(DESIGN) \
+  $level_dir/$::env(DESIGN)_$corner.lib
+
+# timing arcs of the view
+set fh [open $level_dir/reports/views_$corner.rpt w]
+puts $fh "source $stage"
+puts $fh "clock propagated $::clock_tree_built"
+puts $fh "parasitics [expr {[file exists $spef] ? {extracted} : {estimated from placement}}]"
+puts $fh [format "setup_ps %.1f" [sta::worst_slack -max]]
+puts $fh [format "hold_ps %.1f" [sta::worst_slack -min]]
+close $fh
+
+# abstract, written with the slow view
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $level_dir/$::env(DESIGN).lef
+}
