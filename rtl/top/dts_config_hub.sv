@@ -276,7 +276,9 @@ module dts_config_hub
   );
 
   always_ff @(posedge sample_clk) begin
-    column_sample <= column_rdata;
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_sample[c] <= column_rdata[c];
+    end
     global_sample <= global_value;
     sample_column <= column_index;
     sample_tile <= tile_hit;
