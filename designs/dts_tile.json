@@ -17,7 +17,9 @@
       "+test=tile_abort",
       "+test=tile_drop",
       "+test=tile_cut_tail",
-      "+test=tile_freeze"
+      "+test=tile_freeze",
+      "+test=tile_reset",
+      "+test=tile_windows"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,7 +57,7 @@ proc check_constraints {} {
       if {[llength $pins] == 0} {
         set pins [get_ports -quiet $name]
       }
-      set sources [all_fanin -to $pins -startpoints_only]
+      set sources [get_fanin -to $pins -startpoints_only -flat]
       set allowed [expr {[llength $excepted] > 0 && [llength $sources] > 0}]
       foreach source $sources {
         set source_name [get_full_name $source]
