@@ -48,7 +48,7 @@ proc check_constraints {} {
   set remaining {}
   set in_endpoints 0
   foreach line [split $text \n] {
-    if {[regexp {unconstrained endpoints} $line]} {
+    if {[regexp {unconstrained endpoints|missing set_input_delay} $line]} {
       set in_endpoints 1
       continue
     }
@@ -56,8 +56,10 @@ proc check_constraints {} {
       set pins [get_pins -quiet $name]
       if {[llength $pins] == 0} {
         set pins [get_ports -quiet $name]
+        set sources $pins
+      } else {
+        set sources [get_fanin -to $pins -startpoints_only -flat]
       }
-      set sources [get_fanin -to $pins -startpoints_only -flat]
       set allowed [expr {[llength $excepted] > 0 && [llength $sources] > 0}]
       foreach source $sources {
         set source_name [get_full_name $source]
