@@ -89,7 +89,9 @@ and are kept up to date in the run table of ``runs/``.
      - Each column foot sits under its own column, the router by the stub
        pins and the link merges by the seed pins, so about 570 nets cross.
      - The top's global route congestion report, with the centre-line M6
-       usage recorded in ``runs/``.
+       usage recorded in ``runs/``. A three-iteration estimate of run T2
+       shows 297 nets on M6 across the centre line (6% of its tracks). The
+       routed figure is still open.
    * - R9
      - The ``cells`` limit allows a tile far larger than the planned
        outline.

@@ -34,3 +34,39 @@ Commits name the state of the repository that the run was made from.
      - 52,966
      - 7,699 (scan)
      - tile_trial.rst
+   * - T2
+     - dts_top
+     - 49a8da3
+     - detailed placement (stage by stage)
+     - -246.7
+     - -15,526.6
+     - +11.8 (ideal clock)
+     - 9,748 (3-iteration estimate)
+     - not routed
+     - 52,048
+     - 5,537 (own logic, synthesis)
+     - top_trial.rst
+   * - T4
+     - dts_tile
+     - 10d6011
+     - clock tree, global route
+     - +11.4
+     - 0
+     - +9.0
+     - 0
+     - detailed route running
+     - 61,772
+     - 7,699 (scan)
+     - tile_backend.rst
+   * - T3
+     - dts_top
+     - 937514d
+     - detailed placement
+     - -430.6
+     - -17,269.2
+     - +0.1 (ideal clock)
+     - not routed
+     - not routed
+     - 58,915
+     - 7,651 (own logic with scan, placed)
+     - top_trial.rst

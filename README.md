@@ -13,24 +13,37 @@ logic.
 
 ![dts_tile after detailed placement](runs/dts_tile_place.png)
 
+![dts_top after detailed placement](runs/dts_top_place.png)
+
 ## Status
 
 The RTL, the reference model, both testbenches, the constraints and the
-flow through detailed placement exist at full size. Neither level is routed
-or signed off yet. Figures below name the run in `runs/runs.rst` and the
-commit they come from.
+flow exist at full size. The tile has been taken through clock tree
+synthesis and global routing and is in detailed routing. The top has been
+placed but misses its timing target. Neither level has had a whole
+sign-off run, so nothing is signed off. Figures name their run in
+`runs/runs.rst` and the commit they come from.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| compute clock | 924 ps (1.082 GHz) | tile +51.6 ps slack at SS after detailed placement, ideal clock | T1, 0edb036 |
-| triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | bench, 74807c2 |
-| seeds against the model | bit-exact | every seed of 12 top runs and 9 tile runs matched | bench, 74807c2 |
+| compute clock, tile | 924 ps (1.082 GHz) at SS | +11.4 ps setup, +9.0 ps hold (FF) after clock tree and global route | T4, 10d6011 |
+| compute clock, top | 924 ps at SS | -430.6 ps after detailed placement, worst paths in the reset distribution (open) | T3, 937514d |
+| triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 5bbdcf4 |
+| seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 5bbdcf4 |
 | stub pin to tile buffer | at most 6 cycles | 5 | design |
-| tile seed register to seed pin | at most 6 cycles | 4 | design |
+| tile seed register to seed pin | at most 6 cycles | 5 | design |
+| mutants | 26 of 30 and 14 of 20 | tile passes; top 25 of 30 (open) | CI run, 5bbdcf4 |
 | tile size | 24,000 cells planned | 53,278 cells, 7,097 um2 at STUB_DEPTH 8 | T1 |
-| tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um, 56.8% placed | T1 |
-| SLVT share | at most 32% per level | tile 17.6% | T1 |
-| sign-off | SIGNOFF PASS at both levels | not run yet | |
+| tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1 |
+| top die | channels at most 12 um | 591.4 x 362.6 um, channels 11.66 and 11.88 um | T3 |
+| SLVT share | at most 32% per level | tile 15.1%, top 12.8% | T4, T3 |
+| M6 and M7 straps | at most 10% of tracks | 8.0% and 7.8% | T2 |
+| sign-off | SIGNOFF PASS at both levels | not run | |
+
+Open items are listed in `tb/pending` and in the closing section of each
+run record. The main ones are the top's placed timing, the top mutants, the
+routed tile and its views, the top's clock tree and routing, and the whole
+sign-off run at both levels.
 
 ## Running
 
