@@ -54,7 +54,7 @@ Commits name the state of the repository that the run was made from.
      - 0
      - +9.0
      - 0
-     - detailed route running
+     - 0 (router), stage failed after routing
      - 61,772
      - 7,699 (scan)
      - tile_backend.rst

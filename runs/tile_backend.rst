@@ -30,6 +30,17 @@ global route        +11.4 ps    +24.6 ps    +322.4 ps   +9.0 ps
 
 Global routing ended with no overflow. Usage was 51.5% on M2, 40.5% on M3,
 22.2% on M4 and 6.4% on M5, with 373,293 um of wire, and the repair had
-grown the tile to 61,772 cells (64.2% utilization). Detailed routing was
-still running when this record was written, so no DRC count, GDS or routed
-views are recorded here.
+grown the tile to 61,772 cells (64.2% utilization). Detailed routing (``make tile-route``, eight threads) then ran for 1 h 33 min
+and ended with 0 violations, 629,010 vias and no unrouted net reported by the
+router::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Error: route.tcl, 28 expected integer but got "_70df4eae10560000_p_uint64_t"
+
+The stage then stopped in its own report code, where ``getLength`` of a net's
+wire returns a pointer that Tcl cannot add, so no routed database, antenna
+report, GDS or routed views were written. The sum must go through the
+database's own wire length query, and the stage must be run again. Routed
+timing, DRC, antennas and the views from the routed tile are therefore not
+measured.
