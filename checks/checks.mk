@@ -18,9 +18,9 @@ FLAT_CLOCKS ?= propagated
 FLAT_SDC ?=
 
 .PHONY: checks check-floorplan-tile check-floorplan-top check-placed-top check-final \
-  check-scan-tile check-scan-top check-reset check-flat check-flat-placed check-pins-final
+  check-scan-tile check-scan-top check-reset check-flat check-flat-placed check-pins-final check-bumps
 
-checks: check-final check-pins-final check-scan-tile check-scan-top check-reset check-flat
+checks: check-final check-pins-final check-bumps check-scan-tile check-scan-top check-reset check-flat
 
 # floorplan, flavours and scan chains
 check-floorplan-tile:
@@ -52,6 +52,11 @@ check-final:
 check-pins-final:
 	@test -f $(TOP_FINAL_ODB) || { echo "error: no database $(TOP_FINAL_ODB)"; echo "pin order: FAIL"; exit 1; }
 	openroad -python -no_splash flow/top/check_pin_order.py $(TOP_FINAL_ODB)
+
+# the bump sources in the top's sign-off configuration against its final grid
+check-bumps:
+	@test -f $(TOP_FINAL_ODB) || { echo "error: no database $(TOP_FINAL_ODB)"; echo "bump sources: FAIL"; exit 1; }
+	openroad -python -no_splash flow/top/bump_sources.py $(TOP_FINAL_ODB) signoff/dts_top.toml --check
 
 # scan shift simulation
 $(CHECKS_DIR)/dts_tile/%.v: $(TILE_DIR)/%.odb
@@ -144,4 +149,4 @@ signoff-tile signoff-top: signoff-%:
 	signoff run $(SIGNOFF_CONFIG_DIR)/dts_$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dts_$*
 
 SIGNOFF_STEPS := tile-views top-final signoff-tile signoff-top \
-  check-flat check-pins-final check-reset check-final check-scan-tile check-scan-top
+  check-flat check-pins-final check-bumps check-reset check-final check-scan-tile check-scan-top

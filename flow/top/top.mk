@@ -1,7 +1,7 @@
 TOP_TCL := flow/top/setup.tcl $(COMMON_TCL)
 
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-congestion top-pins top-clean
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts-tree top-cts-balance top-cts top-grt top-route top-final
 
 top-synth: kit
 	$(STAGE) $(TOP_DIR) 1_synth --outputs 1_synth.v \
@@ -33,9 +33,21 @@ top-place: top-gpl
 	  --set $(TOP_COMMON) $(TOP_PLACE) \
 	  -- $(OPENROAD) flow/top/place.tcl
 
-top-cts: top-place
+top-cts-tree: top-place
+	$(STAGE) $(TOP_DIR) 5_1_cts_tree --outputs 5_1_cts_tree.odb reports/5_1_cts_tree_clock.rpt \
+	  --inputs $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/cts_tree.tcl flow/top/band.tcl flow/top/clock.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_CTS) \
+	  -- $(OPENROAD) flow/top/cts_tree.tcl
+
+top-cts-balance: top-cts-tree
+	$(STAGE) $(TOP_DIR) 5_2_cts_balance --outputs 5_2_cts_balance.odb reports/5_2_cts_balance_clock.rpt reports/scan_order.txt \
+	  --inputs $(TOP_DIR)/5_1_cts_tree.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/cts_balance.tcl flow/top/scan_order.tcl flow/top/band.tcl flow/top/clock.tcl flow/common/scan.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_CTS) \
+	  -- $(OPENROAD) flow/top/cts_balance.tcl
+
+top-cts: top-cts-balance
 	$(STAGE) $(TOP_DIR) 5_cts --outputs 5_cts.odb reports/5_cts_clock.rpt \
-	  --inputs $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/cts.tcl flow/top/band.tcl flow/top/clock.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/5_2_cts_balance.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/cts.tcl flow/top/band.tcl flow/top/clock.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_CTS) \
 	  -- $(OPENROAD) flow/top/cts.tcl
 
