@@ -118,3 +118,27 @@ Commits name the state of the repository that the run was made from.
      - 58,087
      - 7,683 (band cells, placed)
      - top_backend.rst
+   * - T9
+     - dts_top
+     - 198cb73
+     - clock tree (three stages), global route (repair not finished)
+     - -66.9 after the tree; -272.9 at global route
+     - -507 after the tree
+     - -17.4 after the tree
+     - 0 (first global route, clock nets in)
+     - not routed
+     - 66,128 after the tree
+     - not measured
+     - top_backend.rst
+   * - T9b
+     - dts_top
+     - committed balance (scratch folder)
+     - clock tree, balance with buffer chains
+     - -45.6
+     - -385
+     - -18.8
+     - not routed
+     - not routed
+     - 66,158 after the tree
+     - not measured
+     - top_backend.rst

@@ -120,16 +120,152 @@ The worst placed path of T8 is inside the hub (``u_hub/response_rdata``,
 11.664 and 11.880 um, 16.8% SLVT among the top's own cells, 40 own chains of
 91 to 359 flops. The clock tree has not been run on T8.
 
+T9: clock tree in three stages on the T8 placement
+--------------------------------------------------
+
+The clock tree stage was split in three, each writing its database
+(198cb73, eight threads):
+
+``5_1_cts_tree`` (93 s) builds the register tree and the tile tree as before.
+Grouped by the cell that drives their clock pins, the top's registers then
+formed 1,435 groups whose mean late arrivals at SS spread from 370.8 to
+559.3 ps, and the tile flops (pin and insertion) from 724.2 to 898.6 ps.
+The latest groups are the FIFO entries behind their clock gates in the feet
+of columns 2 and 3; the earliest are leaves of the ungated tree.
+
+``5_2_cts_balance`` (367 s) first delays the whole register tree ahead of its
+root (19 buffers) until its latest group meets the latest tile, and then
+holds a fixed target (921.0 ps) and delays every branch as high up the tree
+as all the groups below it allow: a branch whose groups all lag gets its
+buffers ahead of its input, and registers that a leaf drives beside later
+clock gates get their own. Early tiles get one clock buffer a round. A
+first version that raised the target each round and put one buffer on any
+group late by more than 10 ps did not converge (it placed 37,503 buffers
+and legalization then failed); the fixed target and buffers that each take
+off at least 70% of their delay fixed that. The stage ended with::
+
+    clk: 1435 register groups, group means 908.5 to 977.4 ps, registers 907.4 to 977.8 ps (slow corner, late)
+    pclk: 10 register groups, group means 132.6 to 156.8 ps, registers 132.4 to 156.8 ps (slow corner, late)
+    tile flops: 874.1 to 920.8 ps
+    938 delay buffers
+
+The late groups are those that a leaf buffer drives beside clock gates:
+their own delays are clock buffers, and a chain of them gave about 25 ps a
+buffer against the 18 ps assumed (``CTS_DELAY_STEP``), so they overshot by
+up to 56 ps. Scan chains were then reordered within each chain by clock
+driver (``flow/top/scan_order.tcl``): crossings between clock drivers along
+the 40 top chains fell from 12,108 to 2,810, and 318 repeaters of the old
+links were removed.
+
+``5_cts`` (421 s) repairs on placement parasitics: 337 buffers for 516 slew
+violations, no setup violation, then 4,489 hold endpoints (-126.0 ps, TNS
+-25.5 ns, first the router's stub inputs) and 4,540 hold buffers, against
+12,998 endpoints and the buffer limit in T7::
+
+    corner     setup_ps     tns_ps    hold_ps hold_tns_ps
+    slow          -66.9     -507.2      -17.3     -723.1
+    fast          191.2        0.0      -17.4    -2614.8
+
+The setup misses are stub link inputs into the router (``stub_link_3[0]``
+to the clock gate of pin 3 and to ``pin_valid[3]``, -66.9 ps). The input
+budgets count from the mean clock arrival, midway between early and late,
+so a register clocked late by the derate needs about 60 ps of hold delay
+after an input; the hold buffers went between the port and its input
+buffer, ahead of the clock gate's enable as well, and the clock gate is
+clocked about 140 ps before the registers that it gates. The hold misses
+left are tile 3 into the FIFO entries of column 1, leaf 0 (-17.4 ps at FF).
+
+The clock report of the stage (``reports/5_cts_clock.rpt``) counts every
+start and end point of the port and tile paths, clock gates included, so
+its lowest register arrivals (749.6 ps for the port registers at SS) are
+clock gate pins, which sit ahead of their gated branches.
+
+T9b: balance with one clock buffer a chain
+------------------------------------------
+
+The same tree database, balanced again with only the last buffer of a
+chain ahead of registers a clock buffer and the ones before it the delay
+buffer (the committed ``cts_balance.tcl``), and repaired by ``cts.tcl``,
+at four threads in a scratch folder outside the stage rules. The balance
+ended with the register groups at 908.5 to 939.6 ps (31 ps, against 69 ps
+in T9) with 939 delay buffers, and the APB clock's at 132.1 to 144.7 ps.
+Repair found no setup violation, then 4,470 hold endpoints (-129.3 ps, the
+router's stub inputs first) and inserted 4,924 hold buffers::
+
+    corner     setup_ps     tns_ps    hold_ps hold_tns_ps
+    slow          -45.6     -385.4      -18.8     -174.5
+    fast          207.2        0.0      -15.3    -1201.9
+
+The ten worst setup paths are all stub inputs into the router (-45.6 to
+-20.1 ps). The hold need of those inputs does not come from the spread of
+the branches. A hold check read on the balanced database (before repair)
+for ``stub_link_0[19]`` into ``u_router/g_pin[0].stored[19]`` at SS puts
+the input's minimum delay at 806.2 ps, the early mean clock arrival that
+the port budgets count from, and clocks the register at 945.7 ps late, so
+the input needs 129.3 ps more delay than its 22.5 ps of port and input
+buffer. At an insertion of about 900 ps the 5% early and late derates
+alone part the two arrivals by about 90 ps. The insertion is that long
+because every branch is brought up to the tile flops, whose pins are
+reached late by the tile tree and then have 276.4 ps of their own
+insertion.
+
+T9: global route
+----------------
+
+``make top-grt`` (eight threads) on the T9 clock tree database. The first
+global route, with the clock nets, converged with no overflow on any
+layer::
+
+    Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+    M2      1537924    315878   20.54%  0 / 0 / 0
+    M3      2029428    425870   20.98%  0 / 0 / 0
+    M4      1528301    322071   21.07%  0 / 0 / 0
+    M5      1512014    169973   11.24%  0 / 0 / 0
+    M6      2641547    211016    7.99%  0 / 0 / 0
+    M7      4980377    895769   17.99%  0 / 0 / 0
+    Total  14229591   2340577   16.45%  0 / 0 / 0
+
+It puts 303 nets across the centre line on M6 (6% of 5,345 free tracks),
+287 of them below the top of the bottom tile row (14% of 1,980), against
+150 (8%) in the placement route of T8 without clock nets and repair
+buffers.
+
+On global route parasitics, before repair, setup at SS was -1,754.6 ps
+(TNS -116.4 ns) and hold -39.3 ps. The worst path is a stub input into the
+router (``stub_link_1[5]`` to ``u_router/g_pin[1].stored[5]``): two of the
+hold buffers that the clock tree stage put on that input stand at
+(146.3, 35.4) um, about 60 um east and 35 um north of the pin at
+(85.2, 0) um and its input buffer, so the input runs out and back, and on
+the routed wire the pin's driver sees 79.9 fF (638 ps) and the second hold
+buffer another 79.7 fF (672 ps). Other paths near -1.1 ns are the hub's
+configuration write data to the feet of columns 2 and 3 and the FIFO
+counts of column 0 into its link merge.
+
+``repair_design`` then fixed 426 slew and 5 capacitance violations (679
+buffers, 76 resized), and setup repair reached -272.9 ps with six
+endpoints left (TNS -371.6 ps), the worst still that stub input. Hold
+repair found 1,251 endpoints.
+
 Open
 ----
 
-The top has no clock tree database, no routing and no GDS yet. Two causes
-are known and both are for the next run:
+The top has a clock tree database (T9) and a first global route without
+overflow, but no detailed routing and no GDS yet, so its whole sign-off run
+is still to be made. The global route stage of T9 was still in the router's
+incremental pass after hold repair when this record was written. Known
+causes for the next run:
 
-- Skew between gated branches of the register tree, which makes the hold
-  repair of the scan paths run out of buffers. Scan chains can be stitched
-  so that flops behind one clock gate stay neighbours, and the gated
-  branches balanced before repair.
-- Congestion, which the band of T8 reduces to 26 overflowing edges in a
-  short global route. A full global route after the clock tree is still
-  to be run.
+- Stub inputs into the router need about 130 ps of hold delay against port
+  budgets that count from the mean early arrival, and the repair puts it
+  ahead of the input buffer, where it also slows the clock gate enables of
+  the router, and places some of it tens of micrometres from the pin
+  (T9, -272.9 ps at global route after repair). Shorter insertion (a faster
+  tile tree, so that the register branches need less delay), and hold delay
+  placed after the input buffer next to the registers, are the two ways
+  open.
+- The balance as committed (T9b) brings the register groups within 31 ps
+  at SS and the APB clock's within 13 ps, but in rounds 4 to 7 it put four
+  buffers a round while the earliest group stayed at 908.5 ps, so some
+  insertion points may not lie on the path that they are meant to delay.
+- The clock report of the stages counts clock gate pins among the port and
+  tile-facing registers, so its lowest figures are not register arrivals.

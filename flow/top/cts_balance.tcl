@@ -23,7 +23,10 @@ set block [ord::get_db_block]
 #   register tree is delayed ahead of its root;
 # - then, against a fixed target, each branch of the tree is delayed as high
 #   up as all the groups below it allow, and each early tile ahead of its
-#   clock pin, by buffers of about CTS_DELAY_STEP each.
+#   clock pin, by buffers of about CTS_DELAY_STEP each. Where a chain of
+#   buffers drives registers, only its last one is a clock buffer: a chain of
+#   clock buffers gave about 25 ps a buffer and overshot the target by up to
+#   56 ps.
 set port_net [[$block findBTerm clk] getNet]
 set register_root ""
 foreach iterm [$port_net getITerms] {
@@ -59,8 +62,10 @@ proc delay_pins {loads count x y {cell ""}} {
       error "delay_pins: the load pins are on different nets"
     }
   }
+  set chain_master [[ord::get_db] findMaster [kit_cell $::env(CTS_DELAY_BUFFER)]]
   for {set i 0} {$i < $count} {incr i} {
-    set inst [odb::dbInst_create $block $master clkdelay_$delays]
+    # the last buffer drives the loads, the ones before it drive one buffer
+    set inst [odb::dbInst_create $block [expr {$i == $count - 1 ? $master : $chain_master}] clkdelay_$delays]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set output [odb::dbNet_create $block clkdelay_net_$delays]
