@@ -132,7 +132,7 @@ Commits name the state of the repository that the run was made from.
      - top_backend.rst
    * - T9b
      - dts_top
-     - committed balance (scratch folder)
+     - 19371ce (scratch folder)
      - clock tree, balance with buffer chains
      - -45.6
      - -385

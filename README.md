@@ -19,16 +19,17 @@ logic.
 
 The tile `dts_tile` is routed to GDS and signed off: its whole sign-off
 run ends in SIGNOFF PASS. The top `dts_top` is placed within its timing
-target. Its clock tree stage stops in hold repair, so routing, GDS and the
-top's whole sign-off run are still open (`runs/top_backend.rst`). The RTL
-is not frozen. Figures name their run in `runs/runs.rst` and the commit
-they come from.
+target and has a balanced clock tree (T9, T9b) and a first global route
+without overflow, but its repair at global route misses setup on the stub
+inputs (-272.9 ps), and its detailed routing, GDS and whole sign-off run
+are still open (`runs/top_backend.rst`). The RTL is not frozen. Figures
+name their run in `runs/runs.rst` and the commit they come from.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T6, 3a31ee2 |
 | compute clock, top | placed within -46 ps at SS | +120.1 ps setup after detailed placement | T8, 51bb432 |
-| top clock tree | port registers within 46 ps of the mean | stage stops in hold repair (-87.4 ps after 12,053 buffers, open) | T7, c3dd86c |
+| top clock tree | port registers within 46 ps of the mean | register groups within 31 ps of each other at SS; after repair -45.6 ps setup (stub inputs) and -18.8 ps hold; port registers against the mean not yet measured apart from clock gates (open) | T9b, 19371ce |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T6 sign-off, 70ed551 |
 | top sign-off | SIGNOFF PASS | not run, no routed top (open) | |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 7af10f7 |
@@ -44,12 +45,12 @@ they come from.
 | top die | channels at most 12 um | 591.4 x 371.8 um, band 33.5 um, channels 11.66 and 11.88 um | T8 |
 | SLVT share | at most 32% per level | tile 15.1%, top 12.6% | T6, T8 |
 | M6 and M7 straps | at most 10% of tracks | 8.0% and 7.8% | T2 |
-| M6 across the centre line | about half the tracks over the bottom row | 150 of 1,980 free tracks (8%), placement global route, no overflow | T8, c1d8499 |
+| M6 across the centre line | about half the tracks over the bottom row | 287 of 1,980 free tracks (14%), first global route after the clock tree, no overflow | T9, 198cb73 |
 
 Open items are listed in `signoff/pending`, `tb/README.rst` (surviving
 mutants) and in the closing section of each run record. The main ones are
-the top's clock tree, routing and GDS, its whole sign-off run, and the
-RTL freeze.
+the top's timing at global route (stub input hold and setup), its
+routing and GDS, its whole sign-off run, and the RTL freeze.
 
 ## Running
 
