@@ -175,7 +175,7 @@ buffer, ahead of the clock gate's enable as well, and the clock gate is
 clocked about 140 ps before the registers that it gates. The hold misses
 left are tile 3 into the FIFO entries of column 1, leaf 0 (-17.4 ps at FF).
 
-The clock report of the stage (``reports/5_cts_clock.rpt``) counts every
+The clock report of the stage (``reports/5_cts_clock.rpt``) counted every
 start and end point of the port and tile paths, clock gates included, so
 its lowest register arrivals (749.6 ps for the port registers at SS) are
 clock gate pins, which sit ahead of their gated branches.
@@ -195,6 +195,23 @@ router's stub inputs first) and inserted 4,924 hold buffers::
     corner     setup_ps     tns_ps    hold_ps hold_tns_ps
     slow          -45.6     -385.4      -18.8     -174.5
     fast          207.2        0.0      -15.3    -1201.9
+
+The clock report of ``flow/top/clock.tcl``, once clock gates were taken out
+of its register sets (the version committed after this run, read on the
+T9b database)::
+
+    slow corner: clk mean insertion 885.6 ps, tile insertion 276.4 ps, pclk mean insertion 124.2 ps
+    tile flops (pin + insertion)       12   842.0 to  888.1 ps, worst  43.6 ps from the mean
+    stub and seed port registers      496   873.6 to  908.3 ps, worst  22.7 ps from the mean
+    tile-facing registers            8532   868.7 to  959.6 ps, worst  74.0 ps from the mean
+    apb port registers                 85   121.7 to  136.2 ps, worst  11.9 ps from the mean
+
+    fast corner: clk mean insertion 531.2 ps, tile insertion 170.7 ps, pclk mean insertion 72.5 ps
+    stub and seed port registers      496   520.9 to  537.9 ps, worst  10.3 ps from the mean
+
+The port registers are within 22.7 ps of the mean at SS, inside the 46 ps
+that the specification allows; the same report with the clock gates counted
+gave 133.9 ps.
 
 The ten worst setup paths are all stub inputs into the router (-45.6 to
 -20.1 ps). The hold need of those inputs does not come from the spread of
@@ -267,5 +284,7 @@ causes for the next run:
   at SS and the APB clock's within 13 ps, but in rounds 4 to 7 it put four
   buffers a round while the earliest group stayed at 908.5 ps, so some
   insertion points may not lie on the path that they are meant to delay.
-- The clock report of the stages counts clock gate pins among the port and
-  tile-facing registers, so its lowest figures are not register arrivals.
+- The clock reports of T7 and T9 counted clock gate pins among the port
+  and tile-facing registers, so their lowest figures are clock gates, not
+  registers. The report now leaves clock gates out; T9b's figures above
+  were read with it.

@@ -65,7 +65,7 @@ proc clock_gate_arrivals {clock} {
 }
 
 # Clock pins of the registers that start or end a path at the given pins or
-# ports.
+# ports. Clock gates, whose enables are path ends too, are left out.
 proc registers_at {from to} {
   set found {}
   set ends {}
@@ -79,7 +79,11 @@ proc registers_at {from to} {
     if {[get_property $pin is_port]} {
       continue
     }
-    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {$clock_pin ne ""} {
       dict set found [get_full_name $clock_pin] $clock_pin
     }

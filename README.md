@@ -29,7 +29,7 @@ name their run in `runs/runs.rst` and the commit they come from.
 |---|---|---|---|
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T6, 3a31ee2 |
 | compute clock, top | placed within -46 ps at SS | +120.1 ps setup after detailed placement | T8, 51bb432 |
-| top clock tree | port registers within 46 ps of the mean | register groups within 31 ps of each other at SS; after repair -45.6 ps setup (stub inputs) and -18.8 ps hold; port registers against the mean not yet measured apart from clock gates (open) | T9b, 19371ce |
+| top clock tree | port registers within 46 ps of the mean | 22.7 ps (SS) and 10.3 ps (FF); after the tree's repair -45.6 ps setup (stub inputs) and -18.8 ps hold (open) | T9b, 19371ce |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T6 sign-off, 70ed551 |
 | top sign-off | SIGNOFF PASS | not run, no routed top (open) | |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 7af10f7 |
