@@ -20,7 +20,9 @@
       "+test=tile_freeze",
       "+test=tile_reset",
       "+test=tile_windows",
-      "+test=tile_extremes"
+      "+test=tile_extremes",
+      "+test=tile_bounds",
+      "+test=tile_cut_walk"
     ]
   },
   "spec": "doc/specification.rst",

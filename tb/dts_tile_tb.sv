@@ -1,6 +1,6 @@
 module dts_tile_tb;
 
-  localparam int LINE_LIMIT = 16384;
+  localparam int LINE_LIMIT = 32768;
   localparam int WRITE_LIMIT = 1024;
   localparam int SEED_LIMIT = 8192;
   localparam int EVENT_LIMIT = 64;
@@ -200,6 +200,8 @@ module dts_tile_tb;
   bit check_live = 1'b0;
   bit valid_low_required = 1'b0;
 
+  logic [157:0] seed_mask = '1;
+
   function automatic void take_seed(logic [157:0] seed);
     logic [157:0] expect_seed;
     seeds_taken++;
@@ -217,7 +219,7 @@ module dts_tile_tb;
         continue;
       end
 
-      if (expect_seed !== seed)
+      if (((expect_seed ^ seed) & seed_mask) !== '0)
         fail($sformatf("seed %0d mismatch at cycle %0d: expected %h, got %h", seed_got, cycle_now, expect_seed, seed));
       seed_got++;
       return;
@@ -391,12 +393,13 @@ module dts_tile_tb;
   localparam int INNER_STUBS = 4;
   localparam int OUTER_STUBS = 6;
 
-  int window_expect [0:WINDOW_EVENTS-1];
+  int own_events = 0;
+  int own_expect [0:EVENT_LIMIT-1];
 
-  function automatic logic [38:0] tile_stub(input int layer, input int bank, input int phi, input int bend);
+  function automatic logic [38:0] tile_stub(input int layer, input int bank, input int phi, input int bend, input int radius = 50);
     logic [38:0] word;
     word = '0;
-    word[6:0] = 7'd50;
+    word[6:0] = 7'(radius);
     word[20:7] = 14'(phi);
     word[35:29] = 7'(bend);
     word[37:36] = 2'(layer);
@@ -485,32 +488,358 @@ module dts_tile_tb;
                 && sum <= third_half[inner_entry[i]] && -sum <= third_half[inner_entry[i]])
               count++;
           end
-      window_expect[e] = count;
+      own_expect[e] = count;
     end
 
     seed_total = 0;
     prefix_event = -1;
     meta[6] = 32'hFFFF_FFFF;
-    counter_expect = '{0, 0, 0, 0, 0, window_expect[WINDOW_EVENTS - 1]};
-    $display("own window events: %0d triplets in the last", window_expect[WINDOW_EVENTS - 1]);
+    own_events = WINDOW_EVENTS;
+    counter_expect = '{0, 0, 0, 0, 0, own_expect[WINDOW_EVENTS - 1]};
+    $display("own window events: %0d triplets in the last", own_expect[WINDOW_EVENTS - 1]);
   endtask
 
   task automatic check_window_events();
     logic [31:0] data;
     int least;
     least = 32'hFFFF;
-    for (int e = 0; e < WINDOW_EVENTS; e++) begin
+    for (int e = 0; e < own_events; e++) begin
       while (cycle_now < e * WINDOW_SPACING + WINDOW_SPACING - 10)
         @(posedge clk);
       cfg_read(CFG_TRIPLETS_LAST, data);
-      if (data !== 32'(window_expect[e]))
-        fail($sformatf("own window event %0d: TRIPLETS_LAST reads %0d, %0d triplets pass the windows", e, data, window_expect[e]));
-      if (window_expect[e] < least)
-        least = window_expect[e];
+      if (data !== 32'(own_expect[e]))
+        fail($sformatf("own event %0d: TRIPLETS_LAST reads %0d, %0d triplets pass the windows", e, data, own_expect[e]));
+      if (own_expect[e] < least)
+        least = own_expect[e];
     end
     cfg_read(CFG_TRIPLETS_MIN, data);
     if (data !== 32'(least))
-      fail($sformatf("TRIPLETS_MIN reads %0d after the own window events, expected %0d", data, least));
+      fail($sformatf("TRIPLETS_MIN reads %0d after the own events, expected %0d", data, least));
+  endtask
+
+  // stub lists of one own event, window fields of the 32 entries
+  int layer_count [0:2];
+  int layer_phi [0:2][0:7];
+  int layer_radius [0:2][0:7];
+  int layer_bend [0:2][0:7];
+  int window_low [0:31];
+  int window_high [0:31];
+  int window_half [0:31];
+  int cut_impact_value = 32'hFFF;
+  int own_link = 0;
+
+  function automatic int recip(input int n);
+    return (n & 127) == 0 ? 0 : 65535 / (n & 127);
+  endfunction
+
+  function automatic longint saturate(input int bits, input longint value);
+    longint low;
+    longint high;
+    low = -(longint'(1) <<< (bits - 1));
+    high = (longint'(1) <<< (bits - 1)) - 1;
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  // curvature and impact parameter of the arithmetic table
+  function automatic void fit(input int r1, input int r2, input int r3, input int p1, input int p2, input int p3,
+                              output int curvature, output int impact);
+    longint d12;
+    longint d23;
+    longint e;
+    d12 = saturate(18, (longint'(p2 - p1) * recip(r2 - r1)) >>> 8);
+    d23 = saturate(18, (longint'(p3 - p2) * recip(r3 - r2)) >>> 8);
+    e = saturate(16, ((d12 - d23) * recip(r3 - r1)) >>> 16);
+    curvature = int'(saturate(14, (e * r3 - d12) >>> 2));
+    impact = int'(saturate(12, (e * (r1 * r2 * r3)) >>> 16));
+  endfunction
+
+  function automatic bit window_pass(input int i, input int j, input int k);
+    int entry;
+    int difference;
+    int sum;
+    entry = (layer_bend[0][i] >> 2) & 31;
+    difference = layer_phi[1][j] - layer_phi[0][i];
+    sum = layer_phi[2][k] + layer_phi[0][i] - 2 * layer_phi[1][j];
+    return difference >= window_low[entry] && difference <= window_high[entry]
+           && sum <= window_half[entry] && -sum <= window_half[entry];
+  endfunction
+
+  function automatic void write_window(input int n, input int low, input int high, input int half);
+    window_low[n] = low;
+    window_high[n] = high;
+    window_half[n] = half;
+    cfg_lines[write_count] = {32'd0, 2'b00, 6'(n), 8'(half), 12'(high), 12'(low)};
+    write_count++;
+  endfunction
+
+  // open, stubs one per cycle, close, and the triplets and seeds that the event should give
+  task automatic place_event(input int e, input bit keep_seeds);
+    int cycle;
+    int bank;
+    int count;
+    int curvature;
+    int impact;
+    logic [157:0] seed;
+
+    bank = e % 2;
+    cycle = e * WINDOW_SPACING;
+    input_lines[cycle][160] = 1'b1;
+    input_lines[cycle][161] = 1'(bank);
+    input_lines[cycle][165:162] = 4'(e);
+    cycle++;
+    for (int layer = 0; layer < 3; layer++)
+      for (int n = 0; n < layer_count[layer]; n++) begin
+        input_lines[cycle][156 + own_link] = 1'b1;
+        input_lines[cycle][39*own_link +: 39] = tile_stub(layer, bank, layer_phi[layer][n], layer_bend[layer][n], layer_radius[layer][n]);
+        own_link = (own_link + 1) % 4;
+        cycle++;
+      end
+    input_lines[cycle + 4][166] = 1'b1;
+    input_lines[cycle + 4][167] = 1'(bank);
+
+    count = 0;
+    for (int i = 0; i < layer_count[0]; i++)
+      for (int j = 0; j < layer_count[1]; j++)
+        for (int k = 0; k < layer_count[2]; k++)
+          if (window_pass(i, j, k) && count < 448) begin
+            count++;
+            fit(layer_radius[0][i], layer_radius[1][j], layer_radius[2][k], layer_phi[0][i], layer_phi[1][j], layer_phi[2][k], curvature, impact);
+            if (keep_seeds && layer_radius[1][j] > layer_radius[0][i] && layer_radius[2][k] > layer_radius[1][j]
+                && (impact < 0 ? -impact : impact) <= cut_impact_value) begin
+              seed = '0;
+              seed[3:0] = 4'(e);
+              seed[17:4] = 14'(curvature);
+              seed[43:32] = 12'(impact);
+              seed[142:139] = 4'(i);
+              seed[146:143] = 4'(j);
+              seed[150:147] = 4'(k);
+              seed[157:151] = 7'(layer_bend[0][i]);
+              seed_expect[seed_total] = seed;
+              seed_total++;
+            end
+          end
+    own_expect[e] = count;
+  endtask
+
+  function automatic void clear_lines(input int events);
+    line_count = events * WINDOW_SPACING;
+    if (line_count > LINE_LIMIT)
+      $fatal(1, "BENCH FAIL %0d own events are longer than the bench arrays", events);
+    for (int c = 0; c < line_count; c++)
+      input_lines[c] = '0;
+    own_events = events;
+    own_link = 0;
+    write_count = 0;
+    seed_total = 0;
+    prefix_event = -1;
+    meta[6] = 32'hFFFF_FFFF;
+  endfunction
+
+  // Every middle and outer slot gets one phi, with each outer stub one unit inside the
+  // third-layer bound of one inner stub and the other bound of a second inner stub. The
+  // phi walks the patterns that make each bit of a bound the highest one differing from
+  // the stub (sign bit inverted), and the second half of the events mirrors every phi.
+  // Then come events whose bounds lie beyond the phi range in every middle slot.
+  localparam int CARRY_EVENTS = 26;
+  localparam int RANGE_EVENTS = 4;
+
+  task automatic build_bounds_events();
+    int outer;
+    int middle;
+    int entry_upper;
+    int entry_lower;
+    int inner_base;
+    int e;
+    bit ok;
+
+    clear_lines(2 * CARRY_EVENTS + 2 * RANGE_EVENTS);
+    for (int n = 0; n < 32; n++)
+      write_window(n, -2048, 2047, n == 0 ? 1 : n == 31 ? 255 : 1 + int'(random_next() % 255));
+
+    for (int m = 0; m < 2 * CARRY_EVENTS; m++) begin
+      e = m % CARRY_EVENTS;
+      if (e < 13)
+        outer = (1 << (e + 1)) - 8192;
+      else
+        outer = (1 << (e - 12)) - 1 - 8192;
+      outer = outer + (int'(random_next() % 4) << (e < 13 ? e + 2 : e - 11)) * (outer < -4096 ? 1 : 0);
+      middle = outer <= 0 ? outer + 128 : outer - 128;
+      entry_upper = 1 + int'(random_next() % 30);
+      entry_lower = 1 + int'(random_next() % 30);
+      layer_count = '{2, 8, 8};
+      layer_phi[0][0] = 2 * middle + window_half[entry_upper] - outer - 1;
+      layer_phi[0][1] = 2 * middle - window_half[entry_lower] - outer + 1;
+      layer_bend[0][0] = 4 * entry_upper;
+      layer_bend[0][1] = 4 * entry_lower;
+      for (int n = 0; n < 8; n++) begin
+        layer_phi[1][n] = middle;
+        layer_phi[2][n] = outer;
+        layer_bend[1][n] = 0;
+        layer_bend[2][n] = 0;
+      end
+      for (int layer = 0; layer < 3; layer++)
+        for (int n = 0; n < 8; n++) begin
+          layer_radius[layer][n] = 50;
+          if (m >= CARRY_EVENTS)
+            layer_phi[layer][n] = -1 - layer_phi[layer][n];
+        end
+      place_event(m, 1'b0);
+    end
+
+    // upper bounds below -8192 in every slot, with a carry out of the low byte
+    for (int m = 0; m < 2 * RANGE_EVENTS; m++) begin
+      layer_count = '{4, 8, 8};
+      for (int n = 0; n < 8; n++) begin
+        layer_phi[1][n] = -8192 + int'(random_next() % 16);
+        layer_bend[1][n] = 0;
+        layer_bend[2][n] = 0;
+      end
+      layer_phi[2] = '{-8192, -8191, -8100, -4000, 0, 4000, 8000, 8191};
+      do begin
+        entry_upper = int'(random_next() % 32);
+        inner_base = -7892 + int'(random_next() % 64);
+        ok = 1'b1;
+        for (int n = 0; n < 8; n++) begin
+          middle = 2 * layer_phi[1][n] - inner_base;
+          if ((middle & 255) + window_half[entry_upper] < 256 || middle + window_half[entry_upper] >= -8192)
+            ok = 1'b0;
+        end
+      end while (!ok);
+      layer_phi[0][0] = inner_base;
+      layer_bend[0][0] = 4 * entry_upper;
+      layer_phi[0][1] = inner_base + int'(random_next() % 32);
+      layer_bend[0][1] = 4;
+      layer_phi[0][2] = 2 * layer_phi[1][0] + 8192 + window_half[31];
+      layer_bend[0][2] = 4 * 31;
+      layer_phi[0][3] = -8192 + int'(random_next() % 600);
+      layer_bend[0][3] = 4 * int'(random_next() % 32);
+      for (int layer = 0; layer < 3; layer++)
+        for (int n = 0; n < 8; n++) begin
+          layer_radius[layer][n] = 50;
+          if (m >= RANGE_EVENTS)
+            layer_phi[layer][n] = -1 - layer_phi[layer][n];
+        end
+      place_event(2 * CARRY_EVENTS + m, 1'b0);
+    end
+
+    counter_expect = '{0, 0, 0, 0, 0, own_expect[own_events - 1]};
+    $display("own bound events: %0d", own_events);
+  endtask
+
+  // Each event writes CUT_IMPACT to the magnitude of one of its impact parameters that has
+  // bit (event / 2) mod 12 set, so every bit of the cut decides a seed in both banks.
+  localparam int CUT_EVENTS = 48;
+
+  task automatic build_cut_events();
+    int curvature;
+    int impact;
+    int target;
+    int bit_index;
+    int inner_base;
+
+    clear_lines(CUT_EVENTS);
+    seed_mask = '0;
+    seed_mask[17:0] = '1;
+    seed_mask[43:32] = '1;
+    seed_mask[157:139] = '1;
+    for (int n = 0; n < 32; n++) begin
+      window_low[n] = -2048;
+      window_high[n] = 2047;
+      window_half[n] = 255;
+    end
+
+    for (int e = 0; e < CUT_EVENTS; e++) begin
+      bit_index = (e / 2) % 12;
+      layer_count = '{3, 2, 3};
+      do begin
+        inner_base = int'(random_next() % 6000) - 3000;
+        for (int n = 0; n < 3; n++) begin
+          layer_radius[0][n] = 20 + int'(random_next() % 26);
+          layer_phi[0][n] = inner_base + int'(random_next() % 601) - 300;
+          layer_bend[0][n] = int'(random_next() % 4);
+        end
+        for (int n = 0; n < 2; n++) begin
+          layer_radius[1][n] = 50 + int'(random_next() % 26);
+          layer_phi[1][n] = inner_base + int'(random_next() % 2001) - 1000;
+          layer_bend[1][n] = 0;
+        end
+        for (int n = 0; n < 3; n++) begin
+          layer_radius[2][n] = 80 + int'(random_next() % 41);
+          layer_phi[2][n] = 2 * layer_phi[1][n % 2] - inner_base + int'(random_next() % 511) - 255;
+          layer_bend[2][n] = 0;
+        end
+        target = -1;
+        for (int i = 0; i < 3; i++)
+          for (int j = 0; j < 2; j++)
+            for (int k = 0; k < 3; k++)
+              if (window_pass(i, j, k)) begin
+                fit(layer_radius[0][i], layer_radius[1][j], layer_radius[2][k], layer_phi[0][i], layer_phi[1][j], layer_phi[2][k], curvature, impact);
+                impact = impact < 0 ? -impact : impact;
+                if (impact[bit_index])
+                  target = impact;
+              end
+      end while (target < 0);
+      cut_impact_value = target;
+      cfg_lines[write_count] = {32'(e * WINDOW_SPACING), 2'b00, 6'd41, 32'(target)};
+      write_count++;
+      place_event(e, 1'b1);
+    end
+
+    counter_expect = '{0, 0, 0, 0, 0, own_expect[own_events - 1]};
+    $display("own cut events: %0d seeds", seed_total);
+  endtask
+
+  // One bank's last triplet leaves the operand stage while an open strobe aborts the other
+  // bank, at every offset around that cycle. The drained bank must be free for its next
+  // open strobe, so ABORTED counts exactly one abort per trial.
+  localparam int DRAIN_TRIALS = 32;
+  localparam int DRAIN_SPACING = 150;
+
+  task automatic abort_drain_sweep();
+    logic [31:0] data;
+    int cycle;
+
+    reset_tile(RESET_CYCLES, 1'b0);
+    seed_total = 0;
+    write_count = 0;
+    prefix_event = -1;
+    meta[6] = 32'hFFFF_FFFF;
+    line_count = DRAIN_TRIALS * DRAIN_SPACING;
+    for (int c = 0; c < line_count; c++)
+      input_lines[c] = '0;
+    for (int t = 0; t < DRAIN_TRIALS; t++) begin
+      cycle = t * DRAIN_SPACING;
+      input_lines[cycle][160] = 1'b1;
+      input_lines[cycle][161] = 1'b0;
+      input_lines[cycle][165:162] = 4'(3 * t);
+      for (int n = 0; n < 9; n++) begin
+        cycle++;
+        input_lines[cycle][156 + n % 4] = 1'b1;
+        input_lines[cycle][39*(n % 4) +: 39] = tile_stub(n < 2 ? 0 : n < 4 ? 1 : 2, 0, 0, 0);
+      end
+      cycle = t * DRAIN_SPACING + 12;
+      input_lines[cycle][166] = 1'b1;
+      input_lines[cycle][167] = 1'b0;
+      input_lines[cycle + 2][160] = 1'b1;
+      input_lines[cycle + 2][161] = 1'b1;
+      input_lines[cycle + 2][165:162] = 4'(3 * t + 1);
+      input_lines[cycle + 14 + t][160] = 1'b1;
+      input_lines[cycle + 14 + t][161] = 1'b1;
+      input_lines[cycle + 14 + t][165:162] = 4'(3 * t + 2);
+      input_lines[cycle + 90][166] = 1'b1;
+      input_lines[cycle + 90][167] = 1'b1;
+    end
+    counter_expect = '{0, 0, 0, 0, DRAIN_TRIALS, 0};
+
+    start_case();
+    while (cycle_now < line_count)
+      @(posedge clk);
+    traffic_run <= 1'b0;
+    cfg_read(CFG_DROP_L2 + 6'd4, data);
+    if (data !== 32'(DRAIN_TRIALS))
+      fail($sformatf("ABORTED reads %0d after %0d trials with one abort each", data, DRAIN_TRIALS));
+    if (seed_got != 0)
+      fail($sformatf("%0d seeds from events without a valid geometry", seed_got));
   endtask
 
   longint watchdog_cycles = 100000;
@@ -537,6 +866,10 @@ module dts_tile_tb;
     case_name = (test_name == "tile_freeze" || test_name == "tile_reset") ? "tile_config" : test_name;
     if (test_name == "tile_windows")
       build_window_events();
+    else if (test_name == "tile_bounds")
+      build_bounds_events();
+    else if (test_name == "tile_cut_walk")
+      build_cut_events();
     else begin
       load_case(case_name);
       scan_case();
@@ -571,7 +904,7 @@ module dts_tile_tb;
       start_case();
     end
 
-    if (test_name == "tile_windows")
+    if (test_name == "tile_windows" || test_name == "tile_bounds")
       check_window_events();
 
     finish_case();
@@ -591,6 +924,9 @@ module dts_tile_tb;
       if (least != meta[7])
         fail($sformatf("TRIPLETS_MIN reads %0d, expected %0d", least, meta[7]));
     end
+
+    if (test_name == "tile_abort")
+      abort_drain_sweep();
 
     check_registers();
     reset_tile(RESET_CYCLES, 1'b0);
