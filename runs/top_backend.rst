@@ -226,6 +226,14 @@ because every branch is brought up to the tile flops, whose pins are
 reached late by the tile tree and then have 276.4 ps of their own
 insertion.
 
+The global route stage on the T9b database (eight threads, same scratch
+folder) also routed without overflow in its first pass (16.49% usage), with
+309 nets across the centre line on M6, 294 of them below the top of the
+bottom tile row (15%). Before repair, setup at SS was -1,433.7 ps, the
+worst paths now from a FIFO read select in the foot of column 0 into its
+link merge, whose placement buffer drives 31 loads over 120.8 fF of routed
+wire (1,169.7 ps). Its repair had not ended when this record was written.
+
 T9: global route
 ----------------
 
