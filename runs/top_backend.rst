@@ -232,7 +232,15 @@ folder) also routed without overflow in its first pass (16.49% usage), with
 bottom tile row (15%). Before repair, setup at SS was -1,433.7 ps, the
 worst paths now from a FIFO read select in the foot of column 0 into its
 link merge, whose placement buffer drives 31 loads over 120.8 fF of routed
-wire (1,169.7 ps). Its repair had not ended when this record was written.
+wire (1,169.7 ps). ``repair_design`` fixed 415 slew and 4 capacitance
+violations (623 buffers), and setup repair then closed every one of the 137
+setup endpoints::
+
+    final |  33 | 137 | 14 | 3 | 3 | +0.0% | 10.102 | -13912.1 | 0.0 | 0 | u_router/g_pin\[0\].stored\[37\]$_DFF_P_/D
+
+so that with the tighter balance the stub inputs meet setup at global route
+(+10.1 ps, against -272.9 ps in T9). Hold repair then found 1,726
+endpoints. The stage had not ended when this record was written.
 
 T9: global route
 ----------------
