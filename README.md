@@ -19,9 +19,10 @@ logic.
 
 The tile `dts_tile` is routed to GDS and signed off: its whole sign-off
 run ends in SIGNOFF PASS. The top `dts_top` is placed within its timing
-target and has a balanced clock tree (T9, T9b) and a first global route
-without overflow, but its repair at global route misses setup on the stub
-inputs (-272.9 ps), and its detailed routing, GDS and whole sign-off run
+target and has a balanced clock tree (T9b: port registers within 22.7 ps
+of the mean at SS) and a first global route without overflow, where setup
+repair reaches +10.1 ps before hold repair. The global route stage has not
+yet finished, and the top's detailed routing, GDS and whole sign-off run
 are still open (`runs/top_backend.rst`). The RTL is not frozen. Figures
 name their run in `runs/runs.rst` and the commit they come from.
 
@@ -49,8 +50,8 @@ name their run in `runs/runs.rst` and the commit they come from.
 
 Open items are listed in `signoff/pending`, `tb/README.rst` (surviving
 mutants) and in the closing section of each run record. The main ones are
-the top's timing at global route (stub input hold and setup), its
-routing and GDS, its whole sign-off run, and the RTL freeze.
+the top's global route stage (hold repair and the router's last pass),
+its routing and GDS, its whole sign-off run, and the RTL freeze.
 
 ## Running
 
