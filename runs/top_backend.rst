@@ -239,8 +239,12 @@ setup endpoints::
     final |  33 | 137 | 14 | 3 | 3 | +0.0% | 10.102 | -13912.1 | 0.0 | 0 | u_router/g_pin\[0\].stored\[37\]$_DFF_P_/D
 
 so that with the tighter balance the stub inputs meet setup at global route
-(+10.1 ps, against -272.9 ps in T9). Hold repair then found 1,726
-endpoints. The stage had not ended when this record was written.
+(+10.1 ps, against -272.9 ps in T9). Hold repair then took 1,726
+endpoints from -52.4 ps (TNS -6.7 ns, FIFO entries of column 1 first) to
+one endpoint at -3.9 ps, a scan input in the same feet; its summary line
+reads ``Inserted 16 hold buffers``, while its progress table counts more,
+so the number of hold buffers is not settled. The router's last
+incremental pass after that had not ended when this record was written.
 
 T9: global route
 ----------------
