@@ -102,7 +102,10 @@ which the run table of ``runs/`` describes.
        from the synthesized area at RTL freeze.
      - The trial synthesis cell count and area, and the outline derived from
        them, recorded in ``runs/``: 53,278 cells, 7,097 um2 and 136.08 x
-       102.06 um in T1. The figures at RTL freeze are open.
+       102.06 um in T1. At RTL freeze (ff33841) the tile synthesis gives the
+       same 53,278 cells and 7,096.7 um2 (7,699.4 um2 with scan flops) and
+       the outline 136.08 x 102.06 um, in which the tile of run T6 was
+       hardened and signed off.
    * - R10
      - The seed path latency was counted as three registers instead of four.
      - low

@@ -338,7 +338,7 @@ Floorplan
 ---------
 
 The tile outline is a 4:3 rectangle with the long side south, sized from the
-synthesized cell area at 58% utilization. All tile signal pins are on the
+synthesized cell area with scan flops at 58% utilization. All tile signal pins are on the
 south edge on M5, because every tile connection comes from the top logic
 below it. The stub buffers and the seed FIFO lie along the south edge, the
 enumerator above them and the calculator in the northern half. Tile signals
@@ -394,3 +394,15 @@ all levels                  305,000
 The ``cells`` limit is twice the estimate, because synthesis settings alone
 move the count by half. The tile outline follows from the synthesized area
 at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ff33841, the last commit that changed ``rtl/``.
+At freeze the tile synthesizes to 53,278 cells and 7,096.7 um2 of cell area,
+and to 7,699.4 um2 once every flop is a scan flop. That scan area at 58%
+utilization needs 13,274.8 um2 of core, which a 4:3 outline with the long
+side south and a core margin of 1.08 um, rounded up to the placement grid,
+gives as 136.08 x 102.06 um (13,378.6 um2 of core). An RTL change after the
+freeze needs a reason from a report, a review or a failing test, named in
+its commit.

@@ -23,7 +23,8 @@ target and has a balanced clock tree (T9b: port registers within 22.7 ps
 of the mean at SS) and a first global route without overflow, where setup
 repair reaches +10.1 ps before hold repair. The global route stage has not
 yet finished, and the top's detailed routing, GDS and whole sign-off run
-are still open (`runs/top_backend.rst`). The RTL is not frozen. Figures
+are still open (`runs/top_backend.rst`). The RTL is frozen at ff33841, the
+last commit that changed `rtl/` (specification, RTL freeze). Figures
 name their run in `runs/runs.rst` and the commit they come from.
 
 | Target | Specification | Measured | Run |
@@ -39,8 +40,8 @@ name their run in `runs/runs.rst` and the commit they come from.
 | tile seed register to seed pin | at most 6 cycles | 5 | design |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 19, tile 30 and 19 | CI run, f4c1ab5 |
 | coverage | 90% of lines and branches | top 99.1% and 98.5%, tile 98.7% and 98.3% | CI run, f4c1ab5 |
-| tile size | 24,000 cells planned | 53,278 cells, 7,097 um2 at STUB_DEPTH 8 | T1 |
-| tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1 |
+| tile size | 24,000 cells planned | 53,278 cells, 7,096.7 um2 at STUB_DEPTH 8 (7,699.4 um2 with scan flops) | T1; the same at RTL freeze, ff33841 |
+| tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1; the same at RTL freeze, ff33841 |
 | tile power | | 11.66 mW on the tile workload | T6 sign-off |
 | tile static drop | 1% | 0.46% | T6 sign-off |
 | top die | channels at most 12 um | 591.4 x 371.8 um, band 33.5 um, channels 11.66 and 11.88 um | T8 |
@@ -51,7 +52,7 @@ name their run in `runs/runs.rst` and the commit they come from.
 Open items are listed in `signoff/pending`, `tb/README.rst` (surviving
 mutants) and in the closing section of each run record. The main ones are
 the top's global route stage (hold repair and the router's last pass),
-its routing and GDS, its whole sign-off run, and the RTL freeze.
+its routing and GDS, and its whole sign-off run.
 
 ## Running
 
