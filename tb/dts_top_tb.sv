@@ -911,14 +911,174 @@ module dts_top_tb;
                  $sformatf("tile %0d word 0x%h after a compute reset", first_tile, offset));
   endtask
 
+  // Events of the testbench's own for the same tiles, after the compute reset, so every window
+  // entry holds its reset value (pair window open, third_half 255) and OVERLAP is 64. In each
+  // tile all middle stubs share one phi with all outer stubs, and each inner stub places one
+  // bound at, one unit past, or 2^n - 1 inside the outer phi. The outer phi is 1 modulo 512
+  // when the upper bound is tested and 510 modulo 512 for the lower bound, so a bound 2^n - 1
+  // inside differs from it first in bit n, and the bits below point the other way. A compare
+  // that drops the carry of any bit from 1 to 8 then changes the triplet count, whichever
+  // middle and outer slot it serves.
+  localparam int BOUND_SPACING = 2 * HALF_PERIOD_CYCLES;
+  localparam int BOUND_EVENT_LIMIT = 16;
+  localparam int BOUND_TESTS = 13;
+  localparam int BOUND_RESIDUE = 512;
+
+  function automatic logic [41:0] bound_stub(input int layer, input int phi, input int bend);
+    logic [41:0] word;
+    word = '0;
+    word[0] = 1'b1;
+    word[5:2] = 4'(layer);
+    word[12:6] = 7'd40;
+    word[26:13] = 14'(phi);
+    word[41:35] = 7'(bend);
+    return word;
+  endfunction
+
+  // outer phi of the given residue, with room for the inner stubs, away from both overlaps
+  function automatic int bound_outer(input int sector, input int residue, input int overlap, input int half);
+    int low;
+    int high;
+    low = sector_edge(sector) + overlap - 8192 + half + 1;
+    high = sector_edge(sector + 1) - overlap - 8193 - half - 1;
+    for (int phi = low; phi <= high; phi++)
+      if (((phi % BOUND_RESIDUE) + BOUND_RESIDUE) % BOUND_RESIDUE == residue)
+        return phi;
+    return -16384;
+  endfunction
+
+  task automatic probe_bounds(input int first_tile, input int depth);
+    int offsets [0:BOUND_TESTS-1];
+    int most_passing;
+    int passing_tests;
+    int group_events;
+    int events;
+    int passing;
+    int failing;
+    int target;
+    int pair_lo;
+    int pair_hi;
+    int half;
+    int event_residue [0:BOUND_EVENT_LIMIT-1];
+    int event_inner [0:BOUND_EVENT_LIMIT-1];
+    bit test_upper [0:BOUND_EVENT_LIMIT-1][0:BOUND_TESTS-1];
+    int test_offset [0:BOUND_EVENT_LIMIT-1][0:BOUND_TESTS-1];
+    int expect_count [0:BOUND_EVENT_LIMIT-1][0:SECTORS-1];
+    int inner;
+    int middle;
+    int outer;
+    int centre;
+    int difference;
+    int sum;
+    bit pass;
+    int line;
+    int link;
+    logic [15:0] base;
+
+    pair_lo = int'(signed'(WINDOW_RESET[11:0]));
+    pair_hi = int'(signed'(WINDOW_RESET[23:12]));
+    half = int'(WINDOW_RESET[31:24]);
+    most_passing = (B_TRIPLETS - 1) / (depth * depth);
+
+    // the main bound at -1 and at 2^n - 1 for n = 0 to 8, then the other bound at -1, 0 and 1
+    offsets = '{-1, 0, 1, 3, 7, 15, 31, 63, 127, 255, -1, 0, 1};
+    passing_tests = 0;
+    foreach (offsets[n])
+      passing_tests += offsets[n] >= 0;
+
+    // both groups spread their tests over events that stay below the budget B
+    group_events = (passing_tests + most_passing - 1) / most_passing;
+    if ((BOUND_TESTS + depth - 1) / depth > group_events)
+      group_events = (BOUND_TESTS + depth - 1) / depth;
+    events = 0;
+    for (int group = 0; group < 2; group++) begin
+      for (int e = events; e < events + group_events; e++) begin
+        event_residue[e] = group == 0 ? 1 : BOUND_RESIDUE - 2;
+        event_inner[e] = 0;
+      end
+      passing = 0;
+      failing = 0;
+      foreach (offsets[n]) begin
+        if (offsets[n] >= 0) begin
+          target = events + passing % group_events;
+          passing++;
+        end else begin
+          target = events + failing % group_events;
+          failing++;
+        end
+        test_upper[target][event_inner[target]] = (group == 0) == (n < BOUND_TESTS - 3);
+        test_offset[target][event_inner[target]] = offsets[n];
+        event_inner[target]++;
+      end
+      events += group_events;
+    end
+
+    line_count = events * BOUND_SPACING + 1;
+    for (int c = 0; c < line_count; c++)
+      stub_lines[c] = '0;
+    for (int e = 0; e <= events; e++)
+      for (int l = 0; l < LINKS; l++)
+        stub_lines[e * BOUND_SPACING][42*l+1] = 1'b1;
+
+    for (int e = 0; e < events; e++) begin
+      line = e * BOUND_SPACING + 1;
+      link = 0;
+      for (int t = first_tile; t < SECTORS; t += 4) begin
+        outer = bound_outer(t, event_residue[e], int'(OVERLAP_RESET), half);
+        middle = outer;
+        if (outer < -8192)
+          fail($sformatf("tile %0d has no room for the bound probe", t));
+
+        // with the middle phi on the outer phi, each bound lies at its offset from the outer stubs
+        expect_count[e][t] = 0;
+        for (int i = 0; i < event_inner[e]; i++) begin
+          centre = test_upper[e][i] ? outer + test_offset[e][i] - half : outer - test_offset[e][i] + half;
+          inner = 2 * middle - centre;
+          stub_lines[line][42*link +: 42] = bound_stub(2, inner, 4 * i);
+          link = (link + 1) % LINKS;
+          line += link == 0;
+
+          difference = middle - inner;
+          sum = outer + inner - 2 * middle;
+          pass = difference >= pair_lo && difference <= pair_hi && sum <= half && -sum <= half;
+          if (pass != (test_offset[e][i] >= 0))
+            fail($sformatf("bound probe event %0d: inner stub %0d is not placed as planned", e, i));
+          if (pass)
+            expect_count[e][t] += depth * depth;
+        end
+        for (int layer = 3; layer <= 4; layer++)
+          for (int n = 0; n < depth; n++) begin
+            stub_lines[line][42*link +: 42] = bound_stub(layer, layer == 3 ? middle : outer, 0);
+            link = (link + 1) % LINKS;
+            line += link == 0;
+          end
+      end
+    end
+    for (int sector = 0; sector < SECTORS; sector++)
+      seed_count[sector] = 0;
+    $display("bound probe events for tiles %0d, %0d and %0d: %0d", first_tile, first_tile + 4, first_tile + 8, events);
+
+    // each event is enumerated once the next one opens
+    start_traffic();
+    for (int e = 0; e < events; e++) begin
+      wait_cycle((e + 1) * BOUND_SPACING + expect_count[e][first_tile] + 64);
+      for (int t = first_tile; t < SECTORS; t += 4) begin
+        base = ADDR_TILE + 16'(t) * 16'h0100;
+        apb_expect(base + TILE_TRIPLETS_LAST, 32'(expect_count[e][t]),
+                   $sformatf("tile %0d TRIPLETS_LAST after bound probe event %0d", t, e));
+      end
+    end
+  endtask
+
   // runs
-  task automatic run_plain(input int first_tile);
+  task automatic run_plain(input int first_tile, input int depth);
     play_case();
     finish_case();
     check_registers(first_tile);
     reset_pulse(1'b1, 1'b0, 1'b0, 1'b0);
     settle_after_reset();
     check_reset_values(first_tile);
+    probe_bounds(first_tile, depth);
   endtask
 
   task automatic run_workload();
@@ -1364,10 +1524,10 @@ module dts_top_tb;
       "reset_compute": run_reset_compute();
       "reset_apb": run_reset_apb();
       "reset_bridge": run_reset_bridge();
-      "router": run_plain(0);
-      "alignment": run_plain(1);
-      "config": run_plain(2);
-      "empty_pairs": run_plain(3);
+      "router": run_plain(0, int'(params[7:0]));
+      "alignment": run_plain(1, int'(params[7:0]));
+      "config": run_plain(2, int'(params[7:0]));
+      "empty_pairs": run_plain(3, int'(params[7:0]));
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
