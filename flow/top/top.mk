@@ -1,7 +1,7 @@
 TOP_TCL := flow/top/setup.tcl $(COMMON_TCL)
 
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-congestion top-pins top-clean
-.PHONY: top-cts-tree top-cts-balance top-cts top-grt top-route top-final
+.PHONY: top-cts-tree top-cts-balance top-cts top-grt-repair top-grt top-route top-final
 
 top-synth: kit
 	$(STAGE) $(TOP_DIR) 1_synth --outputs 1_synth.v \
@@ -51,9 +51,15 @@ top-cts: top-cts-balance
 	  --set $(TOP_COMMON) $(TOP_CTS) \
 	  -- $(OPENROAD) flow/top/cts.tcl
 
-top-grt: top-cts
+top-grt-repair: top-cts
+	$(STAGE) $(TOP_DIR) 6_1_repair --outputs 6_1_repair.odb \
+	  --inputs $(TOP_DIR)/5_cts.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/grt_repair.tcl flow/top/grt_common.tcl flow/top/band.tcl flow/top/centre_line.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_GRT) \
+	  -- $(OPENROAD) flow/top/grt_repair.tcl
+
+top-grt: top-grt-repair
 	$(STAGE) $(TOP_DIR) 6_1_global_route --outputs 6_1_global_route.odb \
-	  --inputs $(TOP_DIR)/5_cts.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/global_route.tcl flow/top/band.tcl flow/top/centre_line.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/6_1_repair.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/global_route.tcl flow/top/grt_common.tcl flow/top/centre_line.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_GRT) \
 	  -- $(OPENROAD) flow/top/global_route.tcl
 
