@@ -42,7 +42,37 @@ proc join_band_groups {} {
   return $joined
 }
 
+# A group cell that the legalizer cannot place from where it stands makes it
+# drop the whole group and pack it against the region's edges, which filled
+# 10 um of a column foot's edge to 94% and left its middle empty. Repair and
+# clock buffers that straddle a region's edge are therefore moved inside it
+# first.
+proc clamp_band_groups {} {
+  set moved 0
+  foreach region [[ord::get_db_block] getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        if {[$inst isFixed]} {
+          continue
+        }
+        set bbox [$inst getBBox]
+        lassign [$inst getLocation] x y
+        set new_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$bbox getDX])}]
+        set new_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$bbox getDY])}]
+        if {$new_x != $x || $new_y != $y} {
+          $inst setLocation $new_x $new_y
+          incr moved
+        }
+      }
+    }
+  }
+  puts "band groups: $moved cells moved inside their region"
+  return $moved
+}
+
 proc legalize {} {
   join_band_groups
+  clamp_band_groups
   detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
 }

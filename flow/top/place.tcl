@@ -1,4 +1,5 @@
 source flow/top/setup.tcl
+source flow/top/band.tcl
 
 load_top_checkpoint $level_dir/4_1_global_place.odb
 estimate_parasitics -placement
@@ -12,52 +13,12 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# band repeaters
-# The legalizer keeps cells that belong to no group out of the band regions,
-# so port buffers and repair buffers that the placers put under the bottom
-# tile row join the group of the region below them.
-set block [ord::get_db_block]
-set region_boxes {}
-set band_top 0
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    lappend region_boxes $box [lindex [$region getGroups] 0]
-    set band_top [expr {max($band_top, [$box yMax])}]
-  }
-}
-set tile_bottom [[$block getDieArea] yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set tile_bottom [expr {min($tile_bottom, [[$inst getBBox] yMin])}]
-  }
-}
-set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set bbox [$inst getBBox]
-  set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
-  set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-  if {$y >= $tile_bottom} {
-    continue
-  }
-  set y [expr {min($y, $band_top - 1)}]
-  foreach {box group} $region_boxes {
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      $group addInst $inst
-      incr joined
-      break
-    }
-  }
-}
-puts "band repeaters: $joined cells joined a band group"
-
 # legalization
-# Repair puts buffers on the straight line of a long net, which can lie over a
-# tile. The nearest row is then in a channel up to half a tile away, so the
-# legalizer may move a cell that far.
-detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+# Port buffers and repair buffers under the bottom tile row join the group of
+# the band region below them (band.tcl). Repair puts buffers on the straight
+# line of a long net, which can lie over a tile. The nearest row is then in a
+# channel up to half a tile away, so the legalizer may move a cell that far.
+legalize
 improve_placement
 optimize_mirroring
 check_placement -verbose
@@ -70,6 +31,7 @@ report_cell_usage -verbose -file $level_dir/reports/4_place_cells.rpt
 # band and channel use
 # Rows and cells are split by where they lie against the tile array: the band
 # below the bottom row, the channels between rows and columns, and the margins.
+set block [ord::get_db_block]
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {

@@ -29,7 +29,7 @@ top-gpl: top-pdn
 
 top-place: top-gpl
 	$(STAGE) $(TOP_DIR) 4_place --outputs 4_place.odb 4_place.png \
-	  --inputs $(TOP_DIR)/4_1_global_place.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/place.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/4_1_global_place.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/place.tcl flow/top/band.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_PLACE) \
 	  -- $(OPENROAD) flow/top/place.tcl
 
