@@ -142,3 +142,39 @@ Commits name the state of the repository that the run was made from.
      - 66,158 after the tree
      - not measured
      - top_backend.rst
+   * - T10
+     - dts_top
+     - 858b0ac
+     - global route in two stages; whole route of the repaired placement stopped after 110 min
+     - -1,433.7 before repair, +10.1 after setup repair
+     - not measured
+     - -3.9 after repair
+     - 0 (first route); second route not finished
+     - not routed
+     - not measured
+     - not measured
+     - top_backend.rst
+   * - T10b
+     - dts_top
+     - 858b0ac (scratch folder)
+     - placement at density 0.55, clock tree; stopped in repair
+     - -192.3 placed; -75.8 after the tree
+     - -1,400 after the tree
+     - -76.6 after the tree
+     - not routed
+     - not routed
+     - 66,303 after the tree
+     - not measured
+     - top_backend.rst
+   * - T11
+     - dts_top
+     - dddaf4b
+     - placement at 0.55 with the legalization fix, clock tree; global route running
+     - -96.1 placed; -58.4 after the tree
+     - -417 after the tree
+     - +9.3 after the tree
+     - not routed
+     - not routed
+     - 66,001 after the tree
+     - not measured
+     - top_backend.rst

@@ -283,13 +283,125 @@ buffers, 76 resized), and setup repair reached -272.9 ps with six
 endpoints left (TNS -371.6 ps), the worst still that stub input. Hold
 repair found 1,251 endpoints.
 
+T10: global route in two stages
+-------------------------------
+
+Because the incremental pass at the end of the global route stage did not
+end in T9 or T9b, the stage was split (858b0ac): ``grt_repair.tcl`` routes,
+repairs on the routed parasitics and legalizes the repair cells
+(``6_1_repair.odb``), and ``global_route.tcl`` routes that placement whole
+for the detailed router. ``make top-grt`` (eight threads) rebuilt the clock
+tree stages of T9b byte for byte (the three databases compare equal), and
+the repair stage repeated T9b's figures (unrepaired -1,433.7 ps, hold
+repair ending at one endpoint at -3.9 ps, 5,258 cells moved by the last
+legalization, up to 50.7 um).
+
+The whole route of the repaired placement then stayed in the router's maze
+routing (``FastRouteCore::mazeRouteMSMD``, read from the running process)
+for 110 minutes and was stopped, against 16 minutes for the first route of
+the same die before repair. A count of cell area in 10 um bins of the band
+shows where the router struggled:
+
+==========================  ==========================  ===============
+Database                    Worst 10 um bins in a foot  Foot regions
+==========================  ==========================  ===============
+global placement            76%
+placement (``4_place``)     79 to 81%                   44%
+clock tree (``5_cts``)      97 to 99%
+repair (``6_1_repair``)     97 to 100%                  50 to 54%
+==========================  ==========================  ===============
+
+The hot bins hold the FIFO entries of the column feet, most of them at x
+230 to 290 um in column 1, while each foot region as a whole was half
+empty.
+
+T10b: lower placement density
+-----------------------------
+
+The first guess was the placer's target density of 0.75. At 0.55
+(858b0ac, in a separate folder through the same make rules) the worst bin
+after global placement fell from 76% to 56%, but after placement it was
+back at 94% and after the clock tree at 102%, while the setup slack after
+placement dropped to -192.3 ps (the read select of a column-1 FIFO into
+its merge). The run was stopped in its repair stage, and the density went
+back to 0.75.
+
+An x profile of the column-1 foot (cell area over the 19 um of the foot,
+per 10 um) through the steps of ``place.tcl``, replayed on that placement,
+found the step:
+
+=================================================  =========  =========  =========
+Step                                               180-250    250-290    150-170
+=================================================  =========  =========  =========
+global placement                                   19 to 54%  54 to 56%  9 to 14%
+repair and group join                              21 to 59%  57 to 59%  9 to 15%
+legalization                                       0 to 49%   64 to 98%  11 to 65%
+legalization without the join                      19 to 53%  53 to 55%  8 to 13%
+legalization after moving straddling cells inside  21 to 58%  56 to 59%  9 to 15%
+=================================================  =========  =========  =========
+
+The legalizer places a group cell by cell and, when one cell of a group
+cannot be placed, unplaces the whole group and packs it toward the edges of
+its region (brick placement in OpenDP). After the join, 279 repair and port
+buffers straddled the edge of their region, and a larger displacement limit
+(300 x 100 um) did not change the result. Leaving the buffers out of the
+groups is no cure, because the legalizer then pushes every one of the 2,732
+band buffers out of the band (20 to 120 um). Moving the straddling cells
+inside their region before each legalization (``clamp_band_groups`` in
+``band.tcl``, ff88935) keeps the foot at 45 to 59% from 190 to 290 um.
+``place.tcl`` now uses the same legalization as the later stages.
+
+T11: placement at 0.55 with the legalization fix
+------------------------------------------------
+
+``make top-grt`` (eight threads, dddaf4b) from the global placement of
+T10b, which the same settings give. Placed at 0.75 with the fix, the top
+read +81.0 ps at SS but each foot still held 75 to 80% in the bins by its
+merge, as the global placer's target lets it, so the run went on at 0.55:
+
+=========================================  ==========  ==========  ==========
+After placement                            T8 (0.75)   T10b        T11
+=========================================  ==========  ==========  ==========
+setup at SS                                +120.1 ps   -192.3 ps   -96.1 ps
+worst 10 um bin in the band                79 to 81%   94%         66%
+worst 10 um bin after the tree's repair    99% (T9b)   102%        75%
+=========================================  ==========  ==========  ==========
+
+The setup misses after placement are the read select of a column-1 FIFO
+into its merge, the net that repair at global route fixed in T9b. The
+legalization moved 279 straddling cells inside their regions.
+
+The clock tree stages then gave register groups of 901.3 to 933.2 ps at SS
+(32 ps) and the APB clock's within 13.3 ps. The tree's repair inserted
+4,612 hold buffers for 4,064 endpoints and ended with hold met at both
+corners::
+
+    corner     setup_ps     tns_ps    hold_ps hold_tns_ps
+    slow          -58.4     -416.6       10.1        0.0
+    fast          191.9        0.0        9.3        0.0
+
+against -18.8 ps of hold in T9b and -76.6 ps in T10b. The worst setup paths
+are again stub inputs into the router (``stub_link_3[4]``, -58.4 ps). From
+``reports/5_cts_clock.rpt``::
+
+    slow corner: clk mean insertion 871.5 ps, tile insertion 276.4 ps, pclk mean insertion 125.9 ps
+    tile flops (pin + insertion)       12   841.9 to  888.4 ps, worst  29.6 ps from the mean
+    stub and seed port registers      496   859.4 to  904.1 ps, worst  32.7 ps from the mean
+    tile-facing registers            8532   860.6 to  894.4 ps, worst  22.9 ps from the mean
+    apb port registers                 85   123.0 to  137.6 ps, worst  11.6 ps from the mean
+
+The port registers lie within 32.7 ps (SS) and 15.5 ps (FF) of the mean,
+inside the 46 ps of the specification. The global route stages were
+running when this record was written.
+
 Open
 ----
 
-The top has a clock tree database (T9) and a first global route without
-overflow, but no detailed routing and no GDS yet, so its whole sign-off run
-is still to be made. The global route stage of T9 was still in the router's
-incremental pass after hold repair when this record was written. Known
+The top has a clock tree database with hold met at both corners (T11) and
+a first global route without overflow (T9b, T10), but no detailed routing
+and no GDS yet, so its whole sign-off run is still to be made. The whole
+global route of a repaired placement has not yet ended (T10, stopped after
+110 minutes, on feet at 100% cell area that T11 brings to 75%). Known
 causes for the next run:
 
 - Stub inputs into the router need about 130 ps of hold delay against port
