@@ -18,20 +18,23 @@ logic.
 ## Status
 
 The tile `dts_tile` is routed to GDS and signed off: its whole sign-off
-run ends in SIGNOFF PASS. The top `dts_top` is placed within its timing
-target and has a balanced clock tree (T9b: port registers within 22.7 ps
-of the mean at SS) and a first global route without overflow, where setup
-repair reaches +10.1 ps before hold repair. The global route stage has not
-yet finished, and the top's detailed routing, GDS and whole sign-off run
-are still open (`runs/top_backend.rst`). The RTL is frozen at ff33841, the
-last commit that changed `rtl/` (specification, RTL freeze). Figures
-name their run in `runs/runs.rst` and the commit they come from.
+run ends in SIGNOFF PASS. The top `dts_top` has a balanced clock tree with
+hold met at both corners (T11: port registers within 32.7 ps of the mean at
+SS, -58.4 ps setup on stub inputs after the tree's repair). Its global
+route reaches the repair stage without overflow, but the whole global
+route of a repaired placement has not yet ended: in T10 the column feet
+held 100% cell area after the tree and hold repair, which the legalization
+fix and the lower placement density of T11 bring to 75%. The top's
+detailed routing, GDS and whole sign-off run are still open
+(`runs/top_backend.rst`). The RTL is frozen at ff33841, the last commit
+that changed `rtl/` (specification, RTL freeze). Figures name their run in
+`runs/runs.rst` and the commit they come from.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T6, 3a31ee2 |
-| compute clock, top | placed within -46 ps at SS | +120.1 ps setup after detailed placement | T8, 51bb432 |
-| top clock tree | port registers within 46 ps of the mean | 22.7 ps (SS) and 10.3 ps (FF); after the tree's repair -45.6 ps setup (stub inputs) and -18.8 ps hold (open) | T9b, 19371ce |
+| compute clock, top | placed within -46 ps at SS | -96.1 ps setup after detailed placement at density 0.55 (a column-1 FIFO read select, open); +120.1 ps at 0.75 in T8 | T11, dddaf4b |
+| top clock tree | port registers within 46 ps of the mean | 32.7 ps (SS) and 15.5 ps (FF); after the tree's repair -58.4 ps setup (stub inputs, open) and +9.3 ps hold | T11, dddaf4b |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T6 sign-off, 70ed551 |
 | top sign-off | SIGNOFF PASS | not run, no routed top (open) | |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 7af10f7 |
@@ -51,8 +54,8 @@ name their run in `runs/runs.rst` and the commit they come from.
 
 Open items are listed in `signoff/pending`, `tb/README.rst` (surviving
 mutants) and in the closing section of each run record. The main ones are
-the top's global route stage (hold repair and the router's last pass),
-its routing and GDS, and its whole sign-off run.
+the top's global route of the repaired placement, its routing and GDS,
+and its whole sign-off run.
 
 ## Running
 
