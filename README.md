@@ -41,8 +41,8 @@ that changed `rtl/` (specification, RTL freeze). Figures name their run in
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
 | stub pin to tile buffer | at most 6 cycles | 5 | design |
 | tile seed register to seed pin | at most 6 cycles | 5 | design |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 19, tile 30 and 19 | CI run, f4c1ab5 |
-| coverage | 90% of lines and branches | top 99.1% and 98.5%, tile 98.7% and 98.3% | CI run, f4c1ab5 |
+| mutants | 26 of 30 and 14 of 20 | top 28 and 19, tile 30 and 19 | CI run, 30a1622 |
+| coverage | 90% of lines and branches | top 99.1% and 98.5%, tile 98.7% and 98.3% | CI run, 30a1622 |
 | tile size | 24,000 cells planned | 53,278 cells, 7,096.7 um2 at STUB_DEPTH 8 (7,699.4 um2 with scan flops) | T1; the same at RTL freeze, ff33841 |
 | tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1; the same at RTL freeze, ff33841 |
 | tile power | | 11.66 mW on the tile workload | T6 sign-off |
