@@ -169,11 +169,11 @@ Commits name the state of the repository that the run was made from.
    * - T11
      - dts_top
      - dddaf4b
-     - placement at 0.55 with the legalization fix, clock tree; global route running
+     - placement at 0.55 with the legalization fix, clock tree, first global route; repair running
      - -96.1 placed; -58.4 after the tree
      - -417 after the tree
      - +9.3 after the tree
-     - not routed
+     - 0 (first global route)
      - not routed
      - 66,001 after the tree
      - not measured

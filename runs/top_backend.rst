@@ -391,8 +391,28 @@ are again stub inputs into the router (``stub_link_3[4]``, -58.4 ps). From
     apb port registers                 85   123.0 to  137.6 ps, worst  11.6 ps from the mean
 
 The port registers lie within 32.7 ps (SS) and 15.5 ps (FF) of the mean,
-inside the 46 ps of the specification. The global route stages were
-running when this record was written.
+inside the 46 ps of the specification.
+
+The first global route of the repair stage (``reports/6_1_repair_global_route.grt``)
+needed 38 extra iterations and 24 minutes, against 32 and 16 in T9b, and
+ended with no overflow on any layer at 18.29% usage (16.49% in T9b), since
+the spread placement uses more wire::
+
+    Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+    M2      1538136    350634   22.80%  0 / 0 / 0
+    M3      2029428    449166   22.13%  0 / 0 / 0
+    M4      1528301    379254   24.82%  0 / 0 / 0
+    M5      1512014    176209   11.65%  0 / 0 / 0
+    M6      2641547    280334   10.61%  0 / 0 / 0
+    M7      4980377    967710   19.43%  0 / 0 / 0
+    Total  14229803   2603307   18.29%  0 / 0 / 0
+
+It puts 262 nets across the centre line on M6 (5% of 5,345 free tracks),
+246 of them below the top of the bottom tile row (12% of 1,980, against
+15% in T9b). Before repair, setup at SS was -1,224.7 ps (the router's
+sector bound registers into its four decoders) and hold +2.0 ps at SS and
+-16.2 ps at FF (T9b: -44.7 and -38.5 ps). The repair and the whole route of
+its placement were running when this record was written.
 
 Open
 ----

@@ -50,7 +50,7 @@ that changed `rtl/` (specification, RTL freeze). Figures name their run in
 | top die | channels at most 12 um | 591.4 x 371.8 um, band 33.5 um, channels 11.66 and 11.88 um | T8 |
 | SLVT share | at most 32% per level | tile 15.1%, top 12.6% | T6, T8 |
 | M6 and M7 straps | at most 10% of tracks | 8.0% and 7.8% | T2 |
-| M6 across the centre line | about half the tracks over the bottom row | 287 of 1,980 free tracks (14%), first global route after the clock tree, no overflow | T9, 198cb73 |
+| M6 across the centre line | about half the tracks over the bottom row | 246 of 1,980 free tracks (12%), first global route after the clock tree, no overflow | T11, dddaf4b |
 
 Open items are listed in `signoff/pending`, `tb/README.rst` (surviving
 mutants) and in the closing section of each run record. The main ones are
