@@ -92,7 +92,9 @@ which the run table of ``runs/`` describes.
        usage recorded in ``runs/``. A three-iteration estimate of run T2
        shows 297 nets on M6 across the centre line (6% of its tracks). The
        global route of the T8 placement, with no overflow, gives 161 (3%),
-       150 of them over the bottom row (8% of its free tracks). The routed
+       150 of them over the bottom row (8% of its free tracks). The first
+       global route after the clock tree and its repair (T11) gives 262,
+       246 of them over the bottom row (12%), without overflow. The routed
        figure is open.
    * - R9
      - The ``cells`` limit allows a tile far larger than the planned
