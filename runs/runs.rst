@@ -169,7 +169,7 @@ Commits name the state of the repository that the run was made from.
    * - T11
      - dts_top
      - dddaf4b
-     - placement at 0.55 with the legalization fix, clock tree, first global route; repair running
+     - placement at 0.55 with the legalization fix, clock tree, first global route; setup repair to +5.8, hold repair not finished
      - -96.1 placed; -58.4 after the tree
      - -417 after the tree
      - +9.3 after the tree

@@ -411,8 +411,17 @@ It puts 262 nets across the centre line on M6 (5% of 5,345 free tracks),
 246 of them below the top of the bottom tile row (12% of 1,980, against
 15% in T9b). Before repair, setup at SS was -1,224.7 ps (the router's
 sector bound registers into its four decoders) and hold +2.0 ps at SS and
--16.2 ps at FF (T9b: -44.7 and -38.5 ps). The repair and the whole route of
-its placement were running when this record was written.
+-16.2 ps at FF (T9b: -44.7 and -38.5 ps). From the stage log, which the
+stage had not finished: ``repair_design`` inserted 1,132 buffers on 679
+nets (725 slew and 23 capacitance violations), setup repair ended at
++5.8 ps with one endpoint inside the 10 ps margin::
+
+    final |  35 | 176 | 26 | 1 | 2 | +0.0% | 5.838 | -13923.7 | 0.0 | 1 | u_seed_skid_0/u_spare_gate/u_icg/ENA
+
+and hold repair started from 2,844 endpoints and, after 2,500 iterations
+and about 1,250 buffers, still swung between -0.1 and -2.1 ps on one or two
+FIFO entries of the feet when the session ended. No report of the repaired
+placement was written, and its whole global route was not started.
 
 Open
 ----
