@@ -420,7 +420,7 @@ nets (725 slew and 23 capacitance violations), setup repair ended at
 
 and hold repair started from 2,844 endpoints and, after 2,500 iterations
 and about 1,250 buffers, still swung between -0.1 and -2.1 ps on one or two
-FIFO entries of the feet when the session ended. No report of the repaired
+FIFO entries of the feet when the run was stopped. No report of the repaired
 placement was written, and its whole global route was not started.
 
 Open
