@@ -100,8 +100,11 @@ puts [join $clock_lines \n]
 report_top_clock $level_dir/reports/6_1_clock_clock.rpt
 
 # repair on global route parasitics
-# The hold on the clock cells leaves the estimator with invalid parasitics,
-# and repair stops on them (EST-0104) unless they are estimated again.
+# Holding the clock cells marks their nets' parasitics invalid, and the
+# repair commands stop on any invalid net (EST-0104). An estimate from global
+# routing keeps that set (only the placement estimate empties it), so the
+# placement estimate runs first and the global route estimate replaces it.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
