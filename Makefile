@@ -112,7 +112,8 @@ TILE_VIEW_ODB := $(TILE_DIR)/$(TILE_VIEW_SOURCE).odb
 tile-views: $(tile_view_after_$(TILE_VIEW_SOURCE))
 	$(STAGE) $(TILE_DIR) views_slow --outputs dts_tile_slow.lib dts_tile.lef \
 	  --inputs $(TILE_VIEW_ODB) $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).spef) $(TILE_SDC) flow/tile/views.tcl $(COMMON_TCL) \
-	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=slow \
+	  $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).v) flow/tile/view_arcs.py checks/model_compare.py checks/model_compare.tcl \
+	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=slow VIEW_CLOCK_SLEW=$(MODEL_CLOCK_SLEW_slow) \
 	  -- $(OPENROAD) flow/tile/views.tcl
 	$(STAGE) $(TILE_DIR) views_typical --outputs dts_tile_typical.lib \
 	  --inputs $(TILE_VIEW_ODB) $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).spef) $(TILE_SDC) flow/tile/views.tcl $(COMMON_TCL) \
@@ -120,7 +121,8 @@ tile-views: $(tile_view_after_$(TILE_VIEW_SOURCE))
 	  -- $(OPENROAD) flow/tile/views.tcl
 	$(STAGE) $(TILE_DIR) views_fast --outputs dts_tile_fast.lib \
 	  --inputs $(TILE_VIEW_ODB) $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).spef) $(TILE_SDC) flow/tile/views.tcl $(COMMON_TCL) \
-	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=fast \
+	  $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).v) flow/tile/view_arcs.py checks/model_compare.py checks/model_compare.tcl \
+	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=fast VIEW_CLOCK_SLEW=$(MODEL_CLOCK_SLEW_fast) \
 	  -- $(OPENROAD) flow/tile/views.tcl
 
 tile-clean:

@@ -30,8 +30,27 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name dts_tile_$corner -cell_name $::env(DESIGN) \
-  $level_dir/$::env(DESIGN)_$corner.lib
+set view $level_dir/$::env(DESIGN)_$corner.lib
+if {![info exists ::env(VIEW_CLOCK_SLEW)] || ![file exists $spef]} {
+  write_timing_model -library_name dts_tile_$corner -cell_name $::env(DESIGN) $view
+} else {
+  # The clock port takes the slew that the top's tree gives the tile clock
+  # pins, because no arc of the view follows the clock slew.
+  set_input_transition $::env(VIEW_CLOCK_SLEW) [get_ports clk]
+  set work $level_dir/views_$corner
+  file mkdir $work
+  write_timing_model -library_name dts_tile_$corner -cell_name $::env(DESIGN) $work/raw.lib
+
+  # checks and clock-to-output from flat timing
+  # write_timing_model leaves the SDC's derates out of every arc, counts the
+  # input driver into every check and writes one clock-to-output table from
+  # the latest arrival, which left the views up to 37 ps optimistic for hold.
+  # The checks are written again from derated flat timing of the same netlist
+  # and parasitics, and each output gets an early and a late table.
+  exec python3 flow/tile/view_arcs.py $work/raw.lib $view --corner $corner \
+    --netlist [file rootname $source].v --spef $spef --sdc $::env(SDC_FILE) \
+    --clock-slew $::env(VIEW_CLOCK_SLEW) --work $work --threads $::env(THREADS) >@ stdout 2>@ stderr
+}
 
 # timing arcs of the view
 set fh [open $level_dir/reports/views_$corner.rpt w]

@@ -1,0 +1,159 @@
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks"))
+import model_compare
+
+CHECKS = ("setup_rising", "hold_rising")
+
+
+def measure(args, side, view, cell, ports, loads):
+    stem = os.path.join(args.work, f"{cell}_{args.corner}")
+    wrapper = f"{stem}_wrapper.v"
+    model_compare.write_wrapper(wrapper, cell, ports)
+    common = {"MODEL_LOADS": " ".join(f"{load:g}" for load in loads), "MODEL_INPUT_SLEWS": f"{stem}_model.csv"}
+    if side == "model":
+        environment = dict(common, MODEL_LIB=view, MODEL_TOP="model_wrapper", MODEL_NETLISTS=wrapper,
+                           MODEL_SPEF="", MODEL_BLOCK_SPEF="")
+    else:
+        environment = dict(common, MODEL_LIB="", MODEL_TOP=cell, MODEL_NETLISTS=args.netlist,
+                           MODEL_SPEF=args.spef, MODEL_BLOCK_SPEF="")
+    values = model_compare.run_timing(args, side, dict(environment, MODEL_CSV=f"{stem}_{side}.csv"),
+                                      f"{stem}_{side}.log")
+    if values is None:
+        sys.exit(f"error: the {side} timing run for {args.out} failed")
+    return {(group, port, edge, load): value for (group, port, _, edge, load), value in values.items()}
+
+
+def blocks(lines):
+    # single lines, and each timing group whole
+    block = []
+    depth = 0
+    for line in lines:
+        if not block and not re.match(r"\s*timing\(\)\s*\{", line):
+            yield [line]
+            continue
+        block.append(line)
+        depth += line.count("{") - line.count("}")
+        if depth == 0:
+            yield block
+            block = []
+
+
+def values_of(line):
+    return [float(value) for value in re.search(r'values\("([^"]+)"\)', line).group(1).split(",")]
+
+
+def with_values(line, values):
+    return re.sub(r'values\("[^"]+"\)', 'values("' + ",".join(f"{value:.5f}" for value in values) + '")', line)
+
+
+def rewrite(lines, flat, model):
+    pin = None
+    replaced = 0
+    result = []
+    for block in blocks(lines):
+        head = block[0]
+        if match := re.match(r'\s*pin\("([^"]+)"\)', head):
+            pin = match.group(1)
+        if len(block) == 1:
+            result.append(head)
+            continue
+
+        kind = next(re.search(r"timing_type : (\w+);", line).group(1) for line in block if "timing_type" in line)
+        if kind in CHECKS:
+            table = None
+            for line in block:
+                if match := re.match(r"\s*(\w+)_constraint\(", line):
+                    table = match.group(1)
+                if "values(" in line:
+                    line = with_values(line, [flat[(kind.split("_")[0], pin, table, "")]])
+                    replaced += 1
+                result.append(line)
+        elif kind == "rising_edge":
+            result.extend(clock_to_output(block, pin, flat, model))
+            replaced += 4
+        else:
+            result.extend(block)
+    return result, replaced
+
+
+def clock_to_output(block, pin, flat, model):
+    # The early and late groups differ only in sdf_cond, because OpenSTA keeps
+    # one of two groups that are otherwise equal, and case analysis at the
+    # level above would switch off one of two when conditions. Each table is
+    # scaled by the flat arrival over the view's own arrival at the same load,
+    # so that the derates of the level above give back the flat arrival. A late
+    # value below the early one takes the early one, which keeps min exact.
+    indent = re.match(r"\s*", block[1]).group(0)
+    early = [block[0], f'{indent}sdf_cond : "early";\n']
+    late = [block[0], f'{indent}sdf_cond : "late";\n']
+    table = loads = None
+    for line in block[1:]:
+        if match := re.match(r"\s*(\w+)\(template", line):
+            table = match.group(1)
+        if match := re.match(r'\s*index_1\("([^"]+)"\)', line):
+            loads = [f"{float(value):g}" for value in match.group(1).split(",")]
+        if "values(" in line and table in ("cell_rise", "cell_fall"):
+            edge = table.split("_")[1]
+            raw = values_of(line)
+            early_values = [value * flat[("clock_out_min", pin, edge, load)] / model[("clock_out_min", pin, edge, load)]
+                            for value, load in zip(raw, loads)]
+            late_values = [max(early_value, value * flat[("clock_out_max", pin, edge, load)]
+                               / model[("clock_out_max", pin, edge, load)])
+                           for value, early_value, load in zip(raw, early_values, loads)]
+            early.append(with_values(line, early_values))
+            late.append(with_values(line, late_values))
+        else:
+            early.append(line)
+            late.append(line)
+    return early + late
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("raw")
+    parser.add_argument("out")
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--clock-slew", type=float, required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--threads", type=int, default=2)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+    cell, ports, loads, _ = model_compare.read_model(args.raw)
+
+    # The port's own net is inside the tables, so an output pin adds no
+    # capacitance of its own. The view is timed without it before the tables
+    # are scaled.
+    prepared = []
+    direction = None
+    for line in open(args.raw).read().splitlines(keepends=True):
+        if match := re.match(r"\s*direction : (\w+);", line):
+            direction = match.group(1)
+        if direction == "output" and (match := re.match(r"(\s*capacitance : )[\d.]+(;.*)", line, re.S)):
+            line = f"{match.group(1)}0.0000{match.group(2)}"
+        prepared.append(line)
+    prepared_view = os.path.join(args.work, os.path.basename(args.out) + ".prepared")
+    with open(prepared_view, "w") as handle:
+        handle.write("".join(prepared))
+
+    model = measure(args, "model", prepared_view, cell, ports, loads)
+    flat = measure(args, "flat", None, cell, ports, loads)
+    try:
+        result, replaced = rewrite(prepared, flat, model)
+    except KeyError as missing:
+        sys.exit(f"error: no timed value for {missing}")
+
+    with open(args.out + ".part", "w") as handle:
+        handle.write("".join(result))
+    os.replace(args.out + ".part", args.out)
+    print(f"{args.out}: {replaced} tables from flat timing")
+
+
+if __name__ == "__main__":
+    main()
