@@ -23,15 +23,16 @@ Outline
      - Value
      - Run
    * - die
-     - 591.408 x 371.790 um, origin at the lower left corner
-     - T13 rebuild floorplan (8fc84d7), given as 591.4 x 371.8 um in T8
-       (51bb432)
+     - 591.408 x 380.970 um, origin at the lower left corner (591.408 x
+       371.790 um in every routed run so far)
+     - T15 band trial floorplan (5d879a5 with the band at 33%); T13 rebuild
+       floorplan (8fc84d7)
    * - core
      - 1.08 um inside each die edge
      - T13 rebuild floorplan (8fc84d7)
    * - band of top logic along the south edge
-     - 33.48 um high
-     - T13 rebuild floorplan (8fc84d7)
+     - 42.66 um high (33.48 um in every routed run so far)
+     - T15 band trial floorplan; T13 rebuild floorplan (8fc84d7)
    * - tiles
      - 136.08 x 102.06 um each
      - T1 (0edb036), unchanged at RTL freeze (ff33841)

@@ -350,9 +350,11 @@ channels of 12 um at most. Column c holds sectors 3c to 3c+2 from south to
 north. A band along the south edge holds each column foot under its own
 column, the router in the west half by the stub pins and the two link merges
 in the east half by the seed pins. The band's height follows from the
-synthesized area of its blocks at 42% utilization (33.5 um at 591.4 um
-width), which leaves room for the buses that leave the west half along it.
-At the plan's 24 um the band's global route overflowed. Stub pins are on the west half of the
+synthesized area of its blocks at 33% utilization (42.7 um at 591.4 um
+width, a die 381.0 um high), which leaves room for the buses that leave the
+west half along it. At the plan's 24 um the band's global route overflowed,
+and at 33.5 um it reached no overflow only by running short nets of the west
+half several hundred microns around (T15). Stub pins are on the west half of the
 south edge and seed pins on the east half, in the pin order of the interface
 description. APB, clock and reset pins are on the west edge and scan pins on
 the north edge. Top signals use M1 to M7, and the tiles leave M6 and M7 free,

@@ -22,12 +22,15 @@ TOP_SYNTH := RTL_FILES="$(TOP_RTL)" SYNTH_VT="LVT SLVT" CLOCK_PERIOD=924 SYNTH_K
   SYNTH_BLACKBOXES=dts_tile SYNTH_PARAMS= SLVT_LIMIT=32
 
 # floorplan
-# The band is sized at 42% of its synthesized area. At 58% (24.3 um) a short
-# global route left 447 overflowing edges where the stub broadcast, the hub
-# buses and the seeds of columns 0 and 1 leave the west half; at 42% (33.5 um)
-# it left 26.
+# The band is sized at 33% of its synthesized area (42.7 um). At 58% (24.3 um)
+# a short global route left 447 overflowing edges where the stub broadcast, the
+# hub buses and the seeds of columns 0 and 1 leave the west half. At 42%
+# (33.5 um) the router reached no overflow only by running short nets of the
+# west half several hundred microns around, which made the worst setup paths
+# after repair; at 33% the first global route's setup TNS fell from -308 ns to
+# -94 ns.
 TOP_FLOORPLAN := TILE_LEF=$(TOP_TILE_LEF) TOP_CHANNEL=12 TOP_EDGE=6 TOP_HALO=1.08 \
-  TOP_CORE_MARGIN=1.08 TOP_BAND_UTILIZATION=0.42 TAP_DISTANCE=25
+  TOP_CORE_MARGIN=1.08 TOP_BAND_UTILIZATION=0.33 TAP_DISTANCE=25
 
 # power grid
 # T12 read a static drop of 3.9% on VDD and 5.5% on VSS, for 2%. The drop
