@@ -100,10 +100,10 @@ puts [join $clock_lines \n]
 report_top_clock $level_dir/reports/6_1_clock_clock.rpt
 
 # repair on global route parasitics
-# Holding the clock cells marks their nets' parasitics invalid, and the
-# repair commands stop on any invalid net (EST-0104). An estimate from global
-# routing keeps that set (only the placement estimate empties it), so the
-# placement estimate runs first and the global route estimate replaces it.
+# The balance's edits leave nets marked invalid in the estimator, and the
+# repair commands stop on any such net (EST-0104). An estimate from global
+# routing keeps the marks and only the placement estimate clears them, so
+# the placement estimate runs first and the global route estimate replaces it.
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_design
