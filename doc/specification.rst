@@ -408,17 +408,61 @@ flat tile                          1.16%  1.01%
 Sizes
 -----
 
-==========================  =============  =============
-Level                       Planned cells  ``cells`` limit
-==========================  =============  =============
-``dts_tile``                24,000         48,000
-``dts_top`` (own logic)     17,000         34,000
-all levels                  305,000
-==========================  =============  =============
+==========================  =============  ===============  =================  =================
+Level                       Planned cells  ``cells`` limit  Synthesized cells  Placed cells
+==========================  =============  ===============  =================  =================
+``dts_tile``                24,000         48,000           53,278             60,102
+``dts_top`` (own logic)     17,000         34,000           37,733             no final layout
+all levels                  305,000                         677,069            no final layout
+==========================  =============  ===============  =================  =================
 
 The ``cells`` limit is twice the estimate, because synthesis settings alone
 move the count by half. The tile outline follows from the synthesized area
-at RTL freeze.
+at RTL freeze. Synthesized cells count the netlist at STUB_DEPTH 8, the
+lowest depth at which a full event gives 448 triplets. Placed cells count
+the final layout without taps and fillers (``make size-table``, which reads
+both levels' synthesis reports and final databases). The tile's placed
+count holds 41,010 logic cells, 8,267 flops, 1,357 clock buffers and gates,
+9,464 repair and hold buffers and 4 tie cells (T6 layout). The twelve tiles
+alone hold 721,224 placed cells.
+
+The tile's synthesized cells by unit, at STUB_DEPTH 8:
+
+=====================  =========  ======  =====  ======
+Unit                   Instances  Cells   Flops  Share
+=====================  =========  ======  =====  ======
+``dts_triplet_calc``   1          16,876  1,453  31.7%
+``dts_enumerator``     1          11,650  1,481  21.9%
+``dts_stub_buffer``    3          8,344   1,528  15.7%
+``dts_projector``      1          5,831   506    10.9%
+``dts_tile_config``    1          4,868   1,215  9.1%
+``dts_seed_fifo``      1          2,642   1,441  5.0%
+``dts_operand_stage``  1          1,528   189    2.9%
+tile's own logic       1          1,539   454    2.9%
+total                             53,278  8,267  100.0%
+=====================  =========  ======  =====  ======
+
+The top's synthesized cells by unit:
+
+=====================  =========  ======  ======  ======
+Unit                   Instances  Cells   Flops   Share
+=====================  =========  ======  ======  ======
+``dts_column_foot``    4          21,752  9,403   57.6%
+``dts_link_merge``     2          7,208   2,972   19.1%
+``dts_stub_router``    1          5,525   617     14.6%
+``dts_seed_skid``      2          1,724   656     4.6%
+``dts_config_hub``     1          1,238   340     3.3%
+``dts_apb_bridge``     1          237     89      0.6%
+``dts_sync``           2          8       4       0.0%
+top's own logic        1          41      0       0.1%
+total                             37,733  14,081  100.0%
+=====================  =========  ======  ======  ======
+
+The tile's calculator and enumerator, which form and judge the triplets,
+take over half of it, and every unit is built at the lowest STUB_DEPTH that
+the throughput allows, so the count above the plan cannot be reduced by the
+depth. The top's feet hold the leaf FIFOs and column merges of the seed
+network, 9,403 of its 14,081 flops.
 
 RTL freeze
 ----------
