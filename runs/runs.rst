@@ -214,3 +214,27 @@ Commits name the state of the repository that the run was made from.
      - 66,001 before repair
      - not measured
      - top_backend.rst
+   * - T15
+     - dts_top
+     - 5d879a5 (tree database of T14)
+     - global-route repair stage with the clock balance (tiles -18.1..+11.6 ps of the mean at SS), repair after EST-0104 was solved; reports written, database not written
+     - -1,285.4 on the first global route; -127.0 after repair
+     - -308,406 on the first global route; -5,044 after repair
+     - +11.5 (SS), +10.0 (FF) after repair
+     - 0
+     - not routed
+     - 71,479 after repair
+     - not measured
+     - top_backend.rst
+   * - T15b
+     - dts_top
+     - 5d879a5 with the band at 33% (committed as e976822)
+     - trial: floorplan to the tree stage, first global route; band 42.7 um, die 591.4 x 381.0 um
+     - -16.1 after detailed placement; -860.6 on the first global route
+     - -93,641 on the first global route
+     - -33.3 (SS), -43.0 (FF) on the first global route
+     - 0
+     - not routed
+     - 67,253 before repair
+     - not measured
+     - top_backend.rst
