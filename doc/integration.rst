@@ -10,8 +10,9 @@ its south edge and is fed from the chip's bumps over M9.
 
 Every figure below names the run that gave it, as listed in the run table
 (``runs/runs.rst``) and the run records. The top was last routed in T12,
-before the grid and tile clock changes of T13, so the routed figures of the
-top will change with its next routed run.
+before the grid and tile clock changes of T13, the tile views rewritten from
+flat timing and the taller band of T15, so the routed figures of the top
+will change with its next routed run.
 
 Outline
 -------
