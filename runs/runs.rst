@@ -238,3 +238,15 @@ Commits name the state of the repository that the run was made from.
      - 67,253 before repair
      - not measured
      - top_backend.rst
+   * - T16
+     - dts_tile, dts_top
+     - 3b42175 (tile views), e976822 (top from synthesis)
+     - tile views rewritten from flat timing (check-models-tile passes); top rebuilt on them with the 33% band, from synthesis to the tree stage
+     - +0.4 after detailed placement; -54.0 after the tree
+     - 0.0 after detailed placement; -911 after the tree
+     - +10.8 (SS), +9.7 (FF) after the tree
+     - not routed
+     - not routed
+     - 67,668 after the tree
+     - not measured
+     - top_backend.rst

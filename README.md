@@ -28,7 +28,7 @@ logic.
 | coverage | 90% of lines and branches | top 99.1% and 98.5%, tile 98.7% and 98.3% | CI run, 30a1622 |
 | tile size | 24,000 cells planned | 53,278 cells, 7,096.7 um2 at STUB_DEPTH 8 (7,699.4 um2 with scan flops) | T1; the same at RTL freeze, ff33841 |
 | placed cells | 305,000 planned for all levels | tile 60,102 in its final layout, so 721,224 in the twelve tiles; the top's final count needs its final layout (`make size-table`) | T6 layout, counted at ec89b6c |
-| tile timing views | not optimistic against flat timing | as built: hold 29.3 to 35.7 ps optimistic at SS and 15.7 to 18.8 ps at FF; rewritten from derated flat timing (3b42175): every arc within 0.001 ps at SS and FF, written outside the build folder, top not yet rebuilt on them | T14, b52cde8; T15, 3b42175 |
+| tile timing views | not optimistic against flat timing | rewritten from derated flat timing: `make check-models-tile` passes at SS and FF, worst optimism 0.0 ps against the sign-off extraction (before: hold 29.3 to 35.7 ps optimistic at SS, 15.7 to 18.8 ps at FF) | T16, 3b42175; T14, b52cde8 |
 | tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1; the same at RTL freeze, ff33841 |
 | tile power | | 11.66 mW on the tile workload | T6 sign-off |
 | tile static drop | 1% | 0.46% | T6 sign-off |
@@ -48,14 +48,15 @@ electrical, clocks, ir and rtl (`signoff/pending`). The top has since been
 rebuilt on a new grid (T13) with a clock balance on route parasitics (T14),
 and its global-route repair stage now runs to its end (T15), but it has not
 been routed again, so no routed or sign-off figure of the rebuilt top
-exists. On that route the worst setup paths are
-nets that the router runs around the congested west half of the band, so
-the band is now sized at 33% of its blocks' area (42.7 um, die 381.0 um
-high), which in a trial to the first global route (T15b) took the setup TNS
-there from -308 ns to -94 ns. The tile's timing views are now rewritten from
-derated flat timing (3b42175), which passes `make check-models-tile` in a
-build outside the build folder; the next top build starts from synthesis on
-those views and the taller band.
+exists. After that stage's repair the worst setup paths are nets that the
+global route runs around the congested west half of the band, so the band
+is now sized at 33% of its blocks' area (42.7 um, die 381.0 um high), which
+in a trial to the first global route (T15b) took the setup TNS there from
+-308 ns to -94 ns. The tile's timing views are now rewritten from derated
+flat timing and pass `make check-models-tile` (T16). The next top build
+(T16) on those views and the taller band has reached the end of its tree
+stage: +0.4 ps setup at SS after detailed placement and -54.0 ps after the
+tree, whose estimates the repair stage's global route replaces.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
 setup on the nets that the global route runs around the congested west half
@@ -63,8 +64,7 @@ of the band; hold from the tiles into the column feet, of which the derates
 on the two clock branches take about 55 ps at FF; the electrical misses and
 the TT clock slew of T12, whose fixes have not been routed; the static drop
 of the new grid with the band's cells; the rtl check with its `[[retimed]]`
-entry; the top models against flat timing; the views in the build folder,
-which still have to be written with the new script; and the length of a
+entry; the top models against flat timing; and the length of a
 rebuild from an empty build folder, which is far beyond a working day on
 this machine (T14 and T15 stage times). The RTL is frozen at ff33841, the
 last commit that changed `rtl/` (specification, RTL freeze).
