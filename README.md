@@ -26,17 +26,17 @@ logic.
 | tile seed register to seed pin | at most 6 cycles | 5 (`make check-latency`) | T14, b52cde8 |
 | mutants | 26 of 30 and 14 of 20 | top 28 and 19, tile 30 and 19 | CI run, 30a1622 |
 | coverage | 90% of lines and branches | top 99.1% and 98.5%, tile 98.7% and 98.3% | CI run, 30a1622 |
-| tile size | 24,000 cells planned | 53,278 cells, 7,096.7 um2 at STUB_DEPTH 8 (7,699.4 um2 with scan flops) | T1; the same at RTL freeze, ff33841 |
+| tile size | 24,000 cells planned | 53,278 cells, 7,096.7 um2 at STUB_DEPTH 8 (7,699.4 um2 with scan flops) | T1, 0edb036; the same at RTL freeze, ff33841 |
 | placed cells | 305,000 planned for all levels | tile 60,102 in its final layout, so 721,224 in the twelve tiles; the top's final count needs its final layout (`make size-table`) | T6 layout, counted at ec89b6c |
 | tile timing views | not optimistic against flat timing | rewritten from derated flat timing: `make check-models-tile` passes at SS and FF, worst optimism 0.0 ps against the sign-off extraction (before: hold 29.3 to 35.7 ps optimistic at SS, 15.7 to 18.8 ps at FF) | T16, 3b42175; T14, b52cde8 |
-| tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1; the same at RTL freeze, ff33841 |
-| tile power | | 11.66 mW on the tile workload | T6 sign-off |
-| tile static drop | 1% | 0.46% | T6 sign-off |
+| tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1, 0edb036; the same at RTL freeze, ff33841 |
+| tile power | | 11.66 mW on the tile workload | T6 sign-off, 70ed551 |
+| tile static drop | 1% | 0.46% | T6 sign-off, 70ed551 |
 | top static drop | 2% | VDD 3.92%, VSS 5.52% with the bumps as sources (open); on the new grid, without the band's cells, 1.31%/1.23% with the tile current at its strap centres, 0.50%/0.58% spread along the straps, 1.16%/1.01% with the tiles flat | T12 sign-off, 333b8a7; T14 drop study, 2184b09 |
 | top power | | 148.1 mW on the workload, each tile counted at its own 11.66 mW | T12 sign-off, 333b8a7 |
-| top die | channels at most 12 um | 591.4 x 381.0 um, band 42.7 um, channels 11.66 and 11.88 um (591.4 x 371.8 um, band 33.5 um in every routed run so far) | T15b trial floorplan, e976822; T8 |
-| SLVT share | at most 32% per level | tile 15.5%, top 13.8% of the final layouts' cells (`make check-final`) | T6, T12 |
-| M6 and M7 straps | at most 10% of tracks | 7.5% and 7.8% on the T13 grid (8.0% and 7.8% before) | T13 rebuild, 8fc84d7; T2 |
+| top die | channels at most 12 um | 591.4 x 381.0 um, band 42.7 um, channels 11.66 and 11.88 um (591.4 x 371.8 um, band 33.5 um in every routed run so far) | T15b trial floorplan, e976822; T8, 51bb432 |
+| SLVT share | at most 32% per level | tile 15.5%, top 13.8% of the final layouts' cells (`make check-final`) | T6, 3a31ee2; T12, 333b8a7 |
+| M6 and M7 straps | at most 10% of tracks | 7.5% and 7.8% on the T13 grid (8.0% and 7.8% before) | T13 rebuild, 8fc84d7; T2, 49a8da3 |
 | M6 across the centre line | about half the tracks over the bottom row | 280 of 1,996 free tracks (14%), first global route of the rebuilt top | T15, 5d879a5 |
 
 ## Status
