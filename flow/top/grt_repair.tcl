@@ -12,6 +12,13 @@ source flow/top/clock_balance.tcl
 # (more than two hours in one), while a whole global route takes about 18
 # minutes.
 
+# the wall time of each step goes to the log, for the run table
+set ::stage_start [clock seconds]
+proc step_time {step} {
+  set minutes [expr {([clock seconds] - $::stage_start) / 60.0}]
+  puts [format "step %s ended at %.1f min" $step $minutes]
+}
+
 set ::clock_tree_built 1
 load_top_checkpoint $level_dir/5_cts.odb
 set_upper_adjustment
@@ -58,6 +65,7 @@ pin_access
 set summary [route_and_report $level_dir/reports/6_1_repair_congestion.rpt \
   $level_dir/reports/6_1_repair_global_route.grt]
 report_centre_line $level_dir/reports/6_1_repair_centre_line.rpt
+step_time "global route"
 set overflow [overflow_of $summary]
 if {$overflow > 0} {
   error "global routing leaves $overflow overflowing edges"
@@ -79,6 +87,7 @@ foreach inst [$block getInsts] {
 set masters [instance_masters]
 global_route -start_incremental
 balance_clock "global route"
+step_time "clock balance"
 puts "clock balance: [unroute_changed $masters $split_sources] nets routed again"
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -107,6 +116,7 @@ report_top_clock $level_dir/reports/6_1_clock_clock.rpt
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_design
+step_time "repair_design"
 global_route -start_incremental
 legalize
 global_route -end_incremental
@@ -125,6 +135,7 @@ repair_timing -setup -hold \
   -repair_tns 100 \
   -max_iterations 6000 \
   -verbose
+step_time "repair_timing"
 legalize
 check_placement -verbose
 report_stage 6_1_repair
