@@ -125,6 +125,32 @@ tile-views: $(tile_view_after_$(TILE_VIEW_SOURCE))
 	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=fast VIEW_CLOCK_SLEW=$(MODEL_CLOCK_SLEW_fast) \
 	  -- $(OPENROAD) flow/tile/views.tcl
 
+# early views
+# The top is placed and its tree built on views of the tile's tree stage, with
+# parasitics estimated from placement, so that it need not wait for the tile's
+# route; it is repaired, routed and finished on the routed tile's views. The
+# abstract of the tree stage must equal the routed one (top-grt-repair checks).
+TILE_EARLY_DIR := $(TILE_DIR)/early
+TILE_EARLY_COMMON := $(filter-out LEVEL_DIR=%,$(TILE_COMMON)) LEVEL_DIR=$(TILE_EARLY_DIR)
+
+.PHONY: tile-early-views
+
+tile-early-views: tile-cts
+	$(STAGE) $(TILE_EARLY_DIR) early_source --outputs 5_cts.odb 5_cts.v 5_cts.spef \
+	  --inputs $(TILE_DIR)/5_cts.odb $(TILE_SDC) flow/tile/early.tcl $(COMMON_TCL) \
+	  --set $(TILE_EARLY_COMMON) EARLY_SOURCE=$(TILE_DIR)/5_cts.odb \
+	  -- $(OPENROAD) flow/tile/early.tcl
+	$(STAGE) $(TILE_EARLY_DIR) views_slow --outputs dts_tile_slow.lib dts_tile.lef \
+	  --inputs $(TILE_EARLY_DIR)/5_cts.odb $(TILE_EARLY_DIR)/5_cts.spef $(TILE_EARLY_DIR)/5_cts.v $(TILE_SDC) \
+	  flow/tile/views.tcl $(COMMON_TCL) flow/tile/view_arcs.py checks/model_compare.py checks/model_compare.tcl \
+	  --set $(TILE_EARLY_COMMON) VIEW_SOURCE=$(TILE_EARLY_DIR)/5_cts.odb VIEW_CORNER=slow VIEW_CLOCK_SLEW=$(MODEL_CLOCK_SLEW_slow) \
+	  -- $(OPENROAD) flow/tile/views.tcl
+	$(STAGE) $(TILE_EARLY_DIR) views_fast --outputs dts_tile_fast.lib \
+	  --inputs $(TILE_EARLY_DIR)/5_cts.odb $(TILE_EARLY_DIR)/5_cts.spef $(TILE_EARLY_DIR)/5_cts.v $(TILE_SDC) \
+	  flow/tile/views.tcl $(COMMON_TCL) flow/tile/view_arcs.py checks/model_compare.py checks/model_compare.tcl \
+	  --set $(TILE_EARLY_COMMON) VIEW_SOURCE=$(TILE_EARLY_DIR)/5_cts.odb VIEW_CORNER=fast VIEW_CLOCK_SLEW=$(MODEL_CLOCK_SLEW_fast) \
+	  -- $(OPENROAD) flow/tile/views.tcl
+
 tile-clean:
 	rm -rf $(TILE_DIR)
 
@@ -162,12 +188,16 @@ early-tile: tile-gpl
 early-top: top-synth
 	signoff run signoff/dts_top.toml --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/dts_top_early
 
-# The top floorplan needs the tile's abstract, taken from its placement here.
+# The top floorplan needs the tile's abstract, taken from its placement here
+# instead of its tree stage.
+CI_EARLY := TILE_VIEW_SOURCE=4_place TOP_EARLY_TARGET=tile-views TOP_EARLY_LEF=$(TILE_DIR)/dts_tile.lef \
+  TOP_EARLY_LIB_SLOW=$(TILE_DIR)/dts_tile_slow.lib TOP_EARLY_LIB_FAST=$(TILE_DIR)/dts_tile_fast.lib
+
 ci-floorplan: tile-gpl
 	$(MAKE) check-floorplan-tile
 	$(MAKE) TILE_VIEW_SOURCE=4_place tile-views
-	$(MAKE) TILE_VIEW_SOURCE=4_place top-floorplan
-	$(MAKE) check-floorplan-top
+	$(MAKE) $(CI_EARLY) top-floorplan
+	$(MAKE) $(CI_EARLY) check-floorplan-top
 
 # full sign-off
 # Rebuilds both levels to GDS and runs the sign-off command and the project's
@@ -176,5 +206,13 @@ ci-floorplan: tile-gpl
 
 signoff:
 	+MAKE="$(MAKE)" bash checks/signoff.sh $(SIGNOFF_STEPS)
+
+# Both levels to their final databases. With two jobs the top's stages up to
+# its clock tree, which run on the tile's early views, go beside the tile's
+# route; each stage keeps its own pinned thread count.
+.PHONY: layouts
+
+layouts:
+	$(MAKE) -j2 tile-views top-final
 
 include checks/checks.mk

@@ -217,6 +217,6 @@ SIGNOFF_CONFIG_DIR ?= signoff
 signoff-tile signoff-top: signoff-%:
 	signoff run $(SIGNOFF_CONFIG_DIR)/dts_$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dts_$*
 
-SIGNOFF_STEPS := tile-views top-final signoff-tile signoff-top \
+SIGNOFF_STEPS := layouts signoff-tile signoff-top \
   check-flat check-pins-final check-bumps check-reset check-final check-scan-tile check-scan-top check-latency size-table check-models-tile \
   handoff check-pins-handoff check-models-top

@@ -39,7 +39,7 @@ for step in "$@"; do
     if [[ $step == tile-* ]]; then
       built=0
     fi
-    if [[ $step == tile-* || $step == top-* ]]; then
+    if [[ $step == tile-* || $step == top-* || $step == layouts ]]; then
       final=0
     fi
   else

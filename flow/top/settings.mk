@@ -7,7 +7,17 @@ TOP_TILE_LEF ?= $(TILE_DIR)/dts_tile.lef
 TOP_TILE_GDS ?= $(TILE_DIR)/6_final.gds
 TOP_TILE_LIB_SLOW ?= $(TILE_DIR)/dts_tile_slow.lib
 TOP_TILE_LIB_FAST ?= $(TILE_DIR)/dts_tile_fast.lib
-TOP_TILE_LIBS := $(wildcard $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST))
+TOP_TILE_LIBS := $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
+
+# The stages up to the clock tree run on the tile's early views (its tree
+# stage, Makefile), beside the tile's route; the repair stage and those after
+# it run on the routed tile's views.
+TOP_EARLY_TARGET ?= tile-early-views
+TOP_EARLY_LEF ?= $(TILE_DIR)/early/dts_tile.lef
+TOP_EARLY_LIB_SLOW ?= $(TILE_DIR)/early/dts_tile_slow.lib
+TOP_EARLY_LIB_FAST ?= $(TILE_DIR)/early/dts_tile_fast.lib
+TOP_EARLY_LIBS := $(TOP_EARLY_LIB_SLOW) $(TOP_EARLY_LIB_FAST)
+TOP_EARLY := TILE_LIB_SLOW=$(TOP_EARLY_LIB_SLOW) TILE_LIB_FAST=$(TOP_EARLY_LIB_FAST)
 
 # Every stage runs on eight threads, as the stages before routing did in
 # T11 and T12, and the routing stages set their own count below. A stage
@@ -29,7 +39,7 @@ TOP_SYNTH := RTL_FILES="$(TOP_RTL)" SYNTH_VT="LVT SLVT" CLOCK_PERIOD=924 SYNTH_K
 # west half several hundred microns around, which made the worst setup paths
 # after repair; at 33% the first global route's setup TNS fell from -308 ns to
 # -94 ns.
-TOP_FLOORPLAN := TILE_LEF=$(TOP_TILE_LEF) TOP_CHANNEL=12 TOP_EDGE=6 TOP_HALO=1.08 \
+TOP_FLOORPLAN := TILE_LEF=$(TOP_EARLY_LEF) TOP_CHANNEL=12 TOP_EDGE=6 TOP_HALO=1.08 \
   TOP_CORE_MARGIN=1.08 TOP_BAND_UTILIZATION=0.33 TAP_DISTANCE=25
 
 # power grid

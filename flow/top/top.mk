@@ -9,49 +9,50 @@ top-synth: kit
 	  --set $(TOP_COMMON) $(TOP_SYNTH) \
 	  -- $(YOSYS) flow/top/synth.tcl
 
-top-floorplan: top-synth
+top-floorplan: top-synth $(TOP_EARLY_TARGET)
 	$(STAGE) $(TOP_DIR) 2_floorplan --outputs 2_floorplan.odb \
-	  --inputs $(TOP_DIR)/1_synth.v $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIBS) flow/top/floorplan.tcl $(TOP_TCL) flow/common/scan.tcl \
-	  --set $(TOP_COMMON) $(TOP_FLOORPLAN) \
+	  --inputs $(TOP_DIR)/1_synth.v $(TOP_SDC) $(TOP_EARLY_LEF) $(TOP_EARLY_LIBS) flow/top/floorplan.tcl $(TOP_TCL) flow/common/scan.tcl \
+	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_FLOORPLAN) \
 	  -- $(OPENROAD) flow/top/floorplan.tcl
 
 top-pdn: top-floorplan
 	$(STAGE) $(TOP_DIR) 3_pdn --outputs 3_pdn.odb \
-	  --inputs $(TOP_DIR)/2_floorplan.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/pdn.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_PDN) \
+	  --inputs $(TOP_DIR)/2_floorplan.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/pdn.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_PDN) \
 	  -- $(OPENROAD) flow/top/pdn.tcl
 
 top-gpl: top-pdn
 	$(STAGE) $(TOP_DIR) 4_1_global_place --outputs 4_1_global_place.odb \
-	  --inputs $(TOP_DIR)/3_pdn.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/global_place.tcl $(TOP_TCL) flow/common/scan.tcl \
-	  --set $(TOP_COMMON) $(TOP_PLACE) \
+	  --inputs $(TOP_DIR)/3_pdn.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/global_place.tcl $(TOP_TCL) flow/common/scan.tcl \
+	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_PLACE) \
 	  -- $(OPENROAD) flow/top/global_place.tcl
 
 top-place: top-gpl
 	$(STAGE) $(TOP_DIR) 4_place --outputs 4_place.odb 4_place.png \
-	  --inputs $(TOP_DIR)/4_1_global_place.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/place.tcl flow/top/band.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_PLACE) \
+	  --inputs $(TOP_DIR)/4_1_global_place.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/place.tcl flow/top/band.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_PLACE) \
 	  -- $(OPENROAD) flow/top/place.tcl
 
 top-cts-tree: top-place
 	$(STAGE) $(TOP_DIR) 5_1_cts_tree --outputs 5_1_cts_tree.odb reports/5_1_cts_tree_clock.rpt \
-	  --inputs $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/cts_tree.tcl flow/top/band.tcl flow/top/clock.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_CTS) \
+	  --inputs $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/cts_tree.tcl flow/top/band.tcl flow/top/clock.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_CTS) \
 	  -- $(OPENROAD) flow/top/cts_tree.tcl
 
 top-cts-balance: top-cts-tree
 	$(STAGE) $(TOP_DIR) 5_2_cts_balance --outputs 5_2_cts_balance.odb reports/5_2_cts_balance_clock.rpt reports/scan_order.txt \
-	  --inputs $(TOP_DIR)/5_1_cts_tree.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/cts_balance.tcl flow/top/scan_order.tcl flow/top/band.tcl flow/top/clock.tcl flow/common/scan.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_CTS) \
+	  --inputs $(TOP_DIR)/5_1_cts_tree.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/cts_balance.tcl flow/top/scan_order.tcl flow/top/band.tcl flow/top/clock.tcl flow/common/scan.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_CTS) \
 	  -- $(OPENROAD) flow/top/cts_balance.tcl
 
 top-cts: top-cts-balance
 	$(STAGE) $(TOP_DIR) 5_cts --outputs 5_cts.odb reports/5_cts_clock.rpt \
-	  --inputs $(TOP_DIR)/5_2_cts_balance.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/cts.tcl flow/top/band.tcl flow/top/clock.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_CTS) \
+	  --inputs $(TOP_DIR)/5_2_cts_balance.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/cts.tcl flow/top/band.tcl flow/top/clock.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_CTS) \
 	  -- $(OPENROAD) flow/top/cts.tcl
 
-top-grt-repair: top-cts
+top-grt-repair: top-cts tile-views
+	@cmp -s $(TOP_EARLY_LEF) $(TOP_TILE_LEF) || { echo "error: the tile abstract of the top's floorplan ($(TOP_EARLY_LEF)) differs from the routed tile's ($(TOP_TILE_LEF))"; exit 1; }
 	$(STAGE) $(TOP_DIR) 6_1_repair --outputs 6_1_repair.odb \
 	  --inputs $(TOP_DIR)/5_cts.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/grt_repair.tcl flow/top/grt_common.tcl flow/top/band.tcl flow/top/centre_line.tcl flow/top/clock.tcl flow/top/clock_balance.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_GRT) \
@@ -89,8 +90,8 @@ top-final: top-eco
 
 top-congestion: top-place
 	$(STAGE) $(TOP_DIR) 4_congestion --outputs reports/4_congestion.rpt reports/4_centre_line.rpt \
-	  --inputs $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/congestion.tcl flow/top/centre_line.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) \
+	  --inputs $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/congestion.tcl flow/top/centre_line.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_EARLY) \
 	  -- $(OPENROAD) flow/top/congestion.tcl
 
 top-pins: top-place
