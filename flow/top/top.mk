@@ -1,7 +1,7 @@
 TOP_TCL := flow/top/setup.tcl $(COMMON_TCL)
 
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-congestion top-pins top-clean
-.PHONY: top-cts-tree top-cts-balance top-cts top-grt-repair top-grt top-route top-eco top-final
+.PHONY: top-cts-tree top-cts-balance top-cts top-grt-repair top-grt top-route top-eco top-final top-view-swap
 
 top-synth: kit
 	$(STAGE) $(TOP_DIR) 1_synth --outputs 1_synth.v \
@@ -51,14 +51,14 @@ top-cts: top-cts-balance
 	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_CTS) \
 	  -- $(OPENROAD) flow/top/cts.tcl
 
-top-grt-repair: top-cts tile-views
-	@cmp -s $(TOP_EARLY_LEF) $(TOP_TILE_LEF) || { echo "error: the tile abstract of the top's floorplan ($(TOP_EARLY_LEF)) differs from the routed tile's ($(TOP_TILE_LEF))"; exit 1; }
+top-grt-repair: top-cts
 	$(STAGE) $(TOP_DIR) 6_1_repair --outputs 6_1_repair.odb \
-	  --inputs $(TOP_DIR)/5_cts.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/grt_repair.tcl flow/top/grt_common.tcl flow/top/band.tcl flow/top/centre_line.tcl flow/top/clock.tcl flow/top/clock_balance.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_GRT) \
+	  --inputs $(TOP_DIR)/5_cts.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/grt_repair.tcl flow/top/grt_common.tcl flow/top/band.tcl flow/top/centre_line.tcl flow/top/clock.tcl flow/top/clock_balance.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_GRT) \
 	  -- $(OPENROAD) flow/top/grt_repair.tcl
 
-top-grt: top-grt-repair
+top-grt: top-grt-repair tile-views
+	@cmp -s $(TOP_EARLY_LEF) $(TOP_TILE_LEF) || { echo "error: the tile abstract of the top's floorplan ($(TOP_EARLY_LEF)) differs from the routed tile's ($(TOP_TILE_LEF))"; exit 1; }
 	$(STAGE) $(TOP_DIR) 6_1_global_route --outputs 6_1_global_route.odb \
 	  --inputs $(TOP_DIR)/6_1_repair.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/global_route.tcl flow/top/grt_common.tcl flow/top/centre_line.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_GRT) \
@@ -99,3 +99,10 @@ top-pins: top-place
 
 top-clean:
 	rm -rf $(TOP_DIR)
+
+# the repair stage timed on the early and on the routed tile views (view_swap.tcl)
+top-view-swap: top-grt-repair tile-views
+	@mkdir -p $(TOP_DIR)/logs
+	$(foreach views,early routed,env SWAP_VIEWS=$(views) $(TOP_COMMON) \
+	  $(if $(filter early,$(views)),$(TOP_EARLY)) $(OPENROAD) flow/top/view_swap.tcl \
+	  > $(TOP_DIR)/logs/view_swap_$(views).log 2>&1 && tail -n 5 $(TOP_DIR)/reports/view_swap_$(views).rpt &&) true
