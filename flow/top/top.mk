@@ -100,9 +100,14 @@ top-pins: top-place
 top-clean:
 	rm -rf $(TOP_DIR)
 
-# the repair stage timed on the early and on the routed tile views (view_swap.tcl)
-top-view-swap: top-grt-repair tile-views
+# a stage built on the early tile views, timed on them and on the routed ones
+SWAP_STAGE ?= 6_1_repair
+
+# It reads the stage's database as it stands and never starts the stage.
+top-view-swap: tile-views
+	@test -f $(TOP_DIR)/$(SWAP_STAGE).stamp || { echo "error: no finished stage $(SWAP_STAGE) in $(TOP_DIR)"; exit 1; }
 	@mkdir -p $(TOP_DIR)/logs
-	$(foreach views,early routed,env SWAP_VIEWS=$(views) $(TOP_COMMON) \
+	$(foreach views,early routed,env SWAP_VIEWS=$(views) SWAP_STAGE=$(SWAP_STAGE) $(TOP_COMMON) \
 	  $(if $(filter early,$(views)),$(TOP_EARLY)) $(OPENROAD) flow/top/view_swap.tcl \
-	  > $(TOP_DIR)/logs/view_swap_$(views).log 2>&1 && tail -n 5 $(TOP_DIR)/reports/view_swap_$(views).rpt &&) true
+	  > $(TOP_DIR)/logs/view_swap_$(SWAP_STAGE)_$(views).log 2>&1 && \
+	  cat $(TOP_DIR)/reports/view_swap_$(SWAP_STAGE)_$(views).rpt &&) true

@@ -1,15 +1,16 @@
 source flow/top/setup.tcl
 source flow/top/clock.tcl
 
-# The top's repair stage, placed, balanced and repaired on the tile's early
-# views, timed on the views that TILE_LIB_SLOW and TILE_LIB_FAST name, on
+# A top stage built on the tile's early views (SWAP_STAGE, the repair stage by
+# default), timed on the views that TILE_LIB_SLOW and TILE_LIB_FAST name, on
 # placement estimates. Run once on each set of views, it shows what the routed
 # views change in the clock offsets and the slack where the stages after it
 # take them over.
 set ::clock_tree_built 1
-load_top_checkpoint $level_dir/6_1_repair.odb
+set stage $::env(SWAP_STAGE)
+load_top_checkpoint $level_dir/$stage.odb
 estimate_parasitics -placement
-set report $level_dir/reports/view_swap_$::env(SWAP_VIEWS).rpt
+set report $level_dir/reports/view_swap_${stage}_$::env(SWAP_VIEWS).rpt
 report_top_clock $report.clock
 set lines [list "tile views $::env(TILE_LIB_SLOW) $::env(TILE_LIB_FAST)" \
   [format "%-8s %10s %10s %10s %10s" corner setup_ps tns_ps hold_ps hold_tns_ps]]
