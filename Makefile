@@ -106,6 +106,7 @@ tile_view_after_4_place := tile-place
 tile_view_after_5_cts := tile-cts
 tile_view_after_6_final := tile-final
 TILE_VIEW_ODB := $(TILE_DIR)/$(TILE_VIEW_SOURCE).odb
+TILE_VIEW_GDS := $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(TILE_DIR)/6_final.gds)
 
 .PHONY: tile-views
 
@@ -124,12 +125,16 @@ tile-views: $(tile_view_after_$(TILE_VIEW_SOURCE))
 	  $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).v) flow/tile/view_arcs.py checks/model_compare.py checks/model_compare.tcl \
 	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=fast VIEW_CLOCK_SLEW=$(MODEL_CLOCK_SLEW_fast) \
 	  -- $(OPENROAD) flow/tile/views.tcl
+	$(STAGE) $(TILE_DIR) abstract --outputs dts_tile_cover.lef \
+	  --inputs $(TILE_DIR)/dts_tile.lef $(TILE_VIEW_GDS) flow/tile/abstract.py \
+	  -- $(PYTHON_EXE) flow/tile/abstract.py $(TILE_DIR)/dts_tile.lef $(TILE_DIR)/dts_tile_cover.lef \
+	  $(TILE_ABSTRACT) $(if $(TILE_VIEW_GDS),--gds $(TILE_VIEW_GDS))
 
 # early views
 # The top is placed and its tree built on views of the tile's tree stage, with
 # parasitics estimated from placement, so that it need not wait for the tile's
-# route; it is repaired, routed and finished on the routed tile's views. The
-# abstract of the tree stage must equal the routed one (top-grt-repair checks).
+# route, and routed and finished on the routed tile's views. The top's
+# abstract of the tree stage must equal the routed one (top-grt checks).
 TILE_EARLY_DIR := $(TILE_DIR)/early
 TILE_EARLY_COMMON := $(filter-out LEVEL_DIR=%,$(TILE_COMMON)) LEVEL_DIR=$(TILE_EARLY_DIR)
 
@@ -150,6 +155,10 @@ tile-early-views: tile-cts
 	  flow/tile/views.tcl $(COMMON_TCL) flow/tile/view_arcs.py checks/model_compare.py checks/model_compare.tcl \
 	  --set $(TILE_EARLY_COMMON) VIEW_SOURCE=$(TILE_EARLY_DIR)/5_cts.odb VIEW_CORNER=fast VIEW_CLOCK_SLEW=$(MODEL_CLOCK_SLEW_fast) \
 	  -- $(OPENROAD) flow/tile/views.tcl
+	$(STAGE) $(TILE_EARLY_DIR) abstract --outputs dts_tile_cover.lef \
+	  --inputs $(TILE_EARLY_DIR)/dts_tile.lef flow/tile/abstract.py \
+	  -- $(PYTHON_EXE) flow/tile/abstract.py $(TILE_EARLY_DIR)/dts_tile.lef $(TILE_EARLY_DIR)/dts_tile_cover.lef \
+	  $(TILE_ABSTRACT)
 
 tile-clean:
 	rm -rf $(TILE_DIR)
@@ -190,7 +199,7 @@ early-top: top-synth
 
 # The top floorplan needs the tile's abstract, taken from its placement here
 # instead of its tree stage.
-CI_EARLY := TILE_VIEW_SOURCE=4_place TOP_EARLY_TARGET=tile-views TOP_EARLY_LEF=$(TILE_DIR)/dts_tile.lef \
+CI_EARLY := TILE_VIEW_SOURCE=4_place TOP_EARLY_TARGET=tile-views TOP_EARLY_LEF=$(TILE_DIR)/dts_tile_cover.lef \
   TOP_EARLY_LIB_SLOW=$(TILE_DIR)/dts_tile_slow.lib TOP_EARLY_LIB_FAST=$(TILE_DIR)/dts_tile_fast.lib
 
 ci-floorplan: tile-gpl

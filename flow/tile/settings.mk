@@ -14,7 +14,8 @@ TILE_SYNTH := RTL_FILES="$(TILE_RTL)" SYNTH_VT="LVT SLVT" CLOCK_PERIOD=924 SYNTH
   SYNTH_PARAMS="$(TILE_PARAMS)" SLVT_LIMIT=32
 
 # floorplan
-TILE_FLOORPLAN := UTILIZATION=0.58 CORE_MARGIN=1.08 TAP_DISTANCE=25 \
+TILE_CORE_MARGIN := 1.08
+TILE_FLOORPLAN := UTILIZATION=0.58 CORE_MARGIN=$(TILE_CORE_MARGIN) TAP_DISTANCE=25 \
   PIN_LAYER=M5 PIN_DEPTH=0.5
 
 # power grid
@@ -45,3 +46,9 @@ TILE_GDS_LIBS := $(foreach tag,$(TILE_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_2
 
 # timing views and abstract, also from 4_place or 5_cts for an early start of the top
 TILE_VIEW_SOURCE ?= 6_final
+
+# The top's abstract obstructs M1 to M5 over the core grown by 0.1 um (and
+# down to the south edge, where the pins are), so that it does not depend on
+# the tile's routing. The routed tile's wires reach 11 nm past the core's east
+# edge on M4 (T17), against none at the tree stage.
+TILE_ABSTRACT := --core-margin $(TILE_CORE_MARGIN) --allowance 0.1

@@ -3,7 +3,7 @@ TOP_RTL := rtl/dts_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/to
 TOP_SDC ?= constraints/dts_top_func.sdc
 
 # tile views and layout from the tile flow
-TOP_TILE_LEF ?= $(TILE_DIR)/dts_tile.lef
+TOP_TILE_LEF ?= $(TILE_DIR)/dts_tile_cover.lef
 TOP_TILE_GDS ?= $(TILE_DIR)/6_final.gds
 TOP_TILE_LIB_SLOW ?= $(TILE_DIR)/dts_tile_slow.lib
 TOP_TILE_LIB_FAST ?= $(TILE_DIR)/dts_tile_fast.lib
@@ -14,7 +14,7 @@ TOP_TILE_LIBS := $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 # repaired placement and the stages after it run on the routed tile's views,
 # and the ECO balances the clock and repairs on them.
 TOP_EARLY_TARGET ?= tile-early-views
-TOP_EARLY_LEF ?= $(TILE_DIR)/early/dts_tile.lef
+TOP_EARLY_LEF ?= $(TILE_DIR)/early/dts_tile_cover.lef
 TOP_EARLY_LIB_SLOW ?= $(TILE_DIR)/early/dts_tile_slow.lib
 TOP_EARLY_LIB_FAST ?= $(TILE_DIR)/early/dts_tile_fast.lib
 TOP_EARLY_LIBS := $(TOP_EARLY_LIB_SLOW) $(TOP_EARLY_LIB_FAST)
