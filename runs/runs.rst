@@ -250,3 +250,15 @@ Commits name the state of the repository that the run was made from.
      - 67,668 after the tree
      - not measured
      - top_backend.rst
+   * - T17
+     - dts_tile, dts_top
+     - 01b49be (top on the tile's early views); tile sign-off at d3a110c
+     - tile rebuilt to GDS and views and signed off (SIGNOFF PASS); top on the tile's early views from synthesis to the end of its global-route repair stage (105 min)
+     - tile +9.4; top -76.2 after the tree, -24.8 after repair (2 endpoints)
+     - top -1,510 after the tree, -35.6 after repair
+     - tile +4.9; top +12.1 (SS), +10.0 (FF) after repair
+     - 0 (tile routed; top first global route)
+     - 0 (tile router and sign-off)
+     - tile 61,772; top 71,459 after repair
+     - not measured
+     - top_backend.rst

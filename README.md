@@ -15,10 +15,10 @@ logic.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T6, 3a31ee2 |
-| compute clock, top | 924 ps (1.082 GHz) at SS | routed: -158.1 ps setup (SS, 174 endpoints) and -75.1 ps hold (FF, 1,328 endpoints), sign-off extraction; global-route repair of the rebuilt top: -127.0 ps setup (SS, 153 endpoints), hold repaired to +10.0 ps (FF), not routed (open) | T12 sign-off, 333b8a7; T15, 5d879a5 |
-| top clock tree | port registers within 46 ps of the mean | routed, 25.0 ps (SS) and 12.0 ps (FF), but the tile clocks 118.1 ps from the mean; first global route of the rebuilt top after the balance: port registers within 31.4 ps (SS) and 20.5 ps (FF), tiles -18.1 to +11.6 ps (SS) (open) | T12, 333b8a7; T15, 5d879a5 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T6 sign-off, 70ed551 |
+| compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T6, 3a31ee2; the same in the T17 rebuild, d3a110c |
+| compute clock, top | 924 ps (1.082 GHz) at SS | routed: -158.1 ps setup (SS, 174 endpoints) and -75.1 ps hold (FF, 1,328 endpoints), sign-off extraction; global-route repair of the rebuilt top with the 33% band: -24.8 ps setup (SS, 2 endpoints), hold repaired to +12.1 ps (SS) and +10.0 ps (FF), not routed (open) | T12 sign-off, 333b8a7; T17, 01b49be |
+| top clock tree | port registers within 46 ps of the mean | routed, 25.0 ps (SS) and 12.0 ps (FF), but the tile clocks 118.1 ps from the mean; first global route of the rebuilt top after the balance: tiles -10.3 to +12.5 ps (SS) and -11.8 to -0.3 ps (FF) of the mean; tree stage: port registers within 38.6 ps (SS) and 22.9 ps (FF) (open) | T12, 333b8a7; T17, 01b49be |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T17 sign-off, d3a110c; T6 sign-off, 70ed551 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, ir and rtl open; structure and crossings failed in the run and passed since with configuration entries (`signoff/pending`) | T12 sign-off, 333b8a7 |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 7af10f7 |
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
@@ -42,32 +42,31 @@ logic.
 ## Status
 
 The tile `dts_tile` is routed to GDS and signed off: its whole sign-off
-run ends in SIGNOFF PASS (T6). The top `dts_top` is not signed off. It was
-last routed in T12, whose whole sign-off run ends in SIGNOFF FAIL on slack,
-electrical, clocks, ir and rtl (`signoff/pending`). The top has since been
-rebuilt on a new grid (T13) with a clock balance on route parasitics (T14),
-and its global-route repair stage now runs to its end (T15), but it has not
-been routed again, so no routed or sign-off figure of the rebuilt top
-exists. After that stage's repair the worst setup paths are nets that the
-global route runs around the congested west half of the band, so the band
-is now sized at 33% of its blocks' area (42.7 um, die 381.0 um high), which
-in a trial to the first global route (T15b) took the setup TNS there from
--308 ns to -94 ns. The tile's timing views are now rewritten from derated
-flat timing and pass `make check-models-tile` (T16). The next top build
-(T16) on those views and the taller band has reached the end of its tree
-stage: +0.4 ps setup at SS after detailed placement and -54.0 ps after the
-tree, whose estimates the repair stage's global route replaces.
+run ends in SIGNOFF PASS (T6, and again in the T17 rebuild at d3a110c). The
+top `dts_top` is not signed off. It was last routed in T12, whose whole
+sign-off run ends in SIGNOFF FAIL on slack, electrical, clocks, ir and rtl
+(`signoff/pending`). Since then the top has a new grid (T13), a clock
+balance on route parasitics (T14), a band sized at 33% of its blocks' area
+(T15b) and tile views rewritten from derated flat timing (T16), and its
+stages up to the repair on global routing now run on views of the tile's
+tree stage beside the tile's route (T17). In T17 the repair stage ended at
+-24.8 ps setup at SS on two stub inputs and with hold repaired at both
+corners, in 105 minutes against 255 in T15, and both levels reached that
+point 2 h 46 min after an empty build folder. The tile's abstract is now
+independent of its routing (d3a110c), so the top was started again from its
+floorplan on it (T18); no routed or sign-off figure of the rebuilt top
+exists yet.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
-setup on the nets that the global route runs around the congested west half
-of the band; hold from the tiles into the column feet, of which the derates
-on the two clock branches take about 55 ps at FF; the electrical misses and
-the TT clock slew of T12, whose fixes have not been routed; the static drop
-of the new grid with the band's cells; the rtl check with its `[[retimed]]`
-entry; the top models against flat timing; and the length of a
-rebuild from an empty build folder, which is far beyond a working day on
-this machine (T14 and T15 stage times). The RTL is frozen at ff33841, the
-last commit that changed `rtl/` (specification, RTL freeze).
+setup on the stub inputs into the router after repair; hold from the tiles
+into the column feet, of which the derates on the two clock branches take
+about 55 ps at FF; the electrical misses and the TT clock slew of T12, whose
+fixes have not been routed; the static drop of the new grid with the band's
+cells; the rtl check with its `[[retimed]]` entry; the top models against
+flat timing; and the length of a rebuild from an empty build folder, which
+still exceeds five hours once the top's route, ECO and sign-off are added to
+the 2 h 46 min of T17. The RTL is frozen at ff33841, the last commit that
+changed `rtl/` (specification, RTL freeze).
 
 ## Running
 
@@ -80,7 +79,8 @@ Python 3 with pytest. `.ci/run` installs what is missing.
 | `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the tile through global placement, `signoff run --early` on each level, the floorplan and scan target checks, the four-state reset simulation and the path latencies of the top testbench (`make check-latency`) |
 | `make tile-place` | the tile from RTL to detailed placement in `build/dts_tile/` |
 | `make top-place` | the top from RTL to detailed placement in `build/dts_top/` |
-| `make tile-views` | the tile to GDS, with its LEF and its SS, TT and FF views |
+| `make tile-views` | the tile to GDS, with its abstract and its SS, TT and FF views |
+| `make layouts` | both levels to GDS with two jobs, the top's stages up to its repair on the tile's early views beside the tile's route |
 | `make signoff` | both levels to GDS, then `signoff run` on each level, the project's own checks (`checks/README.rst`) and the hand-off views |
 | `make handoff` | the hand-off views of the final databases into `build/handoff/` (`flow/handoff/README.rst`) |
 | `make size-table` | planned, synthesized and placed cells of each level |
