@@ -77,7 +77,7 @@ report_stage 6_1_global_route_unrepaired
 # On this route the registers were clocked about 100 ps later against the
 # tiles than at the tree stage, which put 7,218 endpoints from the tiles into
 # the column feet under the hold margin. The held clock cells are released
-# for the balance and every clock driver is held again for the repair.
+# for the balance, and the clock buffers are held again for the repair.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -91,11 +91,21 @@ step_time "clock balance"
 puts "clock balance: [unroute_changed $masters $split_sources] nets routed again"
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# Clock gates are left free. When a repair has to buffer the enable net of a
+# held gate, repair_design stops with RSZ-3006 (T18, the request gate of the
+# column-1 foot), so any gate whose master the repair changes is listed.
+set gate_masters {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        [$iterm getInst] setDoNotTouch 1
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          dict set gate_masters [$inst getName] [[$inst getMaster] getName]
+        } else {
+          $inst setDoNotTouch 1
+        }
       }
     }
   }
@@ -136,6 +146,15 @@ repair_timing -setup -hold \
   -max_iterations 6000 \
   -verbose
 step_time "repair_timing"
+set changed 0
+dict for {name master} $gate_masters {
+  set now [[[$block findInst $name] getMaster] getName]
+  if {$now ne $master} {
+    puts "clock gate $name: $master replaced by $now"
+    incr changed
+  }
+}
+puts "$changed of [dict size $gate_masters] clock gates changed master in the repair"
 legalize
 check_placement -verbose
 report_stage 6_1_repair
