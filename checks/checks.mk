@@ -200,6 +200,17 @@ check-models-tile: | kit
 	  --netlist $(FLAT_TILE_NETLIST) --spef $(call flat_spef,$(FLAT_TILE_SPEF),$(corner)))) \
 	exit $$status
 
+# The top's clock ports take the slew that the SDC's input driver (BUFx4) gives
+# clk at the top's tree stage built from eba1f8b (88.3 ps at SS and 37.6 ps at
+# FF, rising), because the top is timed with that driver. The comparison sets
+# one slew on both clocks, and pclk's own is less than half of it.
+MODEL_TOP_CLOCK_SLEW_slow ?= 90
+MODEL_TOP_CLOCK_SLEW_fast ?= 40
+MODEL_TOP_BOUND ?= 2
+
+check-models-top: MODEL_BOUND = $(MODEL_TOP_BOUND)
+check-models-top: MODEL_CLOCK_SLEW_slow = $(MODEL_TOP_CLOCK_SLEW_slow)
+check-models-top: MODEL_CLOCK_SLEW_fast = $(MODEL_TOP_CLOCK_SLEW_fast)
 check-models-top: | kit
 	@status=0; \
 	$(foreach corner,$(MODEL_CORNERS),$(call model_check,dts_top,$(corner),$(MODEL_TOP_LIB_$(corner)),$(TOP_SDC), \

@@ -15,6 +15,7 @@ HANDOFF_MODEL_SDC ?= $(TOP_SDC)
 HANDOFF_BLOCK_LIBS_ss ?= $(TOP_TILE_LIB_SLOW)
 HANDOFF_BLOCK_LIBS_ff ?= $(TOP_TILE_LIB_FAST)
 HANDOFF_BLOCKS ?= $(HANDOFF_TILE)
+HANDOFF_INSTANCES_$(HANDOFF_TILE) ?= u_tile_*
 HANDOFF_SDCS ?= $(sort $(foreach design,$(HANDOFF_DESIGNS),$(wildcard constraints/$(design)_*.sdc)))
 
 HANDOFF_CORNERS := ss tt ff
@@ -76,18 +77,29 @@ handoff-parasitics-%:
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$*,$(corner)))
 
 # timing models, one session a corner
+# The arcs are written again from flat timing of the final netlists, each
+# block in its instances with its own parasitics of the same corner.
+HANDOFF_CLOCK_SLEW_ss ?= $(MODEL_TOP_CLOCK_SLEW_slow)
+HANDOFF_CLOCK_SLEW_ff ?= $(MODEL_TOP_CLOCK_SLEW_fast)
+HANDOFF_NETLISTS := $(foreach block,$(HANDOFF_BLOCKS),$(handoff_source_$(block))/6_final.v) $(HANDOFF_TOP_DIR)/6_final.v
+HANDOFF_MODEL_TCL := flow/handoff/model.tcl flow/handoff/model_arcs.py flow/tile/view_arcs.py \
+  checks/model_compare.py checks/model_compare.tcl $(HANDOFF_TCL)
+handoff_block_spef = $(foreach block,$(HANDOFF_BLOCKS),$(HANDOFF_INSTANCES_$(block)) $(HANDOFF_DIR)/$(block)_$1.spef)
+
 define handoff_model
 $(HANDOFF_STAGE) model_$(HANDOFF_TOP)_$1 --outputs $(HANDOFF_TOP)_$1.lib \
   --inputs $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_DIR)/$(HANDOFF_TOP)_$1.spef $(HANDOFF_MODEL_SDC) \
-  $(HANDOFF_BLOCK_LIBS_$1) flow/handoff/model.tcl $(HANDOFF_TCL) \
+  $(HANDOFF_BLOCK_LIBS_$1) $(HANDOFF_NETLISTS) $(filter %.spef,$(call handoff_block_spef,$1)) $(HANDOFF_MODEL_TCL) \
   --set DESIGN=$(HANDOFF_TOP) HANDOFF_ODB=$(HANDOFF_TOP_DIR)/6_final.odb HANDOFF_CORNER=$1 \
   HANDOFF_SPEF=$(HANDOFF_DIR)/$(HANDOFF_TOP)_$1.spef HANDOFF_SDC=$(HANDOFF_MODEL_SDC) \
-  HANDOFF_BLOCK_LIBS="$(HANDOFF_BLOCK_LIBS_$1)" $(HANDOFF_COMMON) \
+  HANDOFF_BLOCK_LIBS="$(HANDOFF_BLOCK_LIBS_$1)" HANDOFF_NETLISTS="$(HANDOFF_NETLISTS)" \
+  HANDOFF_BLOCK_SPEF="$(call handoff_block_spef,$1)" \
+  HANDOFF_CLOCK_SLEW=$(HANDOFF_CLOCK_SLEW_$1) $(HANDOFF_COMMON) \
   -- $(HANDOFF_OPENROAD) flow/handoff/model.tcl
 
 endef
 
-handoff-models: handoff-parasitics-$(HANDOFF_TOP) | kit
+handoff-models: $(addprefix handoff-parasitics-,$(HANDOFF_TOP) $(HANDOFF_BLOCKS)) | kit
 	$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call handoff_model,$(corner)))
 
 # constraints and pin order
