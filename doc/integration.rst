@@ -380,6 +380,108 @@ the pin order on the hand-off abstract.
    * - ``MANIFEST``
      - size, SHA-256 and origin of every file, and the commit
 
+Timing models
+-------------
+
+``dts_top_ss.lib`` and ``dts_top_ff.lib`` model the macro in the functional
+mode. Each input that reaches a register has one setup and one hold arc
+against that register's clock, and each output has an early and a late
+clock-to-output group, which differ only in ``sdf_cond``. A chip timing run
+takes the late group for max paths and the early group for min paths. The
+arcs are written from derated flat timing of the top with the tiles linked
+flat. The checks hold the clock insertion, the 5% derates and the library
+check but no clock uncertainty, which the chip's SDC adds. The delay tables
+are divided by the derate that the chip's SDC applies to them, so that with
+the same 5% derates a chip run gives back flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arcs
+     - Clock
+   * - ``stub_link_*``, ``seed_ready_*``
+     - setup and hold from flat timing
+     - ``clk``
+   * - ``seed_data_*``, ``seed_valid_*``
+     - clock to output, early and late, from flat timing
+     - ``clk``
+   * - ``apb_paddr[15:2]``, ``apb_psel``, ``apb_pwrite``, ``apb_pwdata``
+     - setup and hold from flat timing
+     - ``pclk``
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - clock to output, early from flat timing, late as ``write_timing_model``
+       writes it
+     - ``pclk``
+   * - ``rst_n``, ``presetn``
+     - setup as ``write_timing_model`` derives it from the reset bound
+     - ``clk``, ``pclk``
+   * - ``scan_out``
+     - clock to output as ``write_timing_model`` writes it, cut in the
+       functional mode
+     - ``clk``, ``pclk``
+   * - ``clk``, ``pclk``
+     - insertion (``min_clock_tree_path``, ``max_clock_tree_path``) as
+       ``write_timing_model`` writes it, without derates
+     -
+
+``apb_penable`` and ``apb_paddr[1:0]`` have no arc, because no register
+samples them, and ``scan_in`` has none, because the functional SDC cuts its
+paths.
+
+The arcs are exact at one operating point: ``clk`` and ``pclk`` at a slew of
+90 ps at SS and 40 ps at FF, each data input driven by a BUFx4 into the
+model's pin capacitance, and each output at the loads of its tables. A
+slower clock pin, or an input driven harder than by BUFx4, can make the
+hold arcs optimistic. ``make check-models-top`` holds every arc taken from
+flat timing to within 2 ps of it, a bound that covers the slew which the
+driver gives the port's own net (Project checks, Timing models).
+
+The models have not yet been written from a routed top. On the top's tree
+stage (eba1f8b, on the tile's early views), with parasitics estimated from
+placement, the worst optimism against flat timing was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Corner
+     - Setup
+     - Hold
+     - Clock to output, max
+     - Clock to output, min
+   * - ``write_timing_model``
+     - SS
+     - 53.8 ps
+     - 91.9 ps
+     - 166.5 ps
+     - 63.0 ps
+   * - ``write_timing_model``
+     - FF
+     - 30.8 ps
+     - 49.2 ps
+     - 200.4 ps
+     - 31.5 ps
+   * - rewritten
+     - SS
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - rewritten
+     - FF
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+
+The models were written with ``make handoff-models`` and compared with
+``make check-models-top``, each pointed at the tree stage's files, as the
+project checks list them (Timing models). The two highest clock-to-output
+figures of ``write_timing_model`` are at 737.28 fF, where the seed outputs'
+tables end at 92.16 fF. The rewritten max clock to output of the APB outputs
+is not judged.
+
 Not checked
 -----------
 
@@ -417,3 +519,7 @@ not yet run.
    * - hand-off from a routed top
      - ``make handoff`` has so far run only with the routed tile standing in
        for the top, so no hand-off of ``dts_top`` has been written yet.
+   * - timing models against flat timing
+     - The models were compared on the tree stage with placement estimates
+       only. The check cannot judge the late clock-to-output tables of the
+       APB outputs, which stay as ``write_timing_model`` writes them.

@@ -29,6 +29,7 @@ logic.
 | tile size | 24,000 cells planned | 53,278 cells, 7,096.7 um2 at STUB_DEPTH 8 (7,699.4 um2 with scan flops) | T1, 0edb036; the same at RTL freeze, ff33841 |
 | placed cells | 305,000 planned for all levels | tile 60,102 in its final layout, so 721,224 in the twelve tiles; the top's final count needs its final layout (`make size-table`) | T6 layout, counted at ec89b6c |
 | tile timing views | not optimistic against flat timing | rewritten from derated flat timing: `make check-models-tile` passes at SS and FF, worst optimism 0.0 ps against the sign-off extraction (before: hold 29.3 to 35.7 ps optimistic at SS, 15.7 to 18.8 ps at FF) | T16, 3b42175; T14, b52cde8 |
+| top timing models | not optimistic against flat timing | rewritten from derated flat timing: `make check-models-top` passes at SS and FF on the tree stage with placement estimates (before: hold 91.9 ps optimistic at SS, 49.2 ps at FF); not yet written from a routed top | tree stage of eba1f8b, 1275c5c |
 | tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1, 0edb036; the same at RTL freeze, ff33841 |
 | tile power | | 11.66 mW on the tile workload | T6 sign-off, 70ed551 |
 | tile static drop | 1% | 0.46% | T6 sign-off, 70ed551 |
@@ -64,7 +65,7 @@ of the band; hold from the tiles into the column feet, of which the derates
 on the two clock branches take about 55 ps at FF; the electrical misses and
 the TT clock slew of T12, whose fixes have not been routed; the static drop
 of the new grid with the band's cells; the rtl check with its `[[retimed]]`
-entry; the top models against flat timing; and the length of a
+entry; the top models against flat timing of a routed top; and the length of a
 rebuild from an empty build folder, which is far beyond a working day on
 this machine (T14 and T15 stage times). The RTL is frozen at ff33841, the
 last commit that changed `rtl/` (specification, RTL freeze).
