@@ -262,3 +262,15 @@ Commits name the state of the repository that the run was made from.
      - tile 61,772; top 71,459 after repair
      - not measured
      - top_backend.rst
+   * - T18
+     - dts_top
+     - d3a110c (cover abstract); repair stage again at d477a9f (T18b)
+     - from synthesis on the cover abstract and the tile's early views; repair stage stopped in repair_design on RSZ-3006, and again with the clock gates free (T18b), through setup repair, hold repair not finished
+     - -76.2 after the tree; -1,154.2 on the first global route; -50.4 after setup repair (3 endpoints)
+     - -1,510 after the tree; -142,056 on the first global route
+     - +10.9 (SS), +7.9 (FF) after the tree; -65.7 (SS), -51.1 (FF) on the first global route
+     - 0 (first global route)
+     - not routed
+     - 67,976 after the tree
+     - not measured
+     - top_backend.rst

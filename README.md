@@ -55,8 +55,10 @@ tree stage beside the tile's route (T17). In T17 the repair stage ended at
 corners, in 105 minutes against 255 in T15, and both levels reached that
 point 2 h 46 min after an empty build folder. The tile's abstract is now
 independent of its routing (d3a110c), so the top was started again from its
-floorplan on it (T18); no routed or sign-off figure of the rebuilt top
-exists yet.
+floorplan on it (T18). That repair stage stopped on a held clock gate
+(RSZ-3006), and was running again with the gates free (T18b, setup at
+-50.4 ps on three stub inputs after its setup repair) when this was written.
+No routed or sign-off figure of the rebuilt top exists yet.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
 setup on the fresh global route of the repaired placement, which in T17
