@@ -252,7 +252,7 @@ Commits name the state of the repository that the run was made from.
      - top_backend.rst
    * - T17
      - dts_tile, dts_top
-     - 01b49be (top on the tile's early views); tile sign-off at d3a110c
+     - eba1f8b (top on the tile's early views); tile sign-off at d3a110c
      - tile rebuilt to GDS and views and signed off (SIGNOFF PASS); top on the tile's early views from synthesis to the end of its global-route repair stage (105 min)
      - tile +9.4; top -76.2 after the tree, -24.8 after repair (2 endpoints)
      - top -1,510 after the tree, -35.6 after repair
@@ -262,10 +262,22 @@ Commits name the state of the repository that the run was made from.
      - tile 61,772; top 71,459 after repair
      - not measured
      - top_backend.rst
+   * - T17r
+     - dts_top
+     - d3a110c, plain route; d477a9f with a scratch copy of the script for the critical nets (scratch folders; repair database of T17)
+     - whole global route of T17's repaired placement on the routed tile views (the top-grt stage's script), once plain and once with -critical_nets_percentage 10; detailed route not run
+     - -896.3 (both routes)
+     - -86,753 (both routes)
+     - -45.0 (SS), -38.4 (FF)
+     - 0
+     - not routed
+     - 71,459
+     - not measured
+     - top_backend.rst
    * - T18
      - dts_top
      - d3a110c (cover abstract); repair stage again at d477a9f (T18b)
-     - from synthesis on the cover abstract and the tile's early views; repair stage stopped in repair_design on RSZ-3006, and again with the clock gates free (T18b), through setup repair, hold repair not finished
+     - from synthesis on the cover abstract and the tile's early views; repair stage failed in repair_design on RSZ-3006; T18b with the clock gates free reached hold repair and ended with the session, so no database
      - -76.2 after the tree; -1,154.2 on the first global route; -50.4 after setup repair (3 endpoints)
      - -1,510 after the tree; -142,056 on the first global route
      - +10.9 (SS), +7.9 (FF) after the tree; -65.7 (SS), -51.1 (FF) on the first global route

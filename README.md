@@ -16,8 +16,8 @@ logic.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T6, 3a31ee2; the same in the T17 rebuild, d3a110c |
-| compute clock, top | 924 ps (1.082 GHz) at SS | routed: -158.1 ps setup (SS, 174 endpoints) and -75.1 ps hold (FF, 1,328 endpoints), sign-off extraction; global-route repair of the rebuilt top with the 33% band: -24.8 ps setup (SS, 2 endpoints), hold repaired to +12.1 ps (SS) and +10.0 ps (FF), not routed (open) | T12 sign-off, 333b8a7; T17, 01b49be |
-| top clock tree | port registers within 46 ps of the mean | routed, 25.0 ps (SS) and 12.0 ps (FF), but the tile clocks 118.1 ps from the mean; first global route of the rebuilt top after the balance: tiles -10.3 to +12.5 ps (SS) and -11.8 to -0.3 ps (FF) of the mean; tree stage: port registers within 38.6 ps (SS) and 22.9 ps (FF) (open) | T12, 333b8a7; T17, 01b49be |
+| compute clock, top | 924 ps (1.082 GHz) at SS | routed: -158.1 ps setup (SS, 174 endpoints) and -75.1 ps hold (FF, 1,328 endpoints), sign-off extraction; global-route repair of the rebuilt top with the 33% band: -24.8 ps setup (SS, 2 endpoints), hold repaired to +12.1 ps (SS) and +10.0 ps (FF), not routed (open) | T12 sign-off, 333b8a7; T17, eba1f8b |
+| top clock tree | port registers within 46 ps of the mean | routed, 25.0 ps (SS) and 12.0 ps (FF), but the tile clocks 118.1 ps from the mean; first global route of the rebuilt top after the balance: tiles -10.3 to +12.5 ps (SS) and -11.8 to -0.3 ps (FF) of the mean; tree stage: port registers within 38.6 ps (SS) and 22.9 ps (FF) (open) | T12, 333b8a7; T17, eba1f8b |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T17 sign-off, d3a110c; T6 sign-off, 70ed551 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, ir and rtl open; structure and crossings failed in the run and passed since with configuration entries (`signoff/pending`) | T12 sign-off, 333b8a7 |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 7af10f7 |
@@ -56,13 +56,16 @@ corners, in 105 minutes against 255 in T15, and both levels reached that
 point 2 h 46 min after an empty build folder. The tile's abstract is now
 independent of its routing (d3a110c), so the top was started again from its
 floorplan on it (T18). That repair stage stopped on a held clock gate
-(RSZ-3006), and was running again with the gates free (T18b, setup at
--50.4 ps on three stub inputs after its setup repair) when this was written.
+(RSZ-3006, T18 at d3a110c), and was running again with the gates free
+(T18b at d477a9f, setup at -50.4 ps on three stub inputs after its setup
+repair) when this was written; that run ended with the session, before its
+hold repair finished.
 No routed or sign-off figure of the rebuilt top exists yet.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
 setup on the fresh global route of the repaired placement, which in T17
-undid the repair (-896.3 ps at SS against -24.8 ps after it), and on the stub
+undid the repair (-896.3 ps at SS against -24.8 ps after it, T17 scratch
+route at d3a110c), and on the stub
 inputs into the router; hold from the tiles into the column feet, of which
 the derates on the two clock branches take about 55 ps at FF; the electrical
 misses and the TT clock slew of T12, whose fixes have not been routed; the
@@ -70,7 +73,7 @@ static drop of the new grid with the band's cells; the rtl check with its
 `[[retimed]]` entry; the top models against flat timing of a routed top; and
 the length of a rebuild from an empty build folder, which still exceeds five
 hours once the top's route, ECO, sign-off and model runs are added to the
-2 h 46 min of T17. The RTL is frozen at ff33841, the last commit that changed
+2 h 46 min of T17 (eba1f8b). The RTL is frozen at ff33841, the last commit that changed
 `rtl/` (specification, RTL freeze).
 
 ## Running
