@@ -2,21 +2,119 @@ source flow/top/setup.tcl
 source flow/top/centre_line.tcl
 source flow/top/grt_common.tcl
 
-# Guides for the detailed router: a whole global route of the repaired and
-# legalized placement of flow/top/grt_repair.tcl.
+# Guides for the detailed router: the global route that the repair stage
+# (flow/top/grt_repair.tcl) timed and repaired on, kept in its database, with
+# the nets whose guides no longer reach a pin routed again. A whole global
+# route of the repaired placement routes the congested feet differently and
+# undoes the repair: in T17r it read -896.3 ps at SS against -24.8 ps on the
+# repair's own route. The repair stage's last legalization moves cells
+# without updating their guides, so those nets are routed again here.
 
 set ::clock_tree_built 1
 load_top_checkpoint $level_dir/6_1_repair.odb
 set_upper_adjustment
+set block [ord::get_db_block]
 
-pin_access
-set summary [route_and_report $level_dir/reports/6_1_congestion.rpt \
-  $level_dir/reports/6_1_global_route.grt]
-report_centre_line $level_dir/reports/6_1_centre_line.rpt
+# The clock cells have been held since the tree stage. They are released,
+# since the cells of stale nets are moved below and global_connect passes
+# over held cells.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Nets with two or more pins of which one lies outside every guide box.
+proc stale_nets {block} {
+  set stale {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    set boxes {}
+    foreach guide [$net getGuides] {
+      lappend boxes [$guide getBox]
+    }
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set covered 0
+      foreach box $boxes {
+        if {[$pin xMax] >= [$box xMin] && [$pin xMin] <= [$box xMax]
+            && [$pin yMax] >= [$box yMin] && [$pin yMin] <= [$box yMax]} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend stale $net
+        break
+      }
+    }
+  }
+  return $stale
+}
+
+set stale [stale_nets $block]
+set lines [list "nets whose guides miss a pin: [llength $stale]"]
+
+# The incremental router routes a dirty net again only when its pins' grid
+# positions differ from those it was loaded with. Each cell on a stale net is
+# moved by three gcells toward the die's middle while the router loads the
+# guides, and put back once it listens, which marks its nets dirty with
+# changed pins. The router loads the other nets' routes from their guides but
+# starts the incremental pass on an empty usage map, so its congestion figures
+# cover the rerouted nets only; the detailed router's violations judge the
+# whole.
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set shift [expr {3 * [$block micronsToDbu 0.54]}]
+set moved {}
+foreach net $stale {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [dict exists $moved $inst]} {
+      continue
+    }
+    set location [$inst getLocation]
+    dict set moved $inst $location
+    set dx [expr {[lindex $location 0] < $middle ? $shift : -$shift}]
+    $inst setLocation [expr {[lindex $location 0] + $dx}] [lindex $location 1]
+  }
+}
+estimate_parasitics -global_routing
+global_route -start_incremental
+dict for {inst location} $moved {
+  $inst setLocation {*}$location
+}
+utl::teeStringBegin
+global_route -end_incremental -verbose
+set summary [utl::teeStringEnd]
+set fh [open $level_dir/reports/6_1_global_route.grt w]
+puts $fh $summary
+close $fh
+lappend lines "cells moved and put back: [dict size $moved]"
+if {[regexp {rerouting (\d+) nets} $summary -> rerouted]} {
+  lappend lines "nets routed again: $rerouted"
+} else {
+  error "no count of rerouted nets in the incremental global route's log"
+}
 set overflow [overflow_of $summary]
 if {$overflow > 0} {
-  error "global routing of the repaired placement leaves $overflow overflowing edges"
+  error "the incremental global route leaves $overflow overflowing edges"
 }
+set left [stale_nets $block]
+lappend lines "nets whose guides still miss a pin: [llength $left]"
+foreach net $left {
+  lappend lines "  [$net getName]"
+}
+set fh [open $level_dir/reports/6_1_guides.rpt w]
+puts $fh [join $lines \n]
+close $fh
+puts [join $lines \n]
+report_centre_line $level_dir/reports/6_1_centre_line.rpt
 estimate_parasitics -global_routing
 
 # ASAP7 has no antenna rules and no diode cell, so both commands are
@@ -24,13 +122,6 @@ estimate_parasitics -global_routing
 repair_antennas
 check_antennas -report_file $level_dir/reports/6_1_antennas.rpt
 
-# The clock cells have been held since the tree stage. They are released once
-# repair is over, since global_connect passes over held cells.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-  }
-}
 global_connect
 report_stage 6_1_global_route
 
