@@ -6,11 +6,10 @@ source flow/top/clock.tcl
 source flow/top/clock_balance.tcl
 
 # Timing repair on global routing parasitics. The stage ends with the repaired
-# cells legalized; the guides that the next stage hands to the detailed router
-# come from a fresh global route of this placement (flow/top/global_route.tcl).
-# An incremental reroute after the last legalization did not end in two runs
-# (more than two hours in one), while a whole global route takes about 18
-# minutes.
+# cells legalized, and the next stage (flow/top/global_route.tcl) keeps this
+# route's guides and routes again only the nets that the legalization left
+# stale. An incremental reroute after the last legalization did not end in
+# two runs (more than two hours in one).
 
 # the wall time of each step goes to the log, for the run table
 set ::stage_start [clock seconds]
@@ -132,20 +131,25 @@ legalize
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# Hold repair visits every failing endpoint once a sweep and sweeps again
-# while buffers go in. In T11 the first sweep (2,844 endpoints) reached 0.1 ps
-# of the 10 ps margin by its 1,170th endpoint, and later endpoints' buffers
-# moved the worst between -0.1 and -2.6 ps against the margin. The bound of
-# 6,000 endpoint visits (about two sweeps, also far above the setup
-# repair's 250 iterations) makes the stage end; what stays inside the margin is
-# in the stage's hold report.
-repair_timing -setup -hold \
+repair_timing -setup \
   -setup_margin $::env(SETUP_MARGIN) \
-  -hold_margin $::env(HOLD_MARGIN) \
   -repair_tns 100 \
   -max_iterations 6000 \
   -verbose
-step_time "repair_timing"
+step_time "setup repair"
+
+# Hold repair visits the failing endpoints worst first, one buffer or resize
+# a visit. In T19 it found 5,494 endpoints and made 27 visits a minute, which
+# took the worst from -48.6 to -27.1 ps in the first 640. The bound on visits
+# keeps the stage within about half an hour of hold repair, and what stays
+# inside the margin goes to the post-route ECO and is listed in the stage's
+# hold report.
+repair_timing -hold \
+  -setup_margin $::env(SETUP_MARGIN) \
+  -hold_margin $::env(HOLD_MARGIN) \
+  -max_iterations $::env(HOLD_REPAIR_VISITS) \
+  -verbose
+step_time "hold repair"
 set changed 0
 dict for {name master} $gate_masters {
   set now [[[$block findInst $name] getMaster] getName]
