@@ -138,18 +138,11 @@ repair_timing -setup \
   -verbose
 step_time "setup repair"
 
-# Hold repair visits the failing endpoints worst first, one buffer or resize
-# a visit. In T19 it found 5,494 endpoints and made 27 visits a minute, which
-# took the worst from -48.6 to -27.1 ps in the first 640. The bound on visits
-# keeps the stage within about half an hour of hold repair, and what stays
-# inside the margin goes to the post-route ECO and is listed in the stage's
-# hold report.
-repair_timing -hold \
-  -setup_margin $::env(SETUP_MARGIN) \
-  -hold_margin $::env(HOLD_MARGIN) \
-  -max_iterations $::env(HOLD_REPAIR_VISITS) \
-  -verbose
-step_time "hold repair"
+# Hold is repaired after routing, on extracted parasitics (eco.tcl), and not
+# here. On this route the tree leaves thousands of hold misses from the tiles'
+# seed outputs into the leaf FIFO entries of the feet (5,494 in T19), and
+# repair_timing visits every one of them in its first sweep whatever its
+# iteration bound, at 27 to 35 visits a minute, which is about three hours.
 set changed 0
 dict for {name master} $gate_masters {
   set now [[[$block findInst $name] getMaster] getName]

@@ -84,10 +84,7 @@ TOP_CTS := $(TOP_EXCEPTED) $(TOP_LEGALIZE) $(TOP_SCAN) CTS_BUFFERS=BUFx12 CTS_RO
 # pinned, since its result repeats only at a fixed count; it runs alone on
 # the machine, at 12 of the 15 cores (the tile's, with 53,000 cells, took
 # 1 h 40 min on 8).
-# Hold repair on the global route is bounded to 800 endpoint visits, about
-# half an hour at the 27 visits a minute of T19 (grt_repair.tcl).
-TOP_GRT := $(TOP_EXCEPTED) $(TOP_LEGALIZE) GRT_UPPER_ADJUSTMENT=0.1 SETUP_MARGIN=10 HOLD_MARGIN=10 \
-  HOLD_REPAIR_VISITS=800
+TOP_GRT := $(TOP_EXCEPTED) $(TOP_LEGALIZE) GRT_UPPER_ADJUSTMENT=0.1 SETUP_MARGIN=10
 TOP_ROUTE := $(TOP_EXCEPTED) THREADS=12
 
 # clock balance on the parasitics of a route (clock_balance.tcl)
