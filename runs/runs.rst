@@ -286,3 +286,39 @@ Commits name the state of the repository that the run was made from.
      - 67,976 after the tree
      - not measured
      - top_backend.rst
+   * - T19
+     - dts_top
+     - 26519f4 (repair stage on the T18 tree database); scratch probes of the kept guides on T17's repair database
+     - repair stage with the old hold bound, stopped in hold repair after 640 visits (27 a minute on 5,494 endpoints); the kept guides of T17 with its 3,220 stale nets rerouted read -40.7 at SS (routed tile views)
+     - -50.4 after setup repair (3 endpoints)
+     - -54.8 after setup repair
+     - -48.6 before hold repair, -27.1 when stopped
+     - 0 (first global route)
+     - not routed
+     - no database
+     - not measured
+     - top_backend.rst
+   * - T19b
+     - dts_top
+     - 5ab6799
+     - repair stage with hold repair bounded to 800 visits; the bound holds only between sweeps, stopped after 1,180 visits (-23.4 ps, 1,260 buffers)
+     - -50.4 after setup repair
+     - -54.8 after setup repair
+     - -23.4 when stopped
+     - 0 (first global route)
+     - not routed
+     - no database
+     - not measured
+     - top_backend.rst
+   * - T19c
+     - dts_top
+     - 34810ea
+     - repair stage with setup repair only (46.5 min to its end); global route stage keeping the repair's guides (288 stale nets, 1,286 nets rerouted, none left); detailed routing started, not ended when recorded
+     - -50.4 after repair; -67.1 on the kept guides (routed tile views)
+     - -54.8 after repair; -286.0 on the kept guides
+     - -48.6 (SS), -43.2 (FF) after repair; -62.0 (SS), -50.2 (FF) on the kept guides
+     - 0 (first global route)
+     - not routed
+     - 68,658 after repair
+     - not measured
+     - top_backend.rst

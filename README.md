@@ -44,37 +44,39 @@ logic.
 
 The tile `dts_tile` is routed to GDS and signed off: its whole sign-off
 run ends in SIGNOFF PASS (T6, and again in the T17 rebuild at d3a110c). The
-top `dts_top` is not signed off. It was last routed in T12, whose whole
-sign-off run ends in SIGNOFF FAIL on slack, electrical, clocks, ir and rtl
-(`signoff/pending`). Since then the top has a new grid (T13), a clock
-balance on route parasitics (T14), a band sized at 33% of its blocks' area
-(T15b) and tile views rewritten from derated flat timing (T16), and its
-stages up to the repair on global routing now run on views of the tile's
-tree stage beside the tile's route (T17). In T17 the repair stage ended at
--24.8 ps setup at SS on two stub inputs and with hold repaired at both
-corners, in 105 minutes against 255 in T15, and both levels reached that
-point 2 h 46 min after an empty build folder. The tile's abstract is now
-independent of its routing (d3a110c), so the top was started again from its
-floorplan on it (T18). That repair stage stopped on a held clock gate
-(RSZ-3006, T18 at d3a110c), and was running again with the gates free
-(T18b at d477a9f, setup at -50.4 ps on three stub inputs after its setup
-repair) when this was written; that run ended with the session, before its
-hold repair finished.
-No routed or sign-off figure of the rebuilt top exists yet.
+top `dts_top` is not signed off. Its last whole sign-off run (T12) ends in
+SIGNOFF FAIL on slack, electrical, clocks, ir and rtl (`signoff/pending`).
+Since then the top has a new grid (T13), a clock balance on route
+parasitics (T14), a band sized at 33% of its blocks' area (T15b), tile views
+rewritten from derated flat timing (T16), early stages on views of the
+tile's tree stage beside the tile's route (T17) and a tile abstract that is
+independent of its routing (T18).
+
+A whole new global route of the repaired placement undid the repair (T17r,
+-896.3 ps at SS). The global route stage now keeps the guides of the route
+that the repair was made on and reroutes only the nets that the last
+legalization left stale (26519f4), which on T17's database read -40.7 ps
+instead. Hold repair on the global route found 5,494 failing endpoints, tile
+seed outputs into the leaf FIFO entries of the feet, and its first sweep
+would have taken two and a half to three and a half hours (T19, T19b), so
+the repair stage now repairs setup only and leaves hold to the post-route
+ECO (34810ea). T19c took the top through that stage (-50.4 ps at SS on three
+endpoints) and the kept guides (-67.1 ps at SS, hold -62.0
+ps at SS and -50.2 ps at FF) into detailed routing.
+Its detailed route was still running when this was written, so no routed
+or sign-off figure of the rebuilt top exists yet.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
-setup on the fresh global route of the repaired placement, which in T17
-undid the repair (-896.3 ps at SS against -24.8 ps after it, T17 scratch
-route at d3a110c), and on the stub
-inputs into the router; hold from the tiles into the column feet, of which
-the derates on the two clock branches take about 55 ps at FF; the electrical
-misses and the TT clock slew of T12, whose fixes have not been routed; the
-static drop of the new grid with the band's cells; the rtl check with its
-`[[retimed]]` entry; the top models against flat timing of a routed top; and
-the length of a rebuild from an empty build folder, which still exceeds five
-hours once the top's route, ECO, sign-off and model runs are added to the
-2 h 46 min of T17 (eba1f8b). The RTL is frozen at ff33841, the last commit that changed
-`rtl/` (specification, RTL freeze).
+hold between the tiles and the column feet, which the two clock branches'
+derates make and which now goes whole to the post-route ECO (a tree whose
+tile branches leave the register trunk is the next change); the ECO itself,
+which has not yet run on any routed top; setup on the stub inputs into the
+router and on the hub's configuration data into the column-3 foot; the
+electrical misses and the TT clock slew of T12; the static drop of the new
+grid with the band's cells; the rtl check with its `[[retimed]]` entry; the
+top models against flat timing of a routed top; and a rebuild from an empty
+build folder within five hours. The RTL is frozen at ff33841, the last
+commit that changed `rtl/` (specification, RTL freeze).
 
 ## Running
 
