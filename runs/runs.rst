@@ -286,3 +286,15 @@ Commits name the state of the repository that the run was made from.
      - 67,976 after the tree
      - not measured
      - top_backend.rst
+   * - T20
+     - dts_top
+     - the commit of its record (scratch folder, two threads, from T18's placement)
+     - tile tree from the register trunk: tree, balance and repair stages only
+     - -360.0 after the balance; -59.8 after the repair (T18 -76.2)
+     - -7,831 after the balance; -626 after the repair (T18 -1,510)
+     - -125.4 (SS), -74.7 (FF) after the balance (T18 -135.0, -79.6); +8.7 (SS), +8.0 (FF) after the repair
+     - not routed
+     - not routed
+     - 67,021 after the repair (T18 67,976)
+     - not measured
+     - top_backend.rst

@@ -12,6 +12,33 @@ proc tile_clock_pins {} {
   return [lmap cell [tile_cells] {get_pins [get_full_name $cell]/clk}]
 }
 
+# The register tree's input pins on the net from which the tile tree leaves
+# it, where a delay of the registers alone goes.
+proc register_feeds {} {
+  set feeds {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clktile_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [[$iterm getInst] getName]
+      }
+    }
+    if {[string match clktile_* $source]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match clktile_* [[$iterm getInst] getName]]} {
+        lappend feeds $iterm
+      }
+    }
+  }
+  return $feeds
+}
+
 # The tile's views carry its own insertion delay as the clock tree path of its
 # clock pin, so its flops are clocked that much after the pin.
 proc tile_insertion {lib} {

@@ -2,12 +2,12 @@
 # register tree against the tiles on placement estimates, and in T12 routing
 # then left the tile flops 53 to 118 ps after the registers' mean at SS, while
 # in T14 the first global route put the registers about 100 ps after them.
-# balance_clock measures the offset of each tile, delays the whole register
-# tree ahead of its root until the latest tile is within the tolerance, and
-# puts buffers ahead of the clock pin of every tile that is then early. The
-# counts come from the delay of one buffer of each kind, since the new nets
-# have no parasitics until they are routed. The repair stage runs it on its
-# global route and the ECO on the route's extraction.
+# balance_clock measures the offset of each tile, delays the register tree
+# where the tile tree leaves it until the latest tile is within the
+# tolerance, and puts buffers ahead of the clock pin of every tile that is
+# then early. The counts come from the delay of one buffer of each kind, since
+# the new nets have no parasitics until they are routed. The repair stage
+# runs it on its global route and the ECO on the route's extraction.
 
 proc tile_offsets {corner lib} {
   set mean [mean_clock_arrival clk $corner]
@@ -140,17 +140,13 @@ proc balance_clock {label} {
   set clock_lines [list [offset_line "$label, slow" $offsets] \
     [offset_line "$label, fast" [tile_offsets fast $::env(TILE_LIB_FAST)]]]
 
-  # The port net drives the tile tree's root buffer and the register tree,
-  # whose first cell may be a delay buffer of the tree stage.
-  set register_input ""
-  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-    if {[$iterm isInputSignal] && ![string match clktile_* [[$iterm getInst] getName]]} {
-      if {$register_input ne ""} {
-        error "clk drives more than the tile tree and one register tree root"
-      }
-      set register_input $iterm
-    }
+  # The tile tree leaves the register trunk, so the registers alone are
+  # delayed below that point, where the tree stage's chain may begin.
+  set register_inputs [register_feeds]
+  if {[llength $register_inputs] != 1} {
+    error "the tile tree leaves the register tree at [llength $register_inputs] pins, not one"
   }
+  set register_input [lindex $register_inputs 0]
 
   # register tree delay
   set latest [tcl::mathfunc::max {*}[dict values $offsets]]

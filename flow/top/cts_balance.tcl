@@ -19,8 +19,8 @@ set block [ord::get_db_block]
 # registers are therefore grouped by the cell that drives their clock pins
 # (a leaf buffer or a clock gate), and every group and every tile is brought
 # up to the latest of them:
-# - while the tiles' flops are later than every register group, the whole
-#   register tree is delayed ahead of its root;
+# - while the tiles' flops are later than every register group, the register
+#   tree is delayed where the tile tree leaves it;
 # - then, against a fixed target, each branch of the tree is delayed as high
 #   up as all the groups below it allow, and each early tile ahead of its
 #   clock pin, by buffers of about CTS_DELAY_STEP each. Where a chain of
@@ -145,14 +145,19 @@ proc tree_children {inst} {
   return $children
 }
 
-# The smallest lag of any register group below a cell, or "" if none.
+# The smallest lag of any register group or tile below a cell, or "" if none.
+# The tiles count here so that a branch that carries a tile branch is never
+# delayed ahead of it for its registers alone.
 proc subtree_lag {inst} {
-  global lag_of subtree_memo
+  global lag_of tile_lag_of subtree_memo
   set name [$inst getName]
   if {[info exists subtree_memo($name)]} {
     return $subtree_memo($name)
   }
   set lag [expr {[info exists lag_of($name)] ? $lag_of($name) : ""}]
+  if {[info exists tile_lag_of($name)] && ($lag eq "" || $tile_lag_of($name) < $lag)} {
+    set lag $tile_lag_of($name)
+  }
   foreach child [tree_children $inst] {
     set below [subtree_lag [lindex $child 0]]
     if {$below ne "" && ($lag eq "" || $below < $lag)} {
@@ -165,7 +170,8 @@ proc subtree_lag {inst} {
 
 # Walk down from a cell and delay each branch as high in the tree as its
 # whole subtree allows: a branch whose every group lags gets the buffers ahead
-# of its input, and the groups below it count them as taken.
+# of its input, and the groups below it count them as taken. The tile tree is
+# left to the tile rounds.
 proc delay_subtree {inst input taken} {
   set lag [subtree_lag $inst]
   if {$lag eq ""} {
@@ -181,7 +187,9 @@ proc delay_subtree {inst input taken} {
     incr added $count
   }
   foreach child $children {
-    incr added [delay_subtree {*}$child $taken]
+    if {![string match clktile_* [[lindex $child 0] getName]]} {
+      incr added [delay_subtree {*}$child $taken]
+    }
   }
 
   # Registers that a cell drives beside later branches (a leaf buffer that
@@ -216,12 +224,21 @@ proc delay_subtree {inst input taken} {
 }
 
 proc balance_round {clock root target} {
-  global lag_of subtree_memo
+  global lag_of tile_lag_of subtree_memo insertion
   array unset lag_of
+  array unset tile_lag_of
   array unset subtree_memo
   set groups [register_groups $clock]
   dict for {key group} $groups {
     set lag_of($key) [expr {$target - [lindex $group 0]}]
+  }
+  foreach pin [tile_clock_pins] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+    set lag [expr {$target - [get_property $pin arrival_max_rise] - $insertion}]
+    if {![info exists tile_lag_of($name)] || $lag < $tile_lag_of($name)} {
+      set tile_lag_of($name) $lag
+    }
   }
   set added 0
   foreach child [tree_children $root] {
@@ -235,7 +252,7 @@ proc group_span {groups} {
   return [list [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
-# First the register tree as a whole against the tiles.
+# First the register side of the tile tree's feed against the tiles.
 for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   lassign [group_span [register_groups clk]] earliest_group latest_group
   set tile_times [lmap pin [tile_clock_pins] {expr {[get_property $pin arrival_max_rise] + $insertion}}]
@@ -246,9 +263,10 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   if {$count == 0} {
     break
   }
-  set input [$register_root findITerm A]
-  lassign [iterm_centre $input] x y
-  delay_pins [list $input] $count $x $y
+  foreach input [register_feeds] {
+    lassign [iterm_centre $input] x y
+    delay_pins [list $input] $count $x $y
+  }
   estimate_parasitics -placement
 }
 
@@ -259,14 +277,23 @@ set tile_times [lmap pin [tile_clock_pins] {expr {[get_property $pin arrival_max
 set target [expr {max([lindex [group_span $groups] 1], [tcl::mathfunc::max {*}$tile_times])}]
 puts [format "clk target %.1f ps" $target]
 # A tile's clock pin is a large load, so its delays are clock buffers, one a
-# round, and the delay that each gave is measured for the next.
+# round, and the delay that each gave is measured for the next. Every tile is
+# timed before any of them gets its buffer: a buffer ahead of one tile's pin
+# leaves the net that climbs to the next row without parasitics until the
+# next estimate, which timed the tiles above it up to 135 ps early, made
+# their next buffer seem worth 112 ps, and left the top row 28 ps early in
+# T18.
 set tile_before {}
 set tile_gain {}
 for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   set added [balance_round clk $register_root $target]
+  estimate_parasitics -placement
+  set times {}
   foreach pin [tile_clock_pins] {
-    set name [get_full_name $pin]
-    set time [expr {[get_property $pin arrival_max_rise] + $insertion}]
+    dict set times [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] + $insertion}]
+  }
+  dict for {name time} $times {
+    set pin [get_pins $name]
     if {[dict exists $tile_before $name] && $time > [dict get $tile_before $name]} {
       dict set tile_gain $name [expr {$time - [dict get $tile_before $name]}]
     }

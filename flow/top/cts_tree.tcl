@@ -43,11 +43,16 @@ set register_root [lindex $register_roots 0]
 
 # tile tree
 # The tiles stand in columns and rows with their clock pins on their south
-# edges. Their tree runs from a root buffer by the clock port along the top
-# of the band to the middle of the columns, splits there into an H over the
-# four columns, and climbs each column with one buffer under each tile pin.
-# Repeaters stand at most CTS_MAX_WIRE_LENGTH apart on the band, and one row
-# pitch apart in a column, where only the channels have rows.
+# edges. Their tree leaves the register tree's trunk, the line of repeaters
+# from the clock port to the register tree's first fan-out in the middle of
+# the band, just ahead of that fan-out, so that the tile flops share the trunk
+# with every register and the derates fall only on the branches below it. The
+# tile branches are longer than the register tree below that point, so the
+# balance delays the register side there, with one chain that every register
+# shares. From a buffer beside the fan-out, a line of repeaters at most
+# CTS_MAX_WIRE_LENGTH apart runs to the foot of each column under the band's
+# top, and each column is climbed with one buffer under each tile pin, in a
+# row channel.
 proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -83,28 +88,33 @@ if {[llength $column_xs] != 4} {
   error "the tile clock pins stand in [llength $column_xs] columns, not four"
 }
 set pin_ys [lsort -real [lmap pin [concat {*}[dict values $columns]] {lindex $pin 0}]]
-set trunk_y [expr {[lindex $pin_ys 0] - 3.0}]
+set foot_y [expr {[lindex $pin_ys 0] - 3.0}]
 
-set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-set root_x [expr {[ord::dbu_to_microns [$pin_box xMax]] + 2.0}]
-set root_y [ord::dbu_to_microns [$pin_box yMin]]
-set tile_net [clock_buffer clktile_root [kit_cell $::env(CTS_ROOT_BUFFER)] $clock_net $root_x $root_y]
-
-lassign $column_xs x0 x1 x2 x3
-set middle [expr {($x0 + $x3) / 2}]
-set middle_net [clock_line clktile_trunk $tile_net [list $root_x $root_y] [list $middle $trunk_y]]
-set half_nets {}
-foreach {side left right} [list west $x0 $x1 east $x2 $x3] {
-  set half [expr {($left + $right) / 2}]
-  set half_net [clock_line clktile_$side $middle_net [list $middle $trunk_y] [list $half $trunk_y]]
-  foreach x [list $left $right] {
-    dict set half_nets $x [list $half $half_net]
+# first fan-out of the register tree
+set fanout $register_root
+while {1} {
+  set children {}
+  foreach load [[[$fanout findITerm Y] getNet] getITerms] {
+    if {![$load isOutputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+      lappend children [$load getInst]
+    }
   }
+  if {[llength $children] != 1} {
+    break
+  }
+  set fanout [lindex $children 0]
 }
+set box [$fanout getBBox]
+set tap_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+set tap_y [ord::dbu_to_microns [$box yMax]]
+set tap_net [clock_buffer clktile_tap [kit_cell [lindex $::env(CTS_BUFFERS) 0]] \
+  [[$fanout findITerm A] getNet] $tap_x $tap_y]
+puts [format "tile tree taps the register trunk ahead of %s at (%.1f, %.1f)" [$fanout getName] $tap_x $tap_y]
+
+# column lines and climbs
 set column 0
 foreach x $column_xs {
-  lassign [dict get $half_nets $x] half half_net
-  set net [clock_line clktile_foot$column $half_net [list $half $trunk_y] [list $x $trunk_y]]
+  set net [clock_line clktile_foot$column $tap_net [list $tap_x $tap_y] [list $x $foot_y]]
   set row 0
   foreach pin [lsort -real -index 0 [dict get $columns $x]] {
     lassign $pin y iterm
