@@ -61,15 +61,21 @@ seed outputs into the leaf FIFO entries of the feet, and its first sweep
 would have taken two and a half to three and a half hours (T19, T19b), so
 the repair stage now repairs setup only and leaves hold to the post-route
 ECO (34810ea). T19c took the top through that stage (-50.4 ps at SS on three
-endpoints) and the kept guides (-67.1 ps at SS, hold -62.0
-ps at SS and -50.2 ps at FF) into detailed routing.
-Its detailed route was still running when this was written, so no routed
+endpoints) and the kept guides (-67.1 ps at SS, hold -62.0 ps at SS and
+-50.2 ps at FF) into detailed routing. Its detailed route was still running when this was written, so no routed
 or sign-off figure of the rebuilt top exists yet.
+
+The tree stage now builds the tile tree from the register tree's trunk, so
+that tiles and registers share about 140 ps of clock path at SS and 90 ps at
+FF (T20, 23f4ff4). In a scratch run from T18's placement through the tree
+stage's repair, that more than halved the hold TNS after the balance at FF
+(-19.8 ns against -50.7 ns, 1,822 endpoints against 3,148) and cut the hold
+buffers by a fifth, with setup no worse (-59.8 ps against -76.2 ps). No top
+has been built on it past that stage, and T19c used the earlier tree.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
 hold between the tiles and the column feet, which the two clock branches'
-derates make and which now goes whole to the post-route ECO (a tree whose
-tile branches leave the register trunk is the next change); the ECO itself,
+derates make and which now goes whole to the post-route ECO; the ECO itself,
 which has not yet run on any routed top; setup on the stub inputs into the
 router and on the hub's configuration data into the column-3 foot; the
 electrical misses and the TT clock slew of T12; the static drop of the new
