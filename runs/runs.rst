@@ -313,7 +313,7 @@ Commits name the state of the repository that the run was made from.
    * - T19c
      - dts_top
      - 34810ea
-     - repair stage with setup repair only (46.5 min to its end); global route stage keeping the repair's guides (288 stale nets, 1,286 nets rerouted, none left); detailed routing through two passes (28,438 and 6,561 violations), ended with the session
+     - repair stage with setup repair only (46.5 min to its end); global route stage keeping the repair's guides (288 stale nets, 1,286 nets rerouted, none left); detailed routing through five passes (28,438 to 412 violations), ended with the session
      - -50.4 after repair; -67.1 on the kept guides (routed tile views)
      - -54.8 after repair; -286.0 on the kept guides
      - -48.6 (SS), -43.2 (FF) after repair; -62.0 (SS), -50.2 (FF) on the kept guides

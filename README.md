@@ -62,8 +62,8 @@ would have taken two and a half to three and a half hours (T19, T19b), so
 the repair stage now repairs setup only and leaves hold to the post-route
 ECO (34810ea). T19c took the top through that stage (-50.4 ps at SS on three
 endpoints) and the kept guides (-67.1 ps at SS, hold -62.0 ps at SS and
--50.2 ps at FF) into detailed routing, which went through two passes
-(28,438 and 6,561 violations) and ended with the session, so no routed or
+-50.2 ps at FF) into detailed routing, which went through five passes
+(28,438 down to 412 violations) and ended with the session, so no routed or
 sign-off figure of the rebuilt top exists yet.
 
 The tree stage now builds the tile tree from the register tree's trunk, so
