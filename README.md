@@ -16,7 +16,7 @@ logic.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T6, 3a31ee2; the same in the T17 rebuild, d3a110c |
-| compute clock, top | 924 ps (1.082 GHz) at SS | routed: -158.1 ps setup (SS, 174 endpoints) and -75.1 ps hold (FF, 1,328 endpoints), sign-off extraction; global-route repair of the rebuilt top with the 33% band: -24.8 ps setup (SS, 2 endpoints), hold repaired to +12.1 ps (SS) and +10.0 ps (FF), not routed (open) | T12 sign-off, 333b8a7; T17, eba1f8b |
+| compute clock, top | 924 ps (1.082 GHz) at SS | routed: -158.1 ps setup (SS, 174 endpoints) and -75.1 ps hold (FF, 1,328 endpoints), sign-off extraction; global-route repair of the rebuilt top with the 33% band: -24.8 ps setup (SS, 2 endpoints), hold repaired to +12.1 ps (SS) and +10.0 ps (FF), not routed; setup-only repair and the kept guides: -67.1 ps setup (SS), hold -62.0 ps (SS) and -50.2 ps (FF) left to the ECO, detailed route not finished (open) | T12 sign-off, 333b8a7; T17, eba1f8b; T19c, 34810ea |
 | top clock tree | port registers within 46 ps of the mean | routed, 25.0 ps (SS) and 12.0 ps (FF), but the tile clocks 118.1 ps from the mean; first global route of the rebuilt top after the balance: tiles -10.3 to +12.5 ps (SS) and -11.8 to -0.3 ps (FF) of the mean; tree stage: port registers within 38.6 ps (SS) and 22.9 ps (FF) (open) | T12, 333b8a7; T17, eba1f8b |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T17 sign-off, d3a110c; T6 sign-off, 70ed551 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, ir and rtl open; structure and crossings failed in the run and passed since with configuration entries (`signoff/pending`) | T12 sign-off, 333b8a7 |
