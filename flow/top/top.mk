@@ -1,7 +1,7 @@
 TOP_TCL := flow/top/setup.tcl $(COMMON_TCL)
 
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-congestion top-pins top-clean
-.PHONY: top-cts-tree top-cts-balance top-cts top-grt-repair top-grt top-route top-eco top-final top-view-swap
+.PHONY: top-cts-tree top-cts-balance top-cts top-grt-repair top-grt top-route top-eco top-eco-2 top-final top-view-swap
 
 top-synth: kit
 	$(STAGE) $(TOP_DIR) 1_synth --outputs 1_synth.v \
@@ -70,16 +70,22 @@ top-route: top-grt
 	  --set $(TOP_COMMON) $(TOP_ROUTE) \
 	  -- $(OPENROAD) flow/top/route.tcl
 
-# post-route repair, on the route stage's extraction
+# post-route repair in two passes, each on the extraction of the stage before
 top-eco: top-route
 	$(STAGE) $(TOP_DIR) 6_eco --outputs 6_eco.odb 6_eco.spef \
 	  --inputs $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_ECO) \
+	  --set $(TOP_COMMON) $(TOP_ECO) ECO_PASS=1 \
 	  -- $(OPENROAD) flow/top/eco.tcl
 
-top-final: top-eco
+top-eco-2: top-eco
+	$(STAGE) $(TOP_DIR) 6_eco_2 --outputs 6_eco_2.odb 6_eco_2.spef \
+	  --inputs $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_ECO) ECO_PASS=2 \
+	  -- $(OPENROAD) flow/top/eco.tcl
+
+top-final: top-eco-2
 	$(STAGE) $(TOP_DIR) 6_final --outputs 6_final.odb 6_final.def 6_final.v 6_final.spef \
-	  --inputs $(TOP_DIR)/6_eco.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/finish.tcl flow/top/clock.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/6_eco_2.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/finish.tcl flow/top/clock.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_FINISH) \
 	  -- $(OPENROAD) flow/top/finish.tcl
 	$(STAGE) $(TOP_DIR) 6_gds --outputs 6_final.gds \
