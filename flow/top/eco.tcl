@@ -185,9 +185,17 @@ repair_timing -setup \
 
 # New and resized cells, the clock step's among them, are legalized and
 # their nets routed again, with the clock nets that lost loads to a split.
-puts "eco: [unroute_changed $masters $split_sources] nets routed again"
+# A pass that changed nothing keeps the route and its extraction.
+set changed [unroute_changed $masters $split_sources]
+puts "eco: $changed nets routed again"
 global_route -end_incremental
-route_and_check $name
+if {$changed > 0} {
+  route_and_check $name
+} else {
+  write_checkpoint $name
+  file copy -force $level_dir/$source.spef $level_dir/$name.spef
+  report_stage $name
+}
 
 # the clock as routed
 set offsets [tile_offsets slow $::env(TILE_LIB_SLOW)]
