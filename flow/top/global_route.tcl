@@ -16,15 +16,39 @@ set_upper_adjustment
 set block [ord::get_db_block]
 
 # The clock cells have been held since the tree stage. They are released,
-# since the cells of stale nets are moved below and global_connect passes
-# over held cells.
+# since pins of stale nets are taken off below and global_connect passes over
+# held cells.
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
   }
 }
 
-# Nets with two or more pins of which one lies outside every guide box.
+# pins of a net that lie outside every guide box of the net
+proc uncovered_iterms {net} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    lappend boxes [$guide getBox]
+  }
+  set uncovered {}
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    set covered 0
+    foreach box $boxes {
+      if {[$pin xMax] >= [$box xMin] && [$pin xMin] <= [$box xMax]
+          && [$pin yMax] >= [$box yMin] && [$pin yMin] <= [$box yMax]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend uncovered $iterm
+    }
+  }
+  return $uncovered
+}
+
+# nets with two or more pins of which one lies outside every guide box
 proc stale_nets {block} {
   set stale {}
   foreach net [$block getNets] {
@@ -34,24 +58,8 @@ proc stale_nets {block} {
     if {[$net getITermCount] + [$net getBTermCount] < 2} {
       continue
     }
-    set boxes {}
-    foreach guide [$net getGuides] {
-      lappend boxes [$guide getBox]
-    }
-    foreach iterm [$net getITerms] {
-      set pin [$iterm getBBox]
-      set covered 0
-      foreach box $boxes {
-        if {[$pin xMax] >= [$box xMin] && [$pin xMin] <= [$box xMax]
-            && [$pin yMax] >= [$box yMin] && [$pin yMin] <= [$box yMax]} {
-          set covered 1
-          break
-        }
-      }
-      if {!$covered} {
-        lappend stale $net
-        break
-      }
+    if {[llength [uncovered_iterms $net]] > 0} {
+      lappend stale $net
     }
   }
   return $stale
@@ -60,34 +68,27 @@ proc stale_nets {block} {
 set stale [stale_nets $block]
 set lines [list "nets whose guides miss a pin: [llength $stale]"]
 
-# The incremental router routes a dirty net again only when its pins' grid
-# positions differ from those it was loaded with. Each cell on a stale net is
-# moved by three gcells toward the die's middle while the router loads the
-# guides, and put back once it listens, which marks its nets dirty with
-# changed pins. The router loads the other nets' routes from their guides but
-# starts the incremental pass on an empty usage map, so its congestion figures
-# cover the rerouted nets only; the detailed router's violations judge the
-# whole.
-set die [$block getDieArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set shift [expr {3 * [$block micronsToDbu 0.54]}]
-set moved {}
+# The incremental router routes a dirty net again only when its pins differ
+# from those it was loaded with. The pins of a stale net that lie outside its
+# guides are taken off the net while the router loads the guides and put back
+# once it listens, so that only the stale nets are routed again. Moving their
+# cells instead rerouted every net of those cells (2,357 nets for 228 stale
+# ones in T21), and the rerouted long nets lost their upper layers. The
+# router loads the other nets' routes from their guides but starts the
+# incremental pass on an empty usage map, so its congestion figures cover the
+# rerouted nets only; the detailed router's violations judge the whole.
+set detached {}
 foreach net $stale {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [dict exists $moved $inst]} {
-      continue
-    }
-    set location [$inst getLocation]
-    dict set moved $inst $location
-    set dx [expr {[lindex $location 0] < $middle ? $shift : -$shift}]
-    $inst setLocation [expr {[lindex $location 0] + $dx}] [lindex $location 1]
+  foreach iterm [uncovered_iterms $net] {
+    lappend detached [list $iterm $net]
+    $iterm disconnect
   }
 }
 estimate_parasitics -global_routing
 global_route -start_incremental
-dict for {inst location} $moved {
-  $inst setLocation {*}$location
+foreach pair $detached {
+  lassign $pair iterm net
+  $iterm connect $net
 }
 utl::teeStringBegin
 global_route -end_incremental -verbose
@@ -95,7 +96,7 @@ set summary [utl::teeStringEnd]
 set fh [open $level_dir/reports/6_1_global_route.grt w]
 puts $fh $summary
 close $fh
-lappend lines "cells moved and put back: [dict size $moved]"
+lappend lines "pins taken off and put back: [llength $detached]"
 if {[regexp {rerouting (\d+) nets} $summary -> rerouted]} {
   lappend lines "nets routed again: $rerouted"
 } else {
