@@ -47,21 +47,46 @@ foreach tile $tiles {
 }
 read_spef $top_spef
 set annotation_report $out/${corner}_${mode}_annotation.rpt
-report_parasitic_annotation > $annotation_report
+report_parasitic_annotation -report_unannotated > $annotation_report
 
 # A net that crosses a tile boundary is split between the two files, so its
-# driver counts as partly annotated. Unannotated drivers above 1% of the cells
-# mean that a parasitics file did not match its netlist.
+# driver counts as partly annotated. A net without loads has no parasitics
+# in either file (extraction leaves out nets of one pin), and its driver,
+# whose output nothing reads, counts as unannotated. Any other unannotated
+# driver means that a parasitics file did not match its netlist.
 set handle [open $annotation_report]
 set annotation [read $handle]
 close $handle
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers} \
+        $annotation -> unannotated listed partial]} {
   fail "no driver counts in $annotation_report"
 }
-set cells [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]]
-if {$unannotated > 0.01 * $cells} {
-  fail "$unannotated of $cells cells drive unannotated nets"
+set names [regexp -all -inline {\S+} $listed]
+if {[llength $names] != $unannotated} {
+  fail "$unannotated unannotated drivers counted, [llength $names] listed in $annotation_report"
+}
+set unloaded 0
+set loaded {}
+foreach name $names {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    fail "unannotated driver $name not found"
+  }
+  set loads 0
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] ne "output"} {
+      incr loads
+    }
+  }
+  incr loads [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]
+  if {$loads == 0} {
+    incr unloaded
+  } else {
+    lappend loaded $name
+  }
+}
+if {[llength $loaded] > 0} {
+  fail "[llength $loaded] drivers of nets with loads have no parasitics, among them [lrange $loaded 0 4]"
 }
 
 # constraints
@@ -99,8 +124,8 @@ foreach tile $tiles {
   }
 }
 
-set summary [format "setup %.1f ps, hold %.1f ps, %d unannotated and %d partly annotated drivers" \
-  $setup $hold $unannotated $partial]
+set summary [format "setup %.1f ps, hold %.1f ps, %d unannotated drivers (%d of nets without loads), %d partly annotated" \
+  $setup $hold $unannotated $unloaded $partial]
 if {$setup < 0 || $hold < 0} {
   puts "$label: FAIL ($summary, reports in $out)"
   exit 1
