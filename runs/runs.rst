@@ -334,3 +334,27 @@ Commits name the state of the repository that the run was made from.
      - 67,021 after the repair (T18 67,976)
      - not measured
      - top_backend.rst
+   * - T21
+     - dts_top
+     - c8a5a5b
+     - T18's placement through the tile tree from the trunk (tree 116 s, balance 798 s, tree repair 478 s), the repair stage (2,650 s), the kept guides (275 s, 2,357 nets rerouted for 228 stale ones); detailed routing stopped after nine passes (28,510 to 155 violations, 150 of them Rect Only on the tile clock rule's nets)
+     - +10.3 after repair; -126.0 on the kept guides (routed tile views)
+     - 0 after repair; -186.3 on the kept guides
+     - -11.1 (SS), -7.3 (FF) after repair; -24.9 (SS), -16.3 (FF) on the kept guides
+     - 0 (first global route)
+     - 155 after nine passes, stopped
+     - 67,620 after repair
+     - not measured
+     - top_backend.rst
+   * - T21b
+     - dts_top
+     - 31d154a
+     - T21's repair database through the kept-guide stage that reroutes only the stale nets (302 s, 228 nets) and the route without the tile clock rule
+     - -40.3 on the kept guides
+     - -40.6 on the kept guides
+     - -24.9 (SS), -16.3 (FF) on the kept guides
+     - 0 (first global route)
+     - route running when this row was written
+     - 67,620
+     - not measured
+     - top_backend.rst

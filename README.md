@@ -16,8 +16,8 @@ logic.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T6, 3a31ee2; the same in the T17 rebuild, d3a110c |
-| compute clock, top | 924 ps (1.082 GHz) at SS | routed: -158.1 ps setup (SS, 174 endpoints) and -75.1 ps hold (FF, 1,328 endpoints), sign-off extraction; global-route repair of the rebuilt top with the 33% band: -24.8 ps setup (SS, 2 endpoints), hold repaired to +12.1 ps (SS) and +10.0 ps (FF), not routed; setup-only repair and the kept guides: -67.1 ps setup (SS), hold -62.0 ps (SS) and -50.2 ps (FF) left to the ECO, detailed route not finished (open) | T12 sign-off, 333b8a7; T17, eba1f8b; T19c, 34810ea |
-| top clock tree | port registers within 46 ps of the mean | routed, 25.0 ps (SS) and 12.0 ps (FF), but the tile clocks 118.1 ps from the mean; first global route of the rebuilt top after the balance: tiles -10.3 to +12.5 ps (SS) and -11.8 to -0.3 ps (FF) of the mean; tree stage: port registers within 38.6 ps (SS) and 22.9 ps (FF) (open) | T12, 333b8a7; T17, eba1f8b |
+| compute clock, top | 924 ps (1.082 GHz) at SS | routed: -158.1 ps setup (SS, 174 endpoints) and -75.1 ps hold (FF, 1,328 endpoints), sign-off extraction; rebuilt top on the tile tree from the trunk, global-route repair: +10.3 ps setup (SS), hold -11.1 ps (SS) and -7.3 ps (FF) left to the ECO; kept guides on the routed tile views: -40.3 ps setup (SS), hold -24.9 ps (SS) and -16.3 ps (FF); not yet routed (open) | T12 sign-off, 333b8a7; T21, c8a5a5b; T21b, 31d154a |
+| top clock tree | port registers within 46 ps of the mean | routed, 25.0 ps (SS) and 12.0 ps (FF), but the tile clocks 118.1 ps from the mean; rebuilt top on the tile tree from the trunk, global route after the balance: tiles -6.6 to +1.6 ps (SS) and +8.5 to +16.2 ps (FF) of the mean; not yet routed (open) | T12, 333b8a7; T21, c8a5a5b |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T17 sign-off, d3a110c; T6 sign-off, 70ed551 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, ir and rtl open; structure and crossings failed in the run and passed since with configuration entries (`signoff/pending`) | T12 sign-off, 333b8a7 |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 7af10f7 |
@@ -53,37 +53,37 @@ tile's tree stage beside the tile's route (T17) and a tile abstract that is
 independent of its routing (T18).
 
 A whole new global route of the repaired placement undid the repair (T17r,
--896.3 ps at SS). The global route stage now keeps the guides of the route
-that the repair was made on and reroutes only the nets that the last
-legalization left stale (26519f4), which on T17's database read -40.7 ps
-instead. Hold repair on the global route found 5,494 failing endpoints, tile
-seed outputs into the leaf FIFO entries of the feet, and its first sweep
-would have taken two and a half to three and a half hours (T19, T19b), so
-the repair stage now repairs setup only and leaves hold to the post-route
-ECO (34810ea). T19c took the top through that stage (-50.4 ps at SS on three
-endpoints) and the kept guides (-67.1 ps at SS, hold -62.0 ps at SS and
--50.2 ps at FF) into detailed routing, which went through five passes
-(28,438 down to 412 violations) and ended with the session, so no routed or
-sign-off figure of the rebuilt top exists yet.
+-896.3 ps at SS), so the global route stage keeps the guides of the route
+that the repair was made on and reroutes only the stale nets. Hold repair on
+the global route was too slow to finish (5,494 endpoints, T19 and T19b), so
+the repair stage repairs setup only, and hold goes to the post-route ECO,
+which now runs in two stages and puts delay chains ahead of each net's
+failing loads (918ebe7). The tree stage builds the tile tree from the
+register tree's trunk, so that tiles and registers share about 140 ps of
+clock path at SS and 90 ps at FF (T20).
 
-The tree stage now builds the tile tree from the register tree's trunk, so
-that tiles and registers share about 140 ps of clock path at SS and 90 ps at
-FF (T20, 23f4ff4). In a scratch run from T18's placement through the tree
-stage's repair, that more than halved the hold TNS after the balance at FF
-(-19.8 ns against -50.7 ns, 1,822 endpoints against 3,148) and cut the hold
-buffers by a fifth, with setup no worse (-59.8 ps against -76.2 ps). No top
-has been built on it past that stage, and T19c used the earlier tree.
+T21 took the top on that tree from T18's placement through the repair stage
+at +10.3 ps setup at SS and -11.1 ps (SS) and -7.3 ps (FF) hold, against
+-50.4, -48.6 and -43.2 ps on the old tree (T19c). Its kept-guide stage
+rerouted every net of the stale nets' cells, which moved long nets to M2 and
+M3 (-126.0 ps at SS); it now reroutes the stale nets alone (043d95b, -40.3 ps
+on the same database, T21b). T21's detailed route was stopped after nine
+passes with 155 violations, 150 of them Rect Only on the nets of the tile
+clock rule, whose widths the M4 to M7 width tables do not allow; the route
+stage now takes the rule off before detailed routing (31d154a). T21b's route
+was running when this status was written, and no routed or sign-off figure
+of the rebuilt top exists yet.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
-hold between the tiles and the column feet, which the two clock branches'
-derates make and which now goes whole to the post-route ECO; the ECO itself,
-which has not yet run on any routed top; setup on the stub inputs into the
-router and on the hub's configuration data into the column-3 foot; the
-electrical misses and the TT clock slew of T12; the static drop of the new
-grid with the band's cells; the rtl check with its `[[retimed]]` entry; the
-top models against flat timing of a routed top; and a rebuild from an empty
-build folder within five hours. The RTL is frozen at ff33841, the last
-commit that changed `rtl/` (specification, RTL freeze).
+the route and the ECO of the rebuilt top, the ECO having never run to its
+end; hold between the tiles and the column feet, left to the ECO; setup of
+the router output `route_data[22]` into the column-3 foot and of the stub
+inputs into the router; the electrical misses and the TT clock slew of T12;
+the static drop of the new grid with the band's cells; the rtl check with
+its `[[retimed]]` entry; the top models against flat timing of a routed top;
+and a rebuild from an empty build folder within five hours. The RTL is
+frozen at ff33841, the last commit that changed `rtl/` (specification, RTL
+freeze).
 
 ## Running
 
