@@ -349,12 +349,12 @@ Commits name the state of the repository that the run was made from.
    * - T21b
      - dts_top
      - 31d154a
-     - T21's repair database through the kept-guide stage that reroutes only the stale nets (302 s, 228 nets) and the route without the tile clock rule
-     - -40.3 on the kept guides
-     - -40.6 on the kept guides
-     - -24.9 (SS), -16.3 (FF) on the kept guides
+     - T21's repair database through the kept-guide stage that reroutes only the stale nets (302 s, 228 nets) and the route without the tile clock rule (5,409 s, nine passes); the first ECO stage stopped in its clock balance after 124 s
+     - -40.3 on the kept guides; -93.3 routed
+     - -40.6 on the kept guides; -1,079 routed
+     - -24.9 (SS), -16.3 (FF) on the kept guides; -5.2 (SS), -12.7 (FF) routed
      - 0 (first global route)
-     - route running when this row was written
+     - 0
      - 67,620
      - not measured
      - top_backend.rst

@@ -16,7 +16,7 @@ logic.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T6, 3a31ee2; the same in the T17 rebuild, d3a110c |
-| compute clock, top | 924 ps (1.082 GHz) at SS | routed: -158.1 ps setup (SS, 174 endpoints) and -75.1 ps hold (FF, 1,328 endpoints), sign-off extraction; rebuilt top on the tile tree from the trunk, global-route repair: +10.3 ps setup (SS), hold -11.1 ps (SS) and -7.3 ps (FF) left to the ECO; kept guides on the routed tile views: -40.3 ps setup (SS), hold -24.9 ps (SS) and -16.3 ps (FF); not yet routed (open) | T12 sign-off, 333b8a7; T21, c8a5a5b; T21b, 31d154a |
+| compute clock, top | 924 ps (1.082 GHz) at SS | routed: -158.1 ps setup (SS, 174 endpoints) and -75.1 ps hold (FF, 1,328 endpoints), sign-off extraction; rebuilt top on the tile tree from the trunk, routed clean, before the ECO: -93.3 ps setup (SS, TNS -1.08 ns), hold -5.2 ps (SS) and -12.7 ps (FF), route extraction (open) | T12 sign-off, 333b8a7; T21b, 31d154a |
 | top clock tree | port registers within 46 ps of the mean | routed, 25.0 ps (SS) and 12.0 ps (FF), but the tile clocks 118.1 ps from the mean; rebuilt top on the tile tree from the trunk, global route after the balance: tiles -6.6 to +1.6 ps (SS) and +8.5 to +16.2 ps (FF) of the mean; not yet routed (open) | T12, 333b8a7; T21, c8a5a5b |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T17 sign-off, d3a110c; T6 sign-off, 70ed551 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, ir and rtl open; structure and crossings failed in the run and passed since with configuration entries (`signoff/pending`) | T12 sign-off, 333b8a7 |
@@ -70,15 +70,18 @@ M3 (-126.0 ps at SS); it now reroutes the stale nets alone (043d95b, -40.3 ps
 on the same database, T21b). T21's detailed route was stopped after nine
 passes with 155 violations, 150 of them Rect Only on the nets of the tile
 clock rule, whose widths the M4 to M7 width tables do not allow; the route
-stage now takes the rule off before detailed routing (31d154a). T21b's route
-was running when this status was written, and no routed or sign-off figure
-of the rebuilt top exists yet.
+stage now takes the rule off before detailed routing (31d154a). T21b is
+routed with no router violation, and on its extraction reads -93.3 ps setup
+at SS (the hub's configuration data into the column-3 foot) and -5.2 ps (SS)
+and -12.7 ps (FF) hold, so the hold misses between the tiles and the feet
+are gone. Its first ECO stage stopped in the clock balance, and no sign-off
+run of the rebuilt top exists yet.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
-the route and the ECO of the rebuilt top, the ECO having never run to its
-end; hold between the tiles and the column feet, left to the ECO; setup of
-the router output `route_data[22]` into the column-3 foot and of the stub
-inputs into the router; the electrical misses and the TT clock slew of T12;
+the ECO of the rebuilt top, which stopped in its clock balance on T21b; the
+hold left after routing (-12.7 ps at FF) and the setup of the hub's
+configuration data into the column-3 foot and of paths inside the hub
+(-93.3 to -57.1 ps at SS); the electrical misses and the TT clock slew of T12;
 the static drop of the new grid with the band's cells; the rtl check with
 its `[[retimed]]` entry; the top models against flat timing of a routed top;
 and a rebuild from an empty build folder within five hours. The RTL is
