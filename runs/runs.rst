@@ -358,3 +358,15 @@ Commits name the state of the repository that the run was made from.
      - 67,620
      - not measured
      - top_backend.rst
+   * - T21e
+     - dts_top, dts_tile
+     - 918ebe7 (scratch folders)
+     - ECO hold chains on T19c's kept guides (1,990 cells in 11 s, then legalization and incremental global route); ECO mechanics on the routed tile, stopped in detailed routing at 17.5 GB beside T21's route
+     - -67.1 (T19c, unchanged)
+     - not measured
+     - -45.7 (SS), -47.9 (FF) after the chains, against -62.0 and -50.2
+     - not measured
+     - not routed
+     - T19c plus 1,990
+     - not measured
+     - top_backend.rst
