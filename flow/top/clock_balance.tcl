@@ -29,13 +29,12 @@ proc offset_line {label offsets} {
 # Chains count buffers ahead of one load pin at (x, y) in dbu, the last of
 # them a last_cell and the others delay buffers, and returns the new cells.
 proc chain_ahead {load count x y last_cell} {
-  global eco_clock_cells
   set block [ord::get_db_block]
   set net [$load getNet]
   set cells {}
   for {set i 0} {$i < $count} {incr i} {
     set cell [expr {$i == $count - 1 ? $last_cell : $::env(CTS_DELAY_BUFFER)}]
-    set name clkeco_[incr eco_clock_cells]
+    set name [new_clock_cell_name]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell $cell]] $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -63,10 +62,18 @@ proc buffer_count {lag step} {
   return [expr {max(1, int(round($lag / $step)))}]
 }
 
+# A name for a new clock cell that no cell has yet: the repair stage and the
+# ECO both add cells, and dbInst_create returns NULL on a name in use.
 set eco_clock_cells 0
+proc new_clock_cell_name {} {
+  global eco_clock_cells
+  set block [ord::get_db_block]
+  while {[$block findInst clkeco_[incr eco_clock_cells]] ne "NULL"} {}
+  return clkeco_$eco_clock_cells
+}
 
 proc balance_clock {label} {
-  global eco_clock_cells split_sources clock_lines
+  global split_sources clock_lines
   set block [ord::get_db_block]
 
   # leaf nets over the clock slew limit
@@ -113,7 +120,7 @@ proc balance_clock {label} {
     set high [lrange $sorted $half end]
     set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
     set far [expr {abs([lindex $low 0 $axis] - $driver_at) > abs([lindex $high end $axis] - $driver_at) ? $low : $high}]
-    set copy_name clkeco_[incr eco_clock_cells]
+    set copy_name [new_clock_cell_name]
     set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
     set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / double([llength $far]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]

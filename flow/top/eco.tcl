@@ -106,6 +106,7 @@ proc fix_hold {margin setup_margin} {
   }
 
   set added {}
+  set hold_cell_index 0
   dict for {net_name loads} $groups {
     set need_fast 0.0
     set need_slow 0.0
@@ -123,7 +124,8 @@ proc fix_hold {margin setup_margin} {
     set y [expr {$y / [llength $loads]}]
     set net [$block findNet $net_name]
     foreach cell [hold_chain $need_fast $need_slow] {
-      set name holdfix_[expr {[dict size $added] + 1}]
+      # the first pass's cells keep their names: dbInst_create returns NULL on a name in use
+      while {[$block findInst [set name holdfix_[incr hold_cell_index]]] ne "NULL"} {}
       set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
       dict set added $name $cell
       $inst setLocation $x $y
