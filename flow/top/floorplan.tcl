@@ -64,21 +64,24 @@ set die_width [snap_up [expr {2 * $edge + 4 * $column_pitch - ($column_pitch - $
 
 # band blocks
 # Each block instantiated in dts_top keeps its instance name as the prefix of its cells.
-# The column feet go under their own column, the router, bridge, hub and reset in the
+# The column feet go under their own column, the router, bridge and reset in the
 # west half by the stub and APB pins, and the link merges and seed skid buffers in the
-# east half by the seed pins. Cells of dts_top itself count to the west half.
+# east half by the seed pins. The configuration hub sits in the middle of the strip,
+# since it writes to every foot in one cycle: in the west half (T21b) its data to the
+# column-3 foot ran about 400 um and missed setup by 93.3 ps at SS. Cells of dts_top
+# itself count to the west half.
 set band_plan {
   {^g_column\\\[(\d)\\\]\.u_foot$} column
   {^u_router$} west
   {^u_apb$} west
-  {^u_hub$} west
+  {^u_hub$} centre
   {^u_reset(\.\w+)?$} west
   {^u_link_merge_\d$} east
   {^u_seed_skid_\d$} east
 }
 set block_place {}
 set block_insts {}
-set place_area {west 0.0 east 0.0 column0 0.0 column1 0.0 column2 0.0 column3 0.0}
+set place_area {west 0.0 east 0.0 centre 0.0 column0 0.0 column1 0.0 column2 0.0 column3 0.0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -121,7 +124,12 @@ for {set column 0} {$column < 4} {incr column} {
   set height [expr {[dict get $place_area column$column] / ($utilization * $column_pitch)}]
   set foot_height [expr {max($foot_height, $height)}]
 }
-set strip_height [expr {max([dict get $place_area west], [dict get $place_area east]) / ($utilization * $half_width)}]
+# The hub's region takes TOP_HUB_WIDTH from the middle of the strip, half of it
+# from each half.
+set hub_width [snap_up [microns $::env(TOP_HUB_WIDTH)] $x_grid]
+set side_width [expr {$half_width - $hub_width / 2.0}]
+set strip_height [expr {max([dict get $place_area west] / $side_width, [dict get $place_area east] / $side_width, \
+  [dict get $place_area centre] / double($hub_width)) / $utilization}]
 set strip_height [snap_up [expr {round($strip_height)}] $row_height]
 set foot_height [snap_up [expr {round($foot_height)}] $row_height]
 set band_height [expr {$strip_height + $foot_height}]
@@ -164,9 +172,11 @@ dict for {prefix place} $block_place {
     set right [expr {$column == 3 ? $die_width - $core_margin : $tile_left + $column * $column_pitch + $tile_width + ($column_pitch - $tile_width) / 2}]
     set box [list $left $strip_top $right $band_top]
   } elseif {$place eq "west"} {
-    set box [list $core_margin $band_bottom $die_middle $strip_top]
+    set box [list $core_margin $band_bottom [expr {$die_middle - $hub_width / 2}] $strip_top]
+  } elseif {$place eq "centre"} {
+    set box [list [expr {$die_middle - $hub_width / 2}] $band_bottom [expr {$die_middle + $hub_width / 2}] $strip_top]
   } else {
-    set box [list $die_middle $band_bottom [expr {$die_width - $core_margin}] $strip_top]
+    set box [list [expr {$die_middle + $hub_width / 2}] $band_bottom [expr {$die_width - $core_margin}] $strip_top]
   }
   if {![dict exists $regions $place]} {
     set region [odb::dbRegion_create $block band_$place]

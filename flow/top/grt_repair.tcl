@@ -26,12 +26,19 @@ set_upper_adjustment
 # In T12 the tile tree's nets ran 70 to 150 um on M6 and M7 beside the column
 # buses, and once routed and extracted the tile flops were clocked 53 to 118 ps
 # after the registers' mean at SS, against at most 29.6 ps at the tree stage,
-# which made the hold misses into the tiles. Every net
-# between the clock port's buffers and a tile clock pin is routed at twice the
-# width and twice the spacing, which halves its resistance and keeps the
-# buses off it.
-create_ndr -name clock_2w2s \
-  -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+# which made the hold misses into the tiles. Every net between the clock
+# port's buffers and a tile clock pin is routed at twice the spacing, which
+# keeps the buses off it. It keeps the layers' own width: the width tables of
+# M4 to M7 allow only the default and five times it, and a rule at twice the
+# width (T21) left Rect Only violations that the router did not clear. Routed
+# at that width without the rule (T21b), the tile flops came 5.6 to 64.6 ps
+# after the registers' mean at SS, where the balance on the global route had
+# put them within -6.6 to +1.6 ps. Routed alone in a trial on T21's guides,
+# the rule's 371 nets at twice the spacing had 14 violations after two passes
+# (metal spacing, shorts, end-of-line and cut spacing; no Rect Only). The
+# route keeps the rule, so both routes see the same wire.
+create_ndr -name clock_2s \
+  -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set tile_clock_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -54,9 +61,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 foreach name [dict keys $tile_clock_nets] {
-  assign_ndr -ndr clock_2w2s -net $name
+  assign_ndr -ndr clock_2s -net $name
 }
-puts "[dict size $tile_clock_nets] tile clock nets at twice the width and spacing"
+puts "[dict size $tile_clock_nets] tile clock nets at twice the spacing"
 
 # Congestion is allowed in the router, so that the usage and the overflow are
 # reported before the stage stops on any overflow.
