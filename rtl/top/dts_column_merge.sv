@@ -15,6 +15,18 @@ module dts_column_merge
 );
 
   localparam int LINK_DEPTH = 4;
+  localparam logic [3:0] FIRST_SECTOR = 4'(COLUMN * ROWS);
+
+  function automatic logic [3:0] fixed_sector_bits();
+    logic [3:0] bits;
+    bits = '1;
+    for (int row = 1; row < ROWS; row++) begin
+      bits &= ~(FIRST_SECTOR ^ 4'(COLUMN * ROWS + row));
+    end
+    return bits;
+  endfunction
+
+  localparam logic [3:0] FIXED_SECTOR_BITS = fixed_sector_bits();
 
   logic [1:0] last_row;
   logic [ROWS-1:0] grant;
@@ -75,7 +87,21 @@ module dts_column_merge
   );
 
   always_ff @(posedge data_clk) begin
-    column_data <= {chosen[TILE_SEED_W-1:4], sector, chosen[3:0]};
+    column_data[SEED_W-1:8] <= chosen[TILE_SEED_W-1:4];
+    column_data[3:0] <= chosen[3:0];
+  end
+
+  // sector bits shared by all rows of the column are tied, not registered:
+  // without reset, synthesis would remove such a register and its loads would
+  // see the constant while the rtl register still holds its start state
+  for (genvar b = 0; b < 4; b++) begin : g_sector
+    if (FIXED_SECTOR_BITS[b]) begin : g_fixed
+      assign column_data[4 + b] = FIRST_SECTOR[b];
+    end else begin : g_registered
+      always_ff @(posedge data_clk) begin
+        column_data[4 + b] <= sector[b];
+      end
+    end
   end
 
 endmodule
