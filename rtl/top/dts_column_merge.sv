@@ -36,6 +36,8 @@ module dts_column_merge
   logic [TILE_SEED_W-1:0] chosen;
   logic [3:0] sector;
   logic data_clk;
+  logic [TILE_SEED_W-1:0] seed_register;
+  logic [3:0] column_sector;
 
   // the link merge is far away in the band, so it is fed on credits and
   // only registers cross the distance
@@ -87,8 +89,7 @@ module dts_column_merge
   );
 
   always_ff @(posedge data_clk) begin
-    column_data[SEED_W-1:8] <= chosen[TILE_SEED_W-1:4];
-    column_data[3:0] <= chosen[3:0];
+    seed_register <= chosen;
   end
 
   // sector bits shared by all rows of the column are tied, not registered:
@@ -96,12 +97,16 @@ module dts_column_merge
   // see the constant while the rtl register still holds its start state
   for (genvar b = 0; b < 4; b++) begin : g_sector
     if (FIXED_SECTOR_BITS[b]) begin : g_fixed
-      assign column_data[4 + b] = FIRST_SECTOR[b];
+      assign column_sector[b] = FIRST_SECTOR[b];
     end else begin : g_registered
+      logic sector_register;
       always_ff @(posedge data_clk) begin
-        column_data[4 + b] <= sector[b];
+        sector_register <= sector[b];
       end
+      assign column_sector[b] = sector_register;
     end
   end
+
+  assign column_data = {seed_register[TILE_SEED_W-1:4], column_sector, seed_register[3:0]};
 
 endmodule
