@@ -475,3 +475,12 @@ side south and a core margin of 1.08 um, rounded up to the placement grid,
 gives as 136.08 x 102.06 um (13,378.6 um2 of core). An RTL change after the
 freeze needs a reason from a report, a review or a failing test, named in
 its commit.
+
+One change to the top's RTL follows the freeze. The column merge ties the
+sector bits that every row of its column shares (bits 7:6 in column 0, bit 7
+in column 1, bits 7:6 in column 3) instead of registering them. The rtl check
+of the T12 sign-off run found that synthesis had replaced the column-3
+register of bit 7, which has no reset, with a constant 1, which the
+comparison from an arbitrary start state cannot match. With the bits tied,
+the top synthesizes one flop fewer and the configuration needs no
+``[[retimed]]`` entry. The tile's RTL is unchanged.
