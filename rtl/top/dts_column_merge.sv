@@ -15,6 +15,18 @@ module dts_column_merge
 );
 
   localparam int LINK_DEPTH = 4;
+  localparam logic [3:0] FIRST_SECTOR = 4'(COLUMN * ROWS);
+
+  function automatic logic [3:0] fixed_sector_bits();
+    logic [3:0] bits;
+    bits = '1;
+    for (int row = 1; row < ROWS; row++) begin
+      bits &= ~(FIRST_SECTOR ^ 4'(COLUMN * ROWS + row));
+    end
+    return bits;
+  endfunction
+
+  localparam logic [3:0] FIXED_SECTOR_BITS = fixed_sector_bits();
 
   logic [1:0] last_row;
   logic [ROWS-1:0] grant;
@@ -24,6 +36,8 @@ module dts_column_merge
   logic [TILE_SEED_W-1:0] chosen;
   logic [3:0] sector;
   logic data_clk;
+  logic [TILE_SEED_W-1:0] seed_register;
+  logic [3:0] column_sector;
 
   // the link merge is far away in the band, so it is fed on credits and
   // only registers cross the distance
@@ -75,7 +89,24 @@ module dts_column_merge
   );
 
   always_ff @(posedge data_clk) begin
-    column_data <= {chosen[TILE_SEED_W-1:4], sector, chosen[3:0]};
+    seed_register <= chosen;
   end
+
+  // sector bits shared by all rows of the column are tied, not registered:
+  // without reset, synthesis would remove such a register and its loads would
+  // see the constant while the rtl register still holds its start state
+  for (genvar b = 0; b < 4; b++) begin : g_sector
+    if (FIXED_SECTOR_BITS[b]) begin : g_fixed
+      assign column_sector[b] = FIRST_SECTOR[b];
+    end else begin : g_registered
+      logic sector_register;
+      always_ff @(posedge data_clk) begin
+        sector_register <= sector[b];
+      end
+      assign column_sector[b] = sector_register;
+    end
+  end
+
+  assign column_data = {seed_register[TILE_SEED_W-1:4], column_sector, seed_register[3:0]};
 
 endmodule
