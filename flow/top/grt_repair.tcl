@@ -4,6 +4,7 @@ source flow/top/centre_line.tcl
 source flow/top/grt_common.tcl
 source flow/top/clock.tcl
 source flow/top/clock_balance.tcl
+source flow/top/hold_chains.tcl
 
 # Timing repair on global routing parasitics. The stage ends with the repaired
 # cells legalized, and the next stage (flow/top/global_route.tcl) keeps this
@@ -145,11 +146,23 @@ repair_timing -setup \
   -verbose
 step_time "setup repair"
 
-# Hold is repaired after routing, on extracted parasitics (eco.tcl), and not
-# here. On this route the tree leaves thousands of hold misses from the tiles'
-# seed outputs into the leaf FIFO entries of the feet (5,494 in T19), and
-# repair_timing visits every one of them in its first sweep whatever its
-# iteration bound, at 27 to 35 visits a minute, which is about three hours.
+# hold chains on global route parasitics
+# Every change after detailed routing costs a whole new detailed route (in
+# T21b the first ECO stage's 1,304 new and resized cells gave 41,294
+# violations in the router's first pass, against 24,390 in the route
+# itself, and that pass took 37 minutes), so hold is repaired here, before
+# the route, by the delay chains of flow/top/hold_chains.tcl, and the ECO
+# takes what routing leaves. repair_timing -hold visited the thousands of
+# misses from the tiles' seed outputs into the leaf FIFOs of the feet (5,494
+# in T19) at 27 to 35 a minute.
+set masters [instance_masters]
+global_route -start_incremental
+fix_hold $::env(HOLD_MARGIN) $hold_setup_room
+puts "hold chains: [unroute_changed $masters {}] nets routed again"
+global_route -end_incremental
+estimate_parasitics -global_routing
+step_time "hold chains"
+
 set changed 0
 dict for {name master} $gate_masters {
   set now [[[$block findInst $name] getMaster] getName]

@@ -53,7 +53,7 @@ top-cts: top-cts-balance
 
 top-grt-repair: top-cts
 	$(STAGE) $(TOP_DIR) 6_1_repair --outputs 6_1_repair.odb \
-	  --inputs $(TOP_DIR)/5_cts.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/grt_repair.tcl flow/top/grt_common.tcl flow/top/band.tcl flow/top/centre_line.tcl flow/top/clock.tcl flow/top/clock_balance.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/5_cts.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/grt_repair.tcl flow/top/grt_common.tcl flow/top/band.tcl flow/top/centre_line.tcl flow/top/clock.tcl flow/top/clock_balance.tcl flow/top/hold_chains.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_GRT) \
 	  -- $(OPENROAD) flow/top/grt_repair.tcl
 
@@ -73,13 +73,13 @@ top-route: top-grt
 # post-route repair in two passes, each on the extraction of the stage before
 top-eco: top-route
 	$(STAGE) $(TOP_DIR) 6_eco --outputs 6_eco.odb 6_eco.spef \
-	  --inputs $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_ECO) ECO_PASS=1 \
 	  -- $(OPENROAD) flow/top/eco.tcl
 
 top-eco-2: top-eco
 	$(STAGE) $(TOP_DIR) 6_eco_2 --outputs 6_eco_2.odb 6_eco_2.spef \
-	  --inputs $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_ECO) ECO_PASS=2 \
 	  -- $(OPENROAD) flow/top/eco.tcl
 

@@ -1,0 +1,143 @@
+# Hold repair by delay chains ahead of the failing loads, a net at a time,
+# used by the repair stage on global route parasitics and by the post-route
+# ECO on the route's extraction, and not repair_timing -hold. That visits one
+# endpoint after another and made 27 to 35 visits a minute on this top, where
+# in T19c the tile outputs into the leaf FIFOs missed hold at about 5,000
+# flops. The hold buffers (HB*xp67) are barred from synthesis and repair by
+# the kit's dont-use list, and are used here only. A net that gains a chain
+# loses its parasitics until it is routed. In a trial on T19c's global route
+# the next reading read hold 28 ps (FF) and 49 ps (SS) worse than after those
+# nets were routed again, so each call reads the needs once, before any chain.
+
+# setup room that a chain must leave at SS beyond its own late delay (ps)
+set hold_setup_room 40
+
+# delay of each cell at 3 fF and a 20 ps input slew, without derates (ps)
+set hold_cells {
+  BUFx2_ASAP7_75t_R   {fast 19.6 slow 35.6}
+  HB1xp67_ASAP7_75t_R {fast 26.7 slow 51.6}
+  HB2xp67_ASAP7_75t_R {fast 35.1 slow 69.7}
+  HB3xp67_ASAP7_75t_R {fast 43.6 slow 86.9}
+  HB4xp67_ASAP7_75t_R {fast 52.8 slow 105.9}
+}
+
+# worst need of each failing endpoint pin at each corner (ps)
+proc hold_needs {margin} {
+  set needs {}
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_full_name [get_property $path_end endpoint]]
+      dict set needs $pin $corner [expr {$margin - [get_property $path_end slack]}]
+    }
+  }
+  return $needs
+}
+
+# cells in series that cover both needs: the largest cell while the rest
+# exceeds it, then the smallest cell that covers what is left
+proc hold_chain {need_fast need_slow} {
+  set largest [lindex [dict keys $::hold_cells] end]
+  set chain {}
+  while {1} {
+    set chosen ""
+    dict for {cell delays} $::hold_cells {
+      if {0.95 * [dict get $delays fast] >= $need_fast && 0.95 * [dict get $delays slow] >= $need_slow} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen ne ""} {
+      lappend chain $chosen
+      return $chain
+    }
+    lappend chain $largest
+    set need_fast [expr {$need_fast - 0.95 * [dict get $::hold_cells $largest fast]}]
+    set need_slow [expr {$need_slow - 0.95 * [dict get $::hold_cells $largest slow]}]
+  }
+}
+
+proc chain_delay {chain corner} {
+  set delay 0.0
+  foreach cell $chain {
+    set delay [expr {$delay + [dict get $::hold_cells $cell $corner]}]
+  }
+  return $delay
+}
+
+# Every failing load of a net gets the same chain, sized for the worst of
+# them. Loads whose setup slack could not take the chain's late delay at SS
+# with the setup margin are left out and counted. The split nets lose their
+# parasitics until they are routed again, so the needs are read once, on the
+# route's extraction, and there is a single pass. Returns the cells added.
+proc fix_hold {margin setup_margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set groups {}
+  set skipped {}
+  dict for {name need} [hold_needs $margin] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend skipped $name
+      continue
+    }
+    set need_fast [expr {[dict exists $need fast] ? [dict get $need fast] : 0.0}]
+    set need_slow [expr {[dict exists $need slow] ? [dict get $need slow] : 0.0}]
+    set late [expr {1.05 * [chain_delay [hold_chain $need_fast $need_slow] slow]}]
+    if {[get_property $pin slack_max] < $late + $setup_margin} {
+      lappend skipped $name
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [[$iterm getNet] getName] [list $iterm $need_fast $need_slow]
+  }
+
+  set added {}
+  set hold_cell_index 0
+  dict for {net_name loads} $groups {
+    set need_fast 0.0
+    set need_slow 0.0
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign $load iterm fast slow
+      set need_fast [expr {max($need_fast, $fast)}]
+      set need_slow [expr {max($need_slow, $slow)}]
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    set net [$block findNet $net_name]
+    foreach cell [hold_chain $need_fast $need_slow] {
+      # the first pass's cells keep their names: dbInst_create returns NULL on a name in use
+      while {[$block findInst [set name holdfix_[incr hold_cell_index]]] ne "NULL"} {}
+      set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+      dict set added $name $cell
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $output
+      set net $output
+    }
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+
+  set counts {}
+  dict for {name cell} $added {
+    dict incr counts $cell
+  }
+  puts [format "hold: %d nets, %d cells added (%s), %d endpoints left out" \
+    [dict size $groups] [dict size $added] $counts [llength $skipped]]
+  foreach name [lrange $skipped 0 19] {
+    puts "hold: left out $name"
+  }
+  return [dict size $added]
+}
+
