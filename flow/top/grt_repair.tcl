@@ -146,23 +146,6 @@ repair_timing -setup \
   -verbose
 step_time "setup repair"
 
-# hold chains on global route parasitics
-# Every change after detailed routing costs a whole new detailed route (in
-# T21b the first ECO stage's 1,304 new and resized cells gave 41,294
-# violations in the router's first pass, against 24,390 in the route
-# itself, and that pass took 37 minutes), so hold is repaired here, before
-# the route, by the delay chains of flow/top/hold_chains.tcl, and the ECO
-# takes what routing leaves. repair_timing -hold visited the thousands of
-# misses from the tiles' seed outputs into the leaf FIFOs of the feet (5,494
-# in T19) at 27 to 35 a minute.
-set masters [instance_masters]
-global_route -start_incremental
-fix_hold $::env(HOLD_MARGIN) $hold_setup_room
-puts "hold chains: [unroute_changed $masters {}] nets routed again"
-global_route -end_incremental
-estimate_parasitics -global_routing
-step_time "hold chains"
-
 set changed 0
 dict for {name master} $gate_masters {
   set now [[[$block findInst $name] getMaster] getName]
@@ -174,6 +157,22 @@ dict for {name master} $gate_masters {
 puts "$changed of [dict size $gate_masters] clock gates changed master in the repair"
 legalize
 check_placement -verbose
+
+# hold chains on global route parasitics
+# Every change after detailed routing costs a whole new detailed route (in
+# T21b the first ECO stage's 1,304 new and resized cells gave 41,294
+# violations in the router's first pass, against 24,390 in the route
+# itself, and that pass took 37 minutes), so hold is repaired here, before
+# the route, by the delay chains of flow/top/hold_chains.tcl, and the ECO
+# takes what routing leaves. repair_timing -hold visited the thousands of
+# misses from the tiles' seed outputs into the leaf FIFOs of the feet (5,494
+# in T19) at 27 to 35 a minute. The chains come after the last legalization,
+# which leaves the other cells legal, and are legalized with those locked;
+# their nets get guides in the next stage, with the other stale nets.
+set masters [instance_masters]
+fix_hold $::env(HOLD_MARGIN) $hold_setup_room
+puts "hold chains: [unroute_changed $masters {}] nets without guides"
+step_time "hold chains"
 report_stage 6_1_repair
 
 write_checkpoint 6_1_repair
