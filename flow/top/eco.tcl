@@ -5,21 +5,29 @@ source flow/top/clock.tcl
 source flow/top/clock_balance.tcl
 source flow/top/hold_chains.tcl
 
-# Post-route ECO on the routed top in two passes, each on the extraction of
-# the stage before it. The first (ECO_PASS 1, on the route) balances the
-# clock as in flow/top/clock_balance.tcl, adds hold delay chains and repairs
-# slew, capacitance, fanout and setup. The second (ECO_PASS 2) adds chains
-# for the hold misses left and repairs setup again. Only timing moves that
-# keep every other cell's pins and nets as they are (sizing, Vt swap and new
-# buffers) are allowed: buffer removal, pin swaps and gate cloning would
-# leave routed wires on pins that changed net. New and resized cells are legalized with all others locked,
-# the wires of every net on their pins are destroyed, and those nets get new
-# guides and are routed again.
+# Post-route ECO on the routed top, in three stages, each on the extraction
+# of the stage before it (ECO_SOURCE, written as ECO_NAME):
+# - swap (6_eco, from the route): setup repair by Vt swaps (repair_timing
+#   with the vt_swap move alone) and hold repair by swaps to slower flavours
+#   (swap_hold in flow/top/hold_chains.tcl). The flavours share their
+#   layout but for the threshold layers, so the route and its extraction
+#   stay, and the stage takes minutes.
+# - full (6_eco_2): only where setup or hold is still negative at SS or FF.
+#   It balances the clock as in flow/top/clock_balance.tcl, adds hold delay
+#   chains and repairs slew, capacitance, fanout and setup. Only timing
+#   moves that keep every other cell's pins and nets as they are (sizing,
+#   Vt swap and new buffers) are allowed: buffer removal, pin swaps and gate
+#   cloning would leave routed wires on pins that changed net. New and
+#   resized cells are legalized with all others locked, the wires of every
+#   net on their pins are destroyed, and those nets get new guides and are
+#   routed again. That is a whole new detailed route: in T21b the first pass
+#   of the router had 41,294 violations and took 37 minutes.
+# - swap again (6_eco_3, from 6_eco_2), for what the full stage leaves.
 
 set ::clock_tree_built 1
-set pass $::env(ECO_PASS)
-set source [dict get {1 6_route 2 6_eco} $pass]
-set name [dict get {1 6_eco 2 6_eco_2} $pass]
+set mode $::env(ECO_MODE)
+set source $::env(ECO_SOURCE)
+set name $::env(ECO_NAME)
 load_top_checkpoint $level_dir/$source.odb
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -27,41 +35,74 @@ dict for {corner tag} $kit_corners {
   read_spef -corner $corner $level_dir/$source.spef
 }
 
-set masters [instance_masters]
-global_route -start_incremental
-set split_sources {}
-if {$pass == 1} {
-  balance_clock "routed"
-}
-fix_hold $::env(ECO_HOLD_MARGIN) $hold_setup_room
-if {$pass == 1} {
-  repair_design
-}
-repair_timing -setup \
-  -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
-  -repair_tns 100 \
-  -max_iterations 6000 \
-  -verbose
-
-# New and resized cells, the clock step's among them, are legalized and
-# their nets routed again, with the clock nets that lost loads to a split.
-# A pass that changed nothing keeps the route and its extraction.
-set changed [unroute_changed $masters $split_sources]
-puts "eco: $changed nets routed again"
-global_route -end_incremental
-if {$changed > 0} {
-  route_and_check $name
-} else {
+proc keep_route {source name} {
+  global level_dir
   write_checkpoint $name
   file copy -force $level_dir/$source.spef $level_dir/$name.spef
   report_stage $name
 }
 
+set masters [instance_masters]
+set worst {}
+foreach corner {slow fast} {
+  lappend worst [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
+}
+puts [format "eco %s from %s: worst setup %.1f (SS) %.1f (FF), hold %.1f (SS) %.1f (FF) ps" $mode $source \
+  [lindex $worst 0] [lindex $worst 2] [lindex $worst 1] [lindex $worst 3]]
+
+if {$mode eq "swap"} {
+  repair_timing -setup \
+    -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -sequence vt_swap \
+    -repair_tns 100 \
+    -max_iterations 6000
+  swap_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
+  # every changed cell must keep its place and its layout but for the flavour
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set was [dict get $masters [$inst getName]]
+    set now [[$inst getMaster] getName]
+    if {$was ne $now && [regsub {_(SL|L|R)$} $was ""] ne [regsub {_(SL|L|R)$} $now ""]} {
+      puts "eco: [$inst getName] changed from $was to $now"
+      incr moved
+    }
+  }
+  if {$moved > 0 || [llength [[ord::get_db_block] getInsts]] != [dict size $masters]} {
+    error "the swap stage changed cells other than by flavour"
+  }
+  keep_route $source $name
+} elseif {min(0.0, {*}$worst) >= 0.0} {
+  puts "eco: no negative slack, the route stays"
+  keep_route $source $name
+} else {
+  global_route -start_incremental
+  set split_sources {}
+  balance_clock "routed"
+  fix_hold $::env(ECO_HOLD_MARGIN) $hold_setup_room
+  repair_design
+  repair_timing -setup \
+    -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+    -repair_tns 100 \
+    -max_iterations 6000 \
+    -verbose
+
+  # New and resized cells, the clock step's among them, are legalized and
+  # their nets routed again, with the clock nets that lost loads to a split.
+  set changed [unroute_changed $masters $split_sources]
+  puts "eco: $changed nets routed again"
+  global_route -end_incremental
+  if {$changed > 0} {
+    route_and_check $name
+  } else {
+    keep_route $source $name
+  }
+}
+
 # the clock as routed
 set offsets [tile_offsets slow $::env(TILE_LIB_SLOW)]
-set clock_lines [list [offset_line "after ECO pass $pass, slow" $offsets] \
-  [offset_line "after ECO pass $pass, fast" [tile_offsets fast $::env(TILE_LIB_FAST)]]]
+set clock_lines [list [offset_line "after $name, slow" $offsets] \
+  [offset_line "after $name, fast" [tile_offsets fast $::env(TILE_LIB_FAST)]]]
 set fh [open $level_dir/reports/${name}_clock.rpt w]
 puts $fh [join $clock_lines \n]
 close $fh

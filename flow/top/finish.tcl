@@ -2,7 +2,7 @@ source flow/top/setup.tcl
 source flow/top/clock.tcl
 
 set ::clock_tree_built 1
-load_top_checkpoint $level_dir/6_eco_2.odb
+load_top_checkpoint $level_dir/6_eco_3.odb
 
 # The platform gives M8 and M9 no resistance, which stops extraction and drop
 # analysis over the mesh, so they get the extraction rules' values.

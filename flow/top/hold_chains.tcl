@@ -141,3 +141,83 @@ proc fix_hold {margin setup_margin} {
   return [dict size $added]
 }
 
+
+# Vt swaps that keep the route
+# The kit's SLVT, LVT and RVT flavours of a cell differ only in their
+# threshold layers, so a swap between them leaves every pin where it was and
+# the route as it is. A cell on a path under the hold margin goes to the next
+# slower flavour (SLVT to LVT, LVT to RVT), one cell at a time from the
+# endpoint back, while the setup slack at its output on the path stays above
+# setup_margin; a swap that takes it below is undone. Returns the number of cells swapped.
+proc slower_flavour {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} {
+    return NULL
+  }
+  set next [dict get {SL L L R R {}} $vt]
+  if {$next eq ""} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}$next]
+}
+
+proc swap_hold {margin setup_margin} {
+  # The paths are read before any swap, since a swap frees the search's path
+  # ends: for each endpoint under the margin, its pin and the cells of its
+  # worst path from the endpoint back, each with its output pin on the path.
+  set endpoints {}
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      set end_pin [get_property $path_end endpoint]
+      set name [get_full_name $end_pin]
+      if {[dict exists $endpoints $name]} {
+        continue
+      }
+      set cells {}
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+          continue
+        }
+        set cells [linsert $cells 0 [list [$iterm getInst] $pin]]
+      }
+      dict set endpoints $name [list $end_pin $cells]
+    }
+  }
+  set swapped 0
+  set undone 0
+  set visited {}
+  dict for {name entry} $endpoints {
+    lassign $entry end_pin cells
+    foreach cell $cells {
+      if {[get_property $end_pin slack_min] >= $margin} {
+        break
+      }
+      lassign $cell inst out_pin
+      if {[dict exists $visited [$inst getName]]} {
+        continue
+      }
+      dict set visited [$inst getName] 1
+      set old [$inst getMaster]
+      set new [slower_flavour $old]
+      if {$new eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $new
+      set setup [get_property $out_pin slack_max]
+      if {$setup eq "" || $setup < $setup_margin} {
+        $inst swapMaster $old
+        incr undone
+      } else {
+        incr swapped
+      }
+    }
+  }
+  puts [format "hold swaps: %d endpoints under %.1f ps, %d cells to a slower flavour, %d undone for setup" \
+    [dict size $endpoints] $margin $swapped $undone]
+  return $swapped
+}

@@ -1,7 +1,7 @@
 TOP_TCL := flow/top/setup.tcl $(COMMON_TCL)
 
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-congestion top-pins top-clean
-.PHONY: top-cts-tree top-cts-balance top-cts top-grt-repair top-grt top-route top-eco top-eco-2 top-final top-view-swap
+.PHONY: top-cts-tree top-cts-balance top-cts top-grt-repair top-grt top-route top-eco top-eco-2 top-eco-3 top-final top-view-swap
 
 top-synth: kit
 	$(STAGE) $(TOP_DIR) 1_synth --outputs 1_synth.v \
@@ -70,22 +70,30 @@ top-route: top-grt
 	  --set $(TOP_COMMON) $(TOP_ROUTE) \
 	  -- $(OPENROAD) flow/top/route.tcl
 
-# post-route repair in two passes, each on the extraction of the stage before
+# post-route repair in three stages, each on the extraction of the stage
+# before: Vt swaps that keep the route, a repair that routes again where
+# slack is still negative, and Vt swaps again (flow/top/eco.tcl)
 top-eco: top-route
 	$(STAGE) $(TOP_DIR) 6_eco --outputs 6_eco.odb 6_eco.spef \
 	  --inputs $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_ECO) ECO_PASS=1 \
+	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=swap ECO_SOURCE=6_route ECO_NAME=6_eco \
 	  -- $(OPENROAD) flow/top/eco.tcl
 
 top-eco-2: top-eco
 	$(STAGE) $(TOP_DIR) 6_eco_2 --outputs 6_eco_2.odb 6_eco_2.spef \
 	  --inputs $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_ECO) ECO_PASS=2 \
+	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=full ECO_SOURCE=6_eco ECO_NAME=6_eco_2 \
 	  -- $(OPENROAD) flow/top/eco.tcl
 
-top-final: top-eco-2
+top-eco-3: top-eco-2
+	$(STAGE) $(TOP_DIR) 6_eco_3 --outputs 6_eco_3.odb 6_eco_3.spef \
+	  --inputs $(TOP_DIR)/6_eco_2.odb $(TOP_DIR)/6_eco_2.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=swap ECO_SOURCE=6_eco_2 ECO_NAME=6_eco_3 \
+	  -- $(OPENROAD) flow/top/eco.tcl
+
+top-final: top-eco-3
 	$(STAGE) $(TOP_DIR) 6_final --outputs 6_final.odb 6_final.def 6_final.v 6_final.spef \
-	  --inputs $(TOP_DIR)/6_eco_2.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/finish.tcl flow/top/clock.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/6_eco_3.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/finish.tcl flow/top/clock.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_FINISH) \
 	  -- $(OPENROAD) flow/top/finish.tcl
 	$(STAGE) $(TOP_DIR) 6_gds --outputs 6_final.gds \
