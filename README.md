@@ -84,9 +84,10 @@ configuration data into the column-3 foot and of paths inside the hub
 (-93.3 to -57.1 ps at SS); the electrical misses and the TT clock slew of T12;
 the static drop of the new grid with the band's cells; the rtl check with
 its `[[retimed]]` entry; the top models against flat timing of a routed top;
-and a rebuild from an empty build folder within five hours. The RTL is
-frozen at ff33841, the last commit that changed `rtl/` (specification, RTL
-freeze).
+and a rebuild from an empty build folder within five hours. The RTL was
+frozen at ff33841; the one change after it ties the sector bits that every
+row of a column shares in the column merge (959e8e4 and 38aaa80), with its
+reason in the specification's RTL freeze section.
 
 ## Running
 
