@@ -5,9 +5,11 @@ TILE_SDC ?= constraints/dts_tile_func.sdc
 # Parameter overrides such as STUB_DEPTH=10, for trial synthesis only.
 TILE_PARAMS ?=
 
-# M1 holds the cell pins and rails, so signal routing starts at M2.
+# M1 holds the cell pins and rails, so signal routing starts at M2. The
+# stages run on four threads, the count that built the signed-off tile, and
+# the count is in each stage's settings, so that its stamp records it.
 TILE_COMMON := DESIGN=dts_tile LEVEL_DIR=$(TILE_DIR) VT_LIST="$(VT_LIST)" \
-  SDC_FILE=$(TILE_SDC) SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 LAYER_ADJUSTMENT=0.25
+  SDC_FILE=$(TILE_SDC) SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 LAYER_ADJUSTMENT=0.25 THREADS=4
 
 # synthesis
 TILE_SYNTH := RTL_FILES="$(TILE_RTL)" SYNTH_VT="LVT SLVT" CLOCK_PERIOD=924 SYNTH_KEEP_COST=1000 \
