@@ -213,7 +213,34 @@ proc unroute_changed {masters nets} {
   foreach net $nets {
     dict set unrouted [$net getName] $net
   }
+  # The nets of the cells that a new or resized cell abuts in its row are
+  # routed again too. In T21b's first ECO stage the detailed router stopped
+  # in its third pass with DRT-1231 (no access point) on the scan enable pin
+  # of an untouched flop in the column-2 foot, whose wire had been kept.
+  set gap [ord::microns_to_dbu 0.2]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set touched $changed
   dict for {name inst} $changed {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x0 x1 other
+      if {$x1 >= [$box xMin] - $gap && $x0 <= [$box xMax] + $gap} {
+        dict set touched [$other getName] $other
+      }
+    }
+  }
+  puts "[expr {[dict size $touched] - [dict size $changed]}] abutting cells"
+  dict for {name inst} $touched {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
