@@ -216,7 +216,10 @@ proc unroute_changed {masters nets} {
   # The nets of the cells that a new or resized cell abuts in its row are
   # routed again too. In T21b's first ECO stage the detailed router stopped
   # in its third pass with DRT-1231 (no access point) on the scan enable pin
-  # of an untouched flop in the column-2 foot, whose wire had been kept.
+  # of an untouched flop in the column-2 foot, whose wire had been kept
+  # (whether that flop abutted a changed cell was not read; the ECO's
+  # database was not written). Where the router reports such a pin, the
+  # wires of its net have to go as well.
   set gap [ord::microns_to_dbu 0.2]
   set rows {}
   foreach inst [$block getInsts] {
