@@ -51,9 +51,15 @@ puts [format "eco %s from %s: worst setup %.1f (SS) %.1f (FF), hold %.1f (SS) %.
   [lindex $worst 0] [lindex $worst 2] [lindex $worst 1] [lindex $worst 3]]
 
 if {$mode eq "swap"} {
+  # A swap marks the cell's nets dirty in the global router, which crashes
+  # (signal 11 in addDirtyNet) unless the router has started an incremental
+  # session. The session is left open: the nets keep their wires and guides.
+  global_route -start_incremental
   repair_timing -setup \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -sequence vt_swap \
+    -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -skip_size_down \
     -repair_tns 100 \
     -max_iterations 6000
   swap_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
