@@ -148,7 +148,8 @@ proc fix_hold {margin setup_margin} {
 # the route as it is. A cell on a path under the hold margin goes to the next
 # slower flavour (SLVT to LVT, LVT to RVT), one cell at a time from the
 # endpoint back, while the setup slack at its output on the path stays above
-# setup_margin; a swap that takes it below is undone. Returns the number of cells swapped.
+# setup_margin and its output slew within bounds; a swap that breaks either
+# is undone. Returns the number of cells swapped.
 proc slower_flavour {master} {
   if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} {
     return NULL
@@ -160,7 +161,17 @@ proc slower_flavour {master} {
   return [[ord::get_db] findMaster ${base}$next]
 }
 
+# worst slew at a pin over both edges and every corner (ps)
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
 proc swap_hold {margin setup_margin} {
+  # A slower flavour drives its net more weakly: a swap that takes the slew
+  # at its output over a fifth under the Liberty limit of 320 ps, which
+  # leaves room for the wire to the far loads, is undone too, unless the
+  # slew was already over it.
+  set slew_limit 256.0
   # The paths are read before any swap, since a swap frees the search's path
   # ends: for each endpoint under the margin, its pin and the cells of its
   # worst path from the endpoint back, each with its output pin on the path.
@@ -207,9 +218,11 @@ proc swap_hold {margin setup_margin} {
       if {$new eq "NULL"} {
         continue
       }
+      set slew_before [pin_slew $out_pin]
       $inst swapMaster $new
       set setup [get_property $out_pin slack_max]
-      if {$setup eq "" || $setup < $setup_margin} {
+      set slew [pin_slew $out_pin]
+      if {$setup eq "" || $setup < $setup_margin || ($slew > $slew_limit && $slew > $slew_before)} {
         $inst swapMaster $old
         incr undone
       } else {
@@ -217,7 +230,7 @@ proc swap_hold {margin setup_margin} {
       }
     }
   }
-  puts [format "hold swaps: %d endpoints under %.1f ps, %d cells to a slower flavour, %d undone for setup" \
+  puts [format "hold swaps: %d endpoints under %.1f ps, %d cells to a slower flavour, %d undone for setup or slew" \
     [dict size $endpoints] $margin $swapped $undone]
   return $swapped
 }
