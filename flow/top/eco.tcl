@@ -12,7 +12,8 @@ source flow/top/hold_chains.tcl
 #   (swap_hold in flow/top/hold_chains.tcl). The flavours share their
 #   layout but for the threshold layers, so the route and its extraction
 #   stay, and the stage takes minutes.
-# - full (6_eco_2): only where setup or hold is still negative at SS or FF.
+# - full (6_eco_2): only where setup or hold is still negative at SS or FF,
+#   or a pin breaks its slew or capacitance limit.
 #   It balances the clock as in flow/top/clock_balance.tcl, adds hold delay
 #   chains and repairs slew, capacitance, fanout and setup. Only timing
 #   moves that keep every other cell's pins and nets as they are (sizing,
@@ -47,8 +48,9 @@ set worst {}
 foreach corner {slow fast} {
   lappend worst [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
 }
-puts [format "eco %s from %s: worst setup %.1f (SS) %.1f (FF), hold %.1f (SS) %.1f (FF) ps" $mode $source \
-  [lindex $worst 0] [lindex $worst 2] [lindex $worst 1] [lindex $worst 3]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco %s from %s: worst setup %.1f (SS) %.1f (FF), hold %.1f (SS) %.1f (FF) ps, %d slew and capacitance violations" \
+  $mode $source [lindex $worst 0] [lindex $worst 2] [lindex $worst 1] [lindex $worst 3] $electrical]
 
 if {$mode eq "swap"} {
   # A swap marks the cell's nets dirty in the global router, which crashes
@@ -77,8 +79,8 @@ if {$mode eq "swap"} {
     error "the swap stage changed cells other than by flavour"
   }
   keep_route $source $name
-} elseif {min(0.0, {*}$worst) >= 0.0} {
-  puts "eco: no negative slack, the route stays"
+} elseif {min(0.0, {*}$worst) >= 0.0 && $electrical == 0} {
+  puts "eco: no negative slack and no slew or capacitance violation, the route stays"
   keep_route $source $name
 } else {
   global_route -start_incremental
