@@ -7,9 +7,9 @@ source flow/top/hold_chains.tcl
 
 # Post-route ECO on the routed top, in three stages, each on the extraction
 # of the stage before it (ECO_SOURCE, written as ECO_NAME):
-# - swap (6_eco, from the route): setup repair by Vt swaps (repair_timing
-#   with the vt_swap move alone) and hold repair by swaps to slower flavours
-#   (swap_hold in flow/top/hold_chains.tcl). The flavours share their
+# - swap (6_eco, from the route): setup repair by swaps to faster flavours
+#   and hold repair by swaps to slower ones (swap_setup and swap_hold in
+#   flow/top/hold_chains.tcl). The flavours share their
 #   layout but for the threshold layers, so the route and its extraction
 #   stay, and the stage takes minutes.
 # - full (6_eco_2): only where setup or hold is still negative at SS or FF,
@@ -43,7 +43,22 @@ proc keep_route {source name} {
   report_stage $name
 }
 
+# signal nets of two or more pins without wires
+proc unrouted_count {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] >= 2 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set masters [instance_masters]
+set unrouted [unrouted_count]
 set worst {}
 foreach corner {slow fast} {
   lappend worst [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
@@ -53,17 +68,7 @@ puts [format "eco %s from %s: worst setup %.1f (SS) %.1f (FF), hold %.1f (SS) %.
   $mode $source [lindex $worst 0] [lindex $worst 2] [lindex $worst 1] [lindex $worst 3] $electrical]
 
 if {$mode eq "swap"} {
-  # A swap marks the cell's nets dirty in the global router, which crashes
-  # (signal 11 in addDirtyNet) unless the router has started an incremental
-  # session. The session is left open: the nets keep their wires and guides.
-  global_route -start_incremental
-  repair_timing -setup \
-    -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -sequence vt_swap \
-    -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_pin_swap \
-    -skip_buffer_removal -skip_size_down \
-    -repair_tns 100 \
-    -max_iterations 6000
+  swap_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
   swap_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
   # every changed cell must keep its place and its layout but for the flavour
   set moved 0
@@ -77,6 +82,9 @@ if {$mode eq "swap"} {
   }
   if {$moved > 0 || [llength [[ord::get_db_block] getInsts]] != [dict size $masters]} {
     error "the swap stage changed cells other than by flavour"
+  }
+  if {[unrouted_count] != $unrouted} {
+    error "the swap stage left [expr {[unrouted_count] - $unrouted}] more nets without wires"
   }
   keep_route $source $name
 } elseif {min(0.0, {*}$worst) >= 0.0 && $electrical == 0} {

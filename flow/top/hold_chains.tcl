@@ -161,9 +161,31 @@ proc slower_flavour {master} {
   return [[ord::get_db] findMaster ${base}$next]
 }
 
+proc faster_flavour {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} {
+    return NULL
+  }
+  set next [dict get {R L L SL SL {}} $vt]
+  if {$next eq ""} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}$next]
+}
+
 # worst slew at a pin over both edges and every corner (ps)
 proc pin_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# Setup repair by Vt swaps alone, for the stage that keeps the route: a cell
+# on a path under the setup margin at SS goes to the next faster flavour
+# (RVT to LVT, LVT to SLVT), from the endpoint back, while the hold slack at
+# its output on the path stays above hold_margin. repair_timing's vt_swap
+# move was not used: on T21b's route it crashed in the global router's
+# dirty-net callback, and with the router's incremental session open to
+# avoid that, the session took the wires off every net of a swapped cell.
+proc swap_setup {margin hold_margin} {
+  return [swap_paths max slow $margin faster_flavour slack_min $hold_margin 0]
 }
 
 proc swap_hold {margin setup_margin} {
@@ -171,13 +193,18 @@ proc swap_hold {margin setup_margin} {
   # at its output over a fifth under the Liberty limit of 320 ps, which
   # leaves room for the wire to the far loads, is undone too, unless the
   # slew was already over it.
-  set slew_limit 256.0
-  # The paths are read before any swap, since a swap frees the search's path
-  # ends: for each endpoint under the margin, its pin and the cells of its
-  # worst path from the endpoint back, each with its output pin on the path.
+  return [swap_paths min {fast slow} $margin slower_flavour slack_max $setup_margin 256.0]
+}
+
+# The paths are read before any swap, since a swap frees the search's path
+# ends: for each endpoint under the margin, its pin and the cells of its
+# worst path from the endpoint back, each with its output pin on the path.
+# A swap is undone where the other check's slack at that output falls under
+# guard, or (with a slew limit) its output slew rises over the limit.
+proc swap_paths {delay corners margin flavour guard_property guard slew_limit} {
   set endpoints {}
-  foreach corner {fast slow} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+  foreach corner $corners {
+    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
                         -endpoint_path_count 1 -slack_max $margin] {
       set end_pin [get_property $path_end endpoint]
       set name [get_full_name $end_pin]
@@ -199,13 +226,14 @@ proc swap_hold {margin setup_margin} {
       dict set endpoints $name [list $end_pin $cells]
     }
   }
+  set slack_property [expr {$delay eq "min" ? "slack_min" : "slack_max"}]
   set swapped 0
   set undone 0
   set visited {}
   dict for {name entry} $endpoints {
     lassign $entry end_pin cells
     foreach cell $cells {
-      if {[get_property $end_pin slack_min] >= $margin} {
+      if {[get_property $end_pin $slack_property] >= $margin} {
         break
       }
       lassign $cell inst out_pin
@@ -214,15 +242,15 @@ proc swap_hold {margin setup_margin} {
       }
       dict set visited [$inst getName] 1
       set old [$inst getMaster]
-      set new [slower_flavour $old]
+      set new [$flavour $old]
       if {$new eq "NULL"} {
         continue
       }
       set slew_before [pin_slew $out_pin]
       $inst swapMaster $new
-      set setup [get_property $out_pin slack_max]
+      set other [get_property $out_pin $guard_property]
       set slew [pin_slew $out_pin]
-      if {$setup eq "" || $setup < $setup_margin || ($slew > $slew_limit && $slew > $slew_before)} {
+      if {$other eq "" || $other < $guard || ($slew_limit > 0 && $slew > $slew_limit && $slew > $slew_before)} {
         $inst swapMaster $old
         incr undone
       } else {
@@ -230,7 +258,7 @@ proc swap_hold {margin setup_margin} {
       }
     }
   }
-  puts [format "hold swaps: %d endpoints under %.1f ps, %d cells to a slower flavour, %d undone for setup or slew" \
-    [dict size $endpoints] $margin $swapped $undone]
+  puts [format "%s swaps: %d endpoints under %.1f ps, %d cells swapped (%s), %d undone" \
+    [expr {$delay eq "min" ? "hold" : "setup"}] [dict size $endpoints] $margin $swapped $flavour $undone]
   return $swapped
 }
