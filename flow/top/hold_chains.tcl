@@ -150,26 +150,24 @@ proc fix_hold {margin setup_margin} {
 # endpoint back, while the setup slack at its output on the path stays above
 # setup_margin and its output slew within bounds; a swap that breaks either
 # is undone. Returns the number of cells swapped.
-proc slower_flavour {master} {
+# the next flavour of a kit cell in the given order, or NULL
+proc next_flavour {master order} {
   if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} {
     return NULL
   }
-  set next [dict get {SL L L R R {}} $vt]
+  set next [dict get $order $vt]
   if {$next eq ""} {
     return NULL
   }
   return [[ord::get_db] findMaster ${base}$next]
 }
 
+proc slower_flavour {master} {
+  return [next_flavour $master {SL L L R R {}}]
+}
+
 proc faster_flavour {master} {
-  if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} {
-    return NULL
-  }
-  set next [dict get {R L L SL SL {}} $vt]
-  if {$next eq ""} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster ${base}$next]
+  return [next_flavour $master {R L L SL SL {}}]
 }
 
 # worst slew at a pin over both edges and every corner (ps)
