@@ -52,7 +52,8 @@ report_parasitic_annotation -report_unannotated > $annotation_report
 # A net that crosses a tile boundary is split between the two files, so its
 # driver counts as partly annotated. A net without loads has no parasitics
 # in either file (extraction leaves out nets of one pin), and its driver,
-# whose output nothing reads, counts as unannotated. Any other unannotated
+# whose output nothing reads, counts as unannotated; so does an input port
+# of the top that nothing reads. Any other unannotated
 # driver means that a parasitics file did not match its netlist.
 set handle [open $annotation_report]
 set annotation [read $handle]
@@ -68,17 +69,30 @@ if {[llength $names] != $unannotated} {
 set unloaded 0
 set loaded {}
 foreach name $names {
+  # a driver is a cell output pin or an input port of the top
   set pin [get_pins -quiet $name]
+  set port 0
+  if {[llength $pin] != 1} {
+    set pin [get_ports -quiet $name]
+    set port 1
+  }
   if {[llength $pin] != 1} {
     fail "unannotated driver $name not found"
   }
+  set net [get_nets -quiet -of_objects $pin]
   set loads 0
-  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
-    if {[get_property $other direction] ne "output"} {
-      incr loads
+  if {[llength $net] == 1} {
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_property $other direction] ne "output"} {
+        incr loads
+      }
+    }
+    foreach other [get_ports -quiet -of_objects $net] {
+      if {[get_property $other direction] ne "input"} {
+        incr loads
+      }
     }
   }
-  incr loads [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]
   if {$loads == 0} {
     incr unloaded
   } else {

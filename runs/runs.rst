@@ -358,6 +358,30 @@ Commits name the state of the repository that the run was made from.
      - 67,620
      - not measured
      - top_backend.rst
+   * - T21c
+     - dts_top
+     - ebd973a, then df3a25b (ECO scripts run on T21b's database)
+     - T21b's route through the ECO: the full stage stopped after 2 h 45 min in the router's third pass (DRT-1231; 41,294 and 9,281 violations after its first two passes); the stage that keeps the route (swaps only, about 2 minutes), the finish and the sign-off runs
+     - -50.2 after the swaps (route extraction)
+     - -74.9 after the swaps
+     - -5.2 (SS), -3.7 (FF) after the swaps
+     - 0 (first global route)
+     - 0 (router); the swap version with the router's incremental session left 193 nets open (lvs)
+     - 67,620
+     - not measured
+     - top_backend.rst
+   * - T22
+     - dts_top
+     - 0b8fd08 (own build folder, the tile's stages copied)
+     - from synthesis with the column merge change, the hub in the middle of the strip, the tile clock rule at twice the spacing and hold chains in the repair stage; placement, tree, repair (3,989 s); the kept-guide stage stopped in its closing check (330 unconstrained endpoints); not routed
+     - +89.5 at placement; +10.4 after repair; -61.3 on the kept guides
+     - 0 after repair; -1,359 on the kept guides
+     - -17.9 (SS), -2.8 (FF) on the kept guides
+     - 0 (first global route)
+     - not routed
+     - 70,481 on the kept guides
+     - not measured
+     - top_backend.rst
    * - T21e
      - dts_top, dts_tile
      - 918ebe7 (scratch folders)

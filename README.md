@@ -11,7 +11,7 @@ block is built in ASAP7 at 1.082 GHz as two levels: the tile partition
 with the stub router, the merge network, the APB bridge and the reset
 logic.
 
-![dts_top routed and filled, T12](runs/dts_top_final.png)
+![dts_top routed and filled, T21c (not signed off)](runs/dts_top_final.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -64,30 +64,45 @@ clock path at SS and 90 ps at FF (T20).
 
 T21 took the top on that tree from T18's placement through the repair stage
 at +10.3 ps setup at SS and -11.1 ps (SS) and -7.3 ps (FF) hold, against
--50.4, -48.6 and -43.2 ps on the old tree (T19c). Its kept-guide stage
-rerouted every net of the stale nets' cells, which moved long nets to M2 and
-M3 (-126.0 ps at SS); it now reroutes the stale nets alone (043d95b, -40.3 ps
-on the same database, T21b). T21's detailed route was stopped after nine
-passes with 155 violations, 150 of them Rect Only on the nets of the tile
-clock rule, whose widths the M4 to M7 width tables do not allow; the route
-stage now takes the rule off before detailed routing (31d154a). T21b is
-routed with no router violation, and on its extraction reads -93.3 ps setup
-at SS (the hub's configuration data into the column-3 foot) and -5.2 ps (SS)
-and -12.7 ps (FF) hold, so the hold misses between the tiles and the feet
-are gone. Its first ECO stage stopped in the clock balance, and no sign-off
-run of the rebuilt top exists yet.
+-50.4, -48.6 and -43.2 ps on the old tree (T19c). Its kept-guide stage now
+reroutes the stale nets alone (043d95b, T21b). T21b is routed with no router
+violation and read -93.3 ps setup at SS (the hub's configuration data into
+the column-3 foot) and -5.2 ps (SS) and -12.7 ps (FF) hold on its
+extraction; routed without the tile clock rule, whose widths the M4 to M7
+width tables do not allow, it left the tiles 5.6 to 64.6 ps after the
+registers' mean at SS.
+
+The ECO's full stage (balance, chains, repair and a new detailed route)
+stopped on T21b after 2 h 45 min in the router's third pass (DRT-1231), and
+every change after the route costs a whole detailed route. The ECO now
+starts with a stage that keeps the route: Vt swaps on the failing paths,
+faster for setup and slower for hold (T21c: -50.2 ps setup at SS, -5.2 ps
+(SS) and -3.7 ps (FF) hold). A version of that stage that opened the global
+router's incremental session took the wires off the swapped cells' nets,
+which the sign-off lvs check found (193 open nets); the stage now stops if
+any net loses its wire. The full stage runs only where slack is negative or
+a pin breaks its slew or capacitance limit.
+
+T22 rebuilt the top from synthesis with the fixes that T21b's figures
+called for: the hub in a region of its own in the middle of the strip
+(+89.5 ps setup at placement against -73.0 ps), the tile clock rule at
+twice the spacing and the default width and kept through routing, hold
+chains in the repair stage before the route, and the column merge change
+below. Its repair stage ended at +10.4 ps setup at SS; its kept-guide stage
+read -61.3 ps and then stopped in its closing constraint check (330
+unconstrained endpoints, cause not yet read). T22 is not routed.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
-the ECO of the rebuilt top, which stopped in its clock balance on T21b; the
-hold left after routing (-12.7 ps at FF) and the setup of the hub's
-configuration data into the column-3 foot and of paths inside the hub
-(-93.3 to -57.1 ps at SS); the electrical misses and the TT clock slew of T12;
-the static drop of the new grid with the band's cells; the rtl check with
-its `[[retimed]]` entry; the top models against flat timing of a routed top;
-and a rebuild from an empty build folder within five hours. The RTL was
-frozen at ff33841; the one change after it ties the sector bits that every
-row of a column shares in the column merge (959e8e4 and 38aaa80), with its
-reason in the specification's RTL freeze section.
+the cause of T22's unconstrained endpoints, then its route; setup on the
+band's long nets and hold after routing; the electrical misses; the static
+drop of the new grid with the band's cells; the top models against flat
+timing of a routed top; and a rebuild from an empty build folder within
+five hours, which fits only if the route needs no full ECO stage. The RTL
+was frozen at ff33841; the one change after it ties the sector bits that
+every row of a column shares in the column merge (959e8e4 and 38aaa80),
+with its reason in the specification's RTL freeze section. It removes the
+`[[retimed]]` entry, with which T21b's netlist had passed the rtl check's
+comparison (the check then failed only on its now stale pending row).
 
 ## Running
 
