@@ -395,7 +395,10 @@ on VDD. With each tile flat, its own grid and cells included and its current
 shaped by a vectorless power analysis, the figures are estimates that
 include 0.46% and 0.50% of drop inside the tile, against the 3% of both
 levels. The centre figure is therefore the pessimistic one, and the 2% of
-the top grid holds with either model.
+the top grid holds with either model. On the routed top with the band's
+cells (T21c), the sign-off analysis reads 1.34% on VDD, and 5.95% on VSS at
+one spot in the band's top row under the column-2 tiles, with 1.2 mV on
+average; that spot breaks the limit and its cause is open.
 
 =================================  =====  =====
 Tile current                       VDD    VSS

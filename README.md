@@ -16,10 +16,10 @@ logic.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T6, 3a31ee2; the same in the T17 rebuild, d3a110c |
-| compute clock, top | 924 ps (1.082 GHz) at SS | routed: -158.1 ps setup (SS, 174 endpoints) and -75.1 ps hold (FF, 1,328 endpoints), sign-off extraction; rebuilt top on the tile tree from the trunk, routed clean, before the ECO: -93.3 ps setup (SS, TNS -1.08 ns), hold -5.2 ps (SS) and -12.7 ps (FF), route extraction (open) | T12 sign-off, 333b8a7; T21b, 31d154a |
-| top clock tree | port registers within 46 ps of the mean | routed, 25.0 ps (SS) and 12.0 ps (FF), but the tile clocks 118.1 ps from the mean; rebuilt top on the tile tree from the trunk, global route after the balance: tiles -6.6 to +1.6 ps (SS) and +8.5 to +16.2 ps (FF) of the mean; not yet routed (open) | T12, 333b8a7; T21, c8a5a5b |
+| compute clock, top | 924 ps (1.082 GHz) at SS | routed top with the route-keeping ECO stage: -50.2 ps setup (SS, TNS -74.9 ps), -5.2 ps (SS) and -3.7 ps (FF) hold on the route's extraction (open); T12 sign-off: -158.1 ps setup (SS) and -75.1 ps hold (FF) | T21c (T21b's route, 31d154a, with the ECO stage of df3a25b); T12 sign-off, 333b8a7 |
+| top clock tree | port registers within 46 ps of the mean | routed with the tile clock rule taken off: port registers within 49.0 ps (SS) and 22.6 ps (FF), tile flops 5.6 to 64.6 ps (SS) and 17.9 to 71.4 ps (FF) after the mean (open); the rule at twice the spacing, kept through routing: tiles -11.4 to +3.5 ps (SS) and +12.2 to +29.7 ps (FF) on the global route, not yet routed | T21b, 31d154a; T22, 0b8fd08 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T17 sign-off, d3a110c; T6 sign-off, 70ed551 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, ir and rtl open; structure and crossings failed in the run and passed since with configuration entries (`signoff/pending`) | T12 sign-off, 333b8a7 |
+| top sign-off | SIGNOFF PASS | not signed off. T21c, checks run: lvs, parasitics, corners, placement, macros, grid and power pass; slack (-50.2 ps setup at SS, -3.7 ps hold at FF in func, -61.4 ps hold at FF in shift), electrical (417 slew pins at SS) and ir (VSS) open; drc and the function checks not run on it. T12 whole run: SIGNOFF FAIL on slack, electrical, clocks, ir and rtl | T21c sign-off checks (df3a25b on T21b's route); T12 sign-off, 333b8a7 |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 7af10f7 |
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
 | stub pin to tile buffer | at most 6 cycles | 5 (291 samples, `make check-latency`) | T14, b52cde8 |
@@ -33,7 +33,7 @@ logic.
 | tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1, 0edb036; the same at RTL freeze, ff33841 |
 | tile power | | 11.66 mW on the tile workload | T6 sign-off, 70ed551 |
 | tile static drop | 1% | 0.46% | T6 sign-off, 70ed551 |
-| top static drop | 2% | VDD 3.92%, VSS 5.52% with the bumps as sources (open); on the new grid, without the band's cells, 1.31%/1.23% with the tile current at its strap centres, 0.50%/0.58% spread along the straps, 1.16%/1.01% with the tiles flat | T12 sign-off, 333b8a7; T14 drop study, 2184b09 |
+| top static drop | 2% | new grid with the band's cells: VDD 1.34%, VSS 5.95% at one spot in the band (41.6 mV at (365.1, 43.7) um, 1.2 mV on average; open); study without the band's cells: 1.31%/1.23% with the tile current at its strap centres, 0.50%/0.58% spread along the straps, 1.16%/1.01% with the tiles flat | T21c sign-off checks; T14 drop study, 2184b09 |
 | top power | | 148.1 mW on the workload, each tile counted at its own 11.66 mW | T12 sign-off, 333b8a7 |
 | top die | channels at most 12 um | 591.4 x 381.0 um, band 42.7 um, channels 11.66 and 11.88 um (591.4 x 371.8 um, band 33.5 um in every routed run so far) | T15b trial floorplan, e976822; T8, 51bb432 |
 | SLVT share | at most 32% per level | tile 15.5%, top 13.8% of the final layouts' cells (`make check-final`) | T6, 3a31ee2; T12, 333b8a7 |
