@@ -79,7 +79,8 @@ foreach name $names {
   if {[llength $pin] != 1} {
     fail "unannotated driver $name not found"
   }
-  set net [get_nets -quiet -of_objects $pin]
+  # the net of a top port carries the port's name
+  set net [expr {$port ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
   set loads 0
   if {[llength $net] == 1} {
     foreach other [get_pins -quiet -of_objects $net] {
