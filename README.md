@@ -93,7 +93,9 @@ read -61.3 ps and then stopped in its closing constraint check (330
 unconstrained endpoints, cause not yet read). T22 is not routed.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
-the cause of T22's unconstrained endpoints, then its route; setup on the
+the cause of T22's unconstrained endpoints, then its route; flat timing of
+T21c, which reads hold 41.8 ps worse than the sign-off run on the tile
+views (-47.0 against -5.2 ps at SS on the same path from tile 3); setup on the
 band's long nets and hold after routing; the electrical misses; the static
 drop of the new grid with the band's cells; the top models against flat
 timing of a routed top; and a rebuild from an empty build folder within
