@@ -19,7 +19,7 @@ logic.
 | compute clock, top | 924 ps (1.082 GHz) at SS | routed top with the route-keeping ECO stage: -50.2 ps setup (SS, TNS -74.9 ps), -5.2 ps (SS) and -3.7 ps (FF) hold on the route's extraction (open); T12 sign-off: -158.1 ps setup (SS) and -75.1 ps hold (FF) | T21c (T21b's route, 31d154a, with the ECO stage of df3a25b); T12 sign-off, 333b8a7 |
 | top clock tree | port registers within 46 ps of the mean | routed with the tile clock rule taken off: port registers within 49.0 ps (SS) and 22.6 ps (FF), tile flops 5.6 to 64.6 ps (SS) and 17.9 to 71.4 ps (FF) after the mean (open); the rule at twice the spacing, kept through routing: tiles -11.4 to +3.5 ps (SS) and +12.2 to +29.7 ps (FF) on the global route, not yet routed | T21b, 31d154a; T22, 0b8fd08 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T17 sign-off, d3a110c; T6 sign-off, 70ed551 |
-| top sign-off | SIGNOFF PASS | not signed off. T21c, checks run: lvs, routing, parasitics, corners, placement, macros, grid and power pass; sdc, constrained and exceptions pass; slack (-50.2 ps setup at SS, -3.7 ps hold at FF in func, -61.4 ps hold at FF in shift), electrical (417 slew pins at SS), ir (VSS) and clocks (port skew 49.0 ps on 1 of 496 registers; the TT clock slew passes) open; routing passes; verdict SIGNOFF PARTIAL (11 passed; open: ir, slack, clocks, electrical); drc and the function checks not run on it. T12 whole run: SIGNOFF FAIL on slack, electrical, clocks, ir and rtl | T21c sign-off checks (df3a25b on T21b's route); T12 sign-off, 333b8a7 |
+| top sign-off | SIGNOFF PASS | not signed off. T21c, checks run: lvs, routing, parasitics, corners, placement, macros, grid and power pass; sdc, constrained and exceptions pass; slack (-50.2 ps setup at SS, -3.7 ps hold at FF in func, -61.4 ps hold at FF in shift), electrical (417 slew pins at SS), ir (VSS) and clocks (port skew 49.0 ps on 1 of 496 registers; the TT clock slew passes) open; verdict SIGNOFF PARTIAL (11 passed; open: ir, slack, clocks, electrical); drc and the function checks not run on it. T12 whole run: SIGNOFF FAIL on slack, electrical, clocks, ir and rtl | T21c sign-off checks (df3a25b on T21b's route); T12 sign-off, 333b8a7 |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 7af10f7 |
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
 | stub pin to tile buffer | at most 6 cycles | 5 (291 samples, `make check-latency`) | T14, b52cde8 |
