@@ -370,10 +370,34 @@ Commits name the state of the repository that the run was made from.
      - 67,620
      - not measured
      - top_backend.rst
+   * - T22a
+     - dts_top
+     - bbfac74 (own build folder, the tile's stages copied)
+     - the hub in a region of its own in the middle of the strip, before the column merge change: synthesis to detailed placement only
+     - +105.0 at placement (T21b's placement -73.0)
+     - 0 at placement
+     - -62.0 (FF, ideal clock)
+     - not routed
+     - not routed
+     - 59,202
+     - not measured
+     - top_backend.rst
+   * - T22n
+     - dts_top
+     - ebd973a (scratch script on T21's 6_1_global_route.odb, three threads)
+     - the tile clock rule's 371 nets routed alone at twice the spacing and the default width, two router passes (61 min)
+     - not timed
+     - not timed
+     - not timed
+     - 0 (T21's global route)
+     - 226 after the first pass, 14 after the second (metal spacing, shorts, end-of-line, cut spacing; no Rect Only)
+     - 371 nets
+     - not measured
+     - top_backend.rst
    * - T22
      - dts_top
      - 0b8fd08 (own build folder, the tile's stages copied)
-     - from synthesis with the column merge change, the hub in the middle of the strip, the tile clock rule at twice the spacing and hold chains in the repair stage; placement, tree, repair (3,989 s); the kept-guide stage stopped in its closing check (330 unconstrained endpoints); not routed
+     - from synthesis with the column merge change, the hub in the middle of the strip, the tile clock rule at twice the spacing and hold chains in the repair stage; placement, tree, repair (3,989 s); the tree stage's repair first stopped with RSZ-3006 on a held clock gate (at d5b8441) and ran again at 0b8fd08; the kept-guide stage stopped in its closing check (330 unconstrained endpoints); not routed
      - +89.5 at placement; +10.4 after repair; -61.3 on the kept guides
      - 0 after repair; -1,359 on the kept guides
      - -17.9 (SS), -2.8 (FF) on the kept guides
