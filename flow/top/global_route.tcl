@@ -90,6 +90,11 @@ foreach pair $detached {
   lassign $pair iterm net
   $iterm connect $net
 }
+# OpenSTA keeps the clock network that it found while the pins were off, and
+# a pin put back on a clock net does not renew it: in T22 that left 335
+# register clock pins unclocked and 330 endpoints unconstrained. Defining the
+# clocks again renews it.
+read_constraints $::env(SDC_FILE)
 utl::teeStringBegin
 global_route -end_incremental -verbose
 set summary [utl::teeStringEnd]
