@@ -24,6 +24,8 @@ source flow/top/hold_chains.tcl
 #   routed again. That is a whole new detailed route: in T21b the first pass
 #   of the router had 41,294 violations and took 37 minutes.
 # - swap again (6_eco_3, from 6_eco_2), for what the full stage leaves.
+# Each stage also repairs the scan inputs' hold in shift mode
+# (constrain_scan_hold in flow/top/hold_chains.tcl).
 
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
@@ -57,6 +59,7 @@ proc unrouted_count {} {
   return $count
 }
 
+constrain_scan_hold
 set masters [instance_masters]
 set unrouted [unrouted_count]
 set worst {}

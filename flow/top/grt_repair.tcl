@@ -170,6 +170,7 @@ check_placement -verbose
 # which leaves the other cells legal, and are legalized with those locked;
 # their nets get guides in the next stage, with the other stale nets.
 set masters [instance_masters]
+constrain_scan_hold
 fix_hold $::env(HOLD_MARGIN) $hold_setup_room
 puts "hold chains: [unroute_changed $masters {}] nets without guides"
 step_time "hold chains"

@@ -21,6 +21,23 @@ set hold_cells {
   HB4xp67_ASAP7_75t_R {fast 52.8 slow 105.9}
 }
 
+# The func constraints keep the shift mode's budgets on the scan ports but
+# make every path from the scan inputs and to the scan outputs false, since
+# the chains carry no functional data while scan_en is held low. No stage
+# repaired their hold, and T21c missed it in shift mode by 61.4 ps at FF from
+# the scan inputs into the tiles. The repair stages therefore time those
+# paths for hold, and for hold only, as shift mode does; shift runs at 10 ns,
+# so setup is left out.
+proc constrain_scan_hold {} {
+  set inputs [get_ports scan_in*]
+  set outputs [get_ports scan_out*]
+  unset_path_exceptions -from $inputs
+  unset_path_exceptions -to $outputs
+  set_false_path -setup -from $inputs
+  set_false_path -setup -to $outputs
+  puts "scan ports timed for hold as in shift mode: [llength $inputs] inputs, [llength $outputs] outputs"
+}
+
 # worst need of each failing endpoint pin at each corner (ps)
 proc hold_needs {margin} {
   set needs {}
