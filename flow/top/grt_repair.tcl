@@ -135,6 +135,16 @@ estimate_parasitics -global_routing
 repair_design
 step_time "repair_design"
 global_route -start_incremental
+# tie cells
+# The floorplan gives each tie load its own tie cell, before any cell is
+# placed, and the ties join no band group, so the legalizer kept them out of
+# the band regions: in T22's repair stage 273 of the 665 ties stood over 10 um
+# from their load and up to 165 um, and T21c's sign-off read slews up to
+# 1.27 ns at SS on router decode inputs tied that way. The ties are made
+# again next to their loads here, and join the group of the region that they
+# lie in at the legalization (T22's repair database: all within 3.2 um).
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */[kit_cell TIELOx1]/L] 0]
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */[kit_cell TIEHIx1]/H] 0]
 legalize
 global_route -end_incremental
 estimate_parasitics -global_routing
