@@ -66,11 +66,59 @@ foreach inst [$block getInsts] {
     lappend tile_masters [[$inst getMaster] getName]
   }
 }
+# The top grid stops at the tile grid's halo, and a rail on that edge got V2
+# vias only in the channels, every 145 um: in T21c the cells of the band's top
+# row read 41.6 mV of static drop on VSS at SS, and the rows under the other
+# tile rows 16.4 and 14.0 mV, for 14 mV. The grid's halo is therefore one row
+# narrower than the placement halo, so that the last rail that cells use lies
+# inside the top grid.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set grid_halo [expr {$::env(TOP_HALO) - double($row_height) / $dbu}]
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells [lsort -unique $tile_masters] \
-  -halo [lrepeat 4 $::env(TOP_HALO)]
+  -halo [lrepeat 4 $grid_halo]
 add_pdn_connect -grid tiles -layers {M5 M6}
 
 pdngen
+
+# vias on the rails of the placeable rows
+set tile_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend tile_spans [list [expr {[$box yMin] - round($::env(TOP_HALO) * $dbu)}] \
+      [expr {[$box yMax] + round($::env(TOP_HALO) * $dbu)}]]
+  }
+}
+foreach net {VDD VSS} {
+  set rails {}
+  set vias {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box isVia]} {
+        if {[string match VIA23* [[$box getBlockVia] getName]]} {
+          dict incr vias $y
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M2"} {
+        dict incr rails $y [$box getDX]
+      }
+    }
+  }
+  dict for {y length} $rails {
+    set placeable 1
+    foreach span $tile_spans {
+      if {$y > [lindex $span 0] && $y < [lindex $span 1]} {
+        set placeable 0
+      }
+    }
+    set count [expr {[dict exists $vias $y] ? [dict get $vias $y] : 0}]
+    set needed [expr {int($length / ($::env(TOP_M5_PITCH) * $dbu) / 2)}]
+    if {$placeable && $count < $needed} {
+      error [format "%s rail at %.3f um has %d V2 vias over %.1f um" $net \
+        [expr {double($y) / $dbu}] $count [expr {double($length) / $dbu}]]
+    }
+  }
+}
 
 # M6 straps by each tile row's mid-height
 set m6_ys {VDD {} VSS {}}
