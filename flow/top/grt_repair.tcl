@@ -132,7 +132,11 @@ report_top_clock $level_dir/reports/6_1_clock_clock.rpt
 # the placement estimate runs first and the global route estimate replaces it.
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-repair_design
+# Routing lengthens the long nets beyond their global route, and in T21c's
+# sign-off 280 of the 415 pins over the slew limit at SS were within a fifth
+# of it, and three input buffers drove up to 20% over their capacitance
+# limit. The repair keeps that much room.
+repair_design -slew_margin 20 -cap_margin 20
 step_time "repair_design"
 global_route -start_incremental
 # tie cells
