@@ -85,6 +85,15 @@ foreach net $stale {
   }
 }
 estimate_parasitics -global_routing
+# The incremental pass sees none of the other nets' usage, so it put the long
+# stale nets on M2 and M3, where the full route had taken them up. In T22 115
+# nets lost over 20 um of M4 to M7 each, and setup at SS fell from +10.4 ps
+# after the repair to -61.3 ps (the column-0 foot's FIFO read select, 81 ps
+# of wire on one M3 segment). With M2 and M3 derated for this pass the same
+# stage read +3.0 ps.
+foreach layer {M2 M3} {
+  set_global_routing_layer_adjustment $layer $::env(GRT_STALE_LOWER_ADJUSTMENT)
+}
 global_route -start_incremental
 foreach pair $detached {
   lassign $pair iterm net

@@ -86,7 +86,7 @@ TOP_CTS := $(TOP_EXCEPTED) $(TOP_LEGALIZE) $(TOP_SCAN) CTS_BUFFERS=BUFx12 CTS_RO
 # 1 h 40 min on 8).
 # The repair stage's hold chains aim at 15 ps of hold slack: from T21's
 # repair stage to T21b's route, hold at FF moved from -7.3 to -12.7 ps.
-TOP_GRT := $(TOP_EXCEPTED) $(TOP_LEGALIZE) GRT_UPPER_ADJUSTMENT=0.1 SETUP_MARGIN=10 HOLD_MARGIN=15
+TOP_GRT := $(TOP_EXCEPTED) $(TOP_LEGALIZE) GRT_UPPER_ADJUSTMENT=0.1 SETUP_MARGIN=10 HOLD_MARGIN=15 GRT_STALE_LOWER_ADJUSTMENT=0.8
 TOP_ROUTE := $(TOP_EXCEPTED) THREADS=12
 
 # clock balance on the parasitics of a route (clock_balance.tcl)
