@@ -133,11 +133,16 @@ flat_corner = $(word 1,$(subst -, ,$1))
 flat_mode = $(word 2,$(subst -, ,$1))
 flat_spef = $(subst %,$(FLAT_SPEF_$(call flat_corner,$2)),$1)
 
+# Each session reads one file of both levels' parasitics, stitched at the
+# tile pins for its corner.
+FLAT_SPEF ?= $(CHECKS_DIR)/flat/final_%.spef
+flat_stitched = $(subst %,$(call flat_corner,$1),$(FLAT_SPEF))
+flat_corners = $(sort $(foreach run,$(FLAT_RUNS),$(call flat_corner,$(run))))
+
 define flat_session
 FLAT_CORNER=$(call flat_corner,$1) FLAT_MODE=$(call flat_mode,$1) FLAT_DIR=$(CHECKS_DIR)/flat \
   FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(FLAT_SDC) \
-  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-  FLAT_TILE_SPEF=$(call flat_spef,$(FLAT_TILE_SPEF),$1) FLAT_TOP_SPEF=$(call flat_spef,$(FLAT_TOP_SPEF),$1) \
+  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SPEF=$(call flat_stitched,$1) \
   VT_LIST="$(VT_LIST)" sta -no_splash -exit -threads $(CHECK_THREADS) checks/flat_timing.tcl \
   > $(CHECKS_DIR)/flat_$1.log 2>&1 || status=1; \
 grep -E '^(error|note|flat timing)' $(CHECKS_DIR)/flat_$1.log || status=1;
@@ -148,6 +153,17 @@ check-flat check-flat-placed: | kit
 	$(foreach run,$(FLAT_RUNS),$(call flat_session,$(run))) \
 	exit $$status
 
+check-flat: $(foreach corner,$(flat_corners),$(subst %,$(corner),$(FLAT_SPEF)))
+
+# The final levels' parasitics are stitched again on every run, so that the
+# file follows FLAT_TILE_SPEF and FLAT_TOP_SPEF as make is given them.
+.PHONY: flat-spef-inputs
+
+$(foreach corner,slow fast,$(CHECKS_DIR)/flat/final_$(corner).spef): $(CHECKS_DIR)/flat/final_%.spef: flat-spef-inputs
+	@mkdir -p $(@D)
+	python3 checks/flat_spef.py --tile $(call flat_spef,$(FLAT_TILE_SPEF),$*) \
+	  --top $(call flat_spef,$(FLAT_TOP_SPEF),$*) --out $@
+
 # Before routing, flat timing runs on the placed levels with estimated wires
 # and ideal clocks. Its figures are then no sign-off result.
 PLACED_STAGE ?= 4_place
@@ -155,12 +171,13 @@ PLACED_STAGE ?= 4_place
 check-flat-placed: FLAT_CLOCKS = ideal
 check-flat-placed: FLAT_TILE_NETLIST = $(CHECKS_DIR)/dts_tile/$(PLACED_STAGE).v
 check-flat-placed: FLAT_TOP_NETLIST = $(CHECKS_DIR)/dts_top/$(PLACED_STAGE).v
-check-flat-placed: FLAT_TILE_SPEF = $(CHECKS_DIR)/dts_tile/$(PLACED_STAGE)_%.spef
-check-flat-placed: FLAT_TOP_SPEF = $(CHECKS_DIR)/dts_top/$(PLACED_STAGE)_%.spef
-check-flat-placed: FLAT_SPEF_slow = slow
-check-flat-placed: FLAT_SPEF_fast = fast
-check-flat-placed: $(foreach level,dts_tile dts_top,$(CHECKS_DIR)/$(level)/$(PLACED_STAGE).v \
-  $(foreach corner,slow fast,$(CHECKS_DIR)/$(level)/$(PLACED_STAGE)_$(corner).spef))
+check-flat-placed: FLAT_SPEF = $(CHECKS_DIR)/flat/$(PLACED_STAGE)_%.spef
+check-flat-placed: $(foreach level,dts_tile dts_top,$(CHECKS_DIR)/$(level)/$(PLACED_STAGE).v) \
+  $(foreach corner,slow fast,$(CHECKS_DIR)/flat/$(PLACED_STAGE)_$(corner).spef)
+
+$(CHECKS_DIR)/flat/$(PLACED_STAGE)_%.spef: $(CHECKS_DIR)/dts_tile/$(PLACED_STAGE)_%.spef $(CHECKS_DIR)/dts_top/$(PLACED_STAGE)_%.spef
+	@mkdir -p $(@D)
+	python3 checks/flat_spef.py --tile $< --top $(word 2,$^) --out $@
 
 # estimated parasitics of a placed level, for flat timing before routing
 $(CHECKS_DIR)/dts_tile/%_slow.spef $(CHECKS_DIR)/dts_tile/%_fast.spef: $(TILE_DIR)/%.odb | kit

@@ -34,27 +34,34 @@ if {[get_property [lindex $tiles 0] is_hierarchical] != 1} {
 }
 
 # parasitics
-# The same tile parasitics are read into every tile instance under its own path.
-set tile_spef $::env(FLAT_TILE_SPEF)
-set top_spef $::env(FLAT_TOP_SPEF)
-foreach spef [list $tile_spef $top_spef] {
-  if {![file exists $spef]} {
-    fail "no parasitics $spef"
+# Both levels come in one file, in which every net that crosses a tile
+# boundary is one network from its driver to its loads (flat_spef.py).
+set spef $::env(FLAT_SPEF)
+if {![file exists $spef]} {
+  fail "no parasitics $spef"
+}
+# A name that the netlist lacks costs OpenSTA no more than a warning, so the
+# reader's messages are caught and any warning fails the run.
+sta::redirect_string_begin
+set read_error [catch {read_spef $spef} read_result]
+set spef_messages [sta::redirect_string_end]
+if {$read_error || $read_result != 1} {
+  fail "cannot read $spef ($read_result)"
+}
+set spef_warnings [regexp -all -inline -line {^Warning.*$} $spef_messages]
+if {[llength $spef_warnings] > 0} {
+  foreach warning [lrange $spef_warnings 0 4] {
+    puts $warning
   }
+  fail "[llength $spef_warnings] warnings in reading $spef"
 }
-foreach tile $tiles {
-  read_spef -path [get_name $tile] $tile_spef
-}
-read_spef $top_spef
 set annotation_report $out/${corner}_${mode}_annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation_report
 
-# A net that crosses a tile boundary is split between the two files, so its
-# driver counts as partly annotated. A net without loads has no parasitics
-# in either file (extraction leaves out nets of one pin), and its driver,
-# whose output nothing reads, counts as unannotated; so does an input port
-# of the top that nothing reads. Any other unannotated
-# driver means that a parasitics file did not match its netlist.
+# A net without loads has no parasitics (extraction leaves out nets of one
+# pin), and its driver, whose output nothing reads, counts as unannotated. So
+# does an input port of the top that nothing reads. Any other unannotated or
+# partly annotated driver means that the parasitics do not match the netlist.
 set handle [open $annotation_report]
 set annotation [read $handle]
 close $handle
@@ -66,6 +73,30 @@ set names [regexp -all -inline {\S+} $listed]
 if {[llength $names] != $unannotated} {
   fail "$unannotated unannotated drivers counted, [llength $names] listed in $annotation_report"
 }
+set drivers [expr {[llength [get_pins -hierarchical -quiet -filter "direction == output && is_hierarchical == 0" *]] \
+  + [llength [all_inputs]]}]
+set full [expr {$drivers - $unannotated - $partial}]
+
+# A net that crosses a tile boundary has its loads on the other side, so they
+# are counted over the whole hierarchy.
+proc load_count {net} {
+  set loads 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    set direction [get_property $pin direction]
+    if {[$pin is_top_level_port]} {
+      if {$direction ne "input"} {
+        incr loads
+      }
+    } elseif {![get_property $pin is_hierarchical] && $direction ne "output"} {
+      incr loads
+    }
+  }
+  $pins finish
+  return $loads
+}
+
 set unloaded 0
 set loaded {}
 foreach name $names {
@@ -81,19 +112,7 @@ foreach name $names {
   }
   # the net of a top port carries the port's name
   set net [expr {$port ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
-  set loads 0
-  if {[llength $net] == 1} {
-    foreach other [get_pins -quiet -of_objects $net] {
-      if {[get_property $other direction] ne "output"} {
-        incr loads
-      }
-    }
-    foreach other [get_ports -quiet -of_objects $net] {
-      if {[get_property $other direction] ne "input"} {
-        incr loads
-      }
-    }
-  }
+  set loads [expr {[llength $net] == 1 ? [load_count $net] : 0}]
   if {$loads == 0} {
     incr unloaded
   } else {
@@ -102,6 +121,17 @@ foreach name $names {
 }
 if {[llength $loaded] > 0} {
   fail "[llength $loaded] drivers of nets with loads have no parasitics, among them [lrange $loaded 0 4]"
+}
+if {$full < 0} {
+  fail "$drivers drivers found, fewer than the $unannotated unannotated and $partial partly annotated"
+}
+
+# Timing goes on with partly annotated drivers, so that their paths can be read.
+set errors {}
+if {$partial > 0} {
+  set partly_listed [string range $annotation [string first "partially unannotated" $annotation] end]
+  set partly [regexp -all -inline -line {^ \S+$} $partly_listed]
+  lappend errors "$partial drivers are partly annotated, among them [join [lmap name [lrange $partly 0 4] {string trim $name}] {, }]"
 }
 
 # constraints
@@ -139,9 +169,12 @@ foreach tile $tiles {
   }
 }
 
-set summary [format "setup %.1f ps, hold %.1f ps, %d unannotated drivers (%d of nets without loads), %d partly annotated" \
-  $setup $hold $unannotated $unloaded $partial]
-if {$setup < 0 || $hold < 0} {
+set summary [format "setup %.1f ps, hold %.1f ps, %d drivers, %d fully annotated, %d partly annotated, %d unannotated (%d of nets without loads)" \
+  $setup $hold $drivers $full $partial $unannotated $unloaded]
+foreach error $errors {
+  puts "error: $error"
+}
+if {$setup < 0 || $hold < 0 || [llength $errors] > 0} {
   puts "$label: FAIL ($summary, reports in $out)"
   exit 1
 }
