@@ -406,6 +406,42 @@ Commits name the state of the repository that the run was made from.
      - 70,481 on the kept guides
      - not measured
      - top_backend.rst
+   * - T22k
+     - dts_top
+     - fa5a313 (scratch folders, T22's repair database)
+     - the kept-guide stage three times: with the clocks defined again (passes its closing check), with the router's resistance-aware mode, and with M2 and M3 derated to 0.8 for the incremental pass
+     - -61.3, -61.3, +3.0 on the kept guides
+     - -1,359, -1,359, 0
+     - -17.9 (SS), -2.8 (FF) in each
+     - 0
+     - not routed
+     - 70,481
+     - not measured
+     - top_backend.rst
+   * - T22b
+     - dts_top
+     - 2c7fa17 (T22's folder and repair database)
+     - the kept guides with M2 and M3 derated (307 s), detailed routing (8,873 s on 12 threads, 28,624 violations after the first pass), the three ECO stages in swap mode (496 s, the second one set to swap by hand), the finish (514 s) and GDS (34 s)
+     - +3.0 on the kept guides; -71.4 routed; -5.7 after the swaps
+     - -2,665 routed; -26.7 after the swaps
+     - -34.7 (SS), -7.7 (FF) routed; -23.6 (SS), -7.7 (FF) after the swaps, scan ports included
+     - 0
+     - 0
+     - 70,481
+     - not measured
+     - top_backend.rst
+   * - T23
+     - dts_top
+     - 196cb14 for the repair stage, 2c7fa17 after it (own folder, T22's stages to the tree copied)
+     - the repair stage with the scan ports timed for hold, the ties made again at their loads and a fifth of slew and capacitance room (6,284 s beside T22b's route and two flat timing sessions), the kept guides (326 s)
+     - +9.0 after repair; -43.8 on the kept guides
+     - 0 after repair; -860 on the kept guides
+     - -18.7 (SS), -2.4 (FF) on the kept guides
+     - 0
+     - not yet routed
+     - 70,966 on the kept guides
+     - not measured
+     - top_backend.rst
    * - T21e
      - dts_top, dts_tile
      - 918ebe7 (scratch folders)
