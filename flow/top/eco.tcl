@@ -7,9 +7,10 @@ source flow/top/hold_chains.tcl
 
 # Post-route ECO on the routed top, in three stages, each on the extraction
 # of the stage before it (ECO_SOURCE, written as ECO_NAME):
-# - swap (6_eco, from the route): setup repair by swaps to faster flavours
-#   and hold repair by swaps to slower ones (swap_setup and swap_hold in
-#   flow/top/hold_chains.tcl). The flavours share their
+# - swap (6_eco, from the route): the tile clocks balanced by swaps of
+#   their own buffers to slower flavours, setup repair by swaps to faster
+#   flavours and hold repair by swaps to slower ones (swap_clock_balance,
+#   swap_setup and swap_hold in flow/top/hold_chains.tcl). The flavours share their
 #   layout but for the threshold layers, so the route and its extraction
 #   stay, and the stage takes minutes.
 # - full (6_eco_2): only where setup or hold is still negative at SS or FF,
@@ -71,6 +72,7 @@ puts [format "eco %s from %s: worst setup %.1f (SS) %.1f (FF), hold %.1f (SS) %.
   $mode $source [lindex $worst 0] [lindex $worst 2] [lindex $worst 1] [lindex $worst 3] $electrical]
 
 if {$mode eq "swap"} {
+  swap_clock_balance $::env(BALANCE_TOLERANCE) $::env(ECO_HOLD_MARGIN)
   swap_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
   swap_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
   # every changed cell must keep its place and its layout but for the flavour

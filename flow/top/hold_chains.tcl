@@ -277,3 +277,84 @@ proc swap_paths {delay corners margin flavour guard_property guard slew_limit} {
     [expr {$delay eq "min" ? "hold" : "setup"}] [dict size $endpoints] $margin $swapped $flavour $undone]
   return $swapped
 }
+
+# Tile clock balance by flavour
+# The balance on the global route reads the clock nets with the platform's
+# M5 resistance, which overstates the routed trees: once routed and
+# extracted, T22b's tiles launched 8 to 44 ps before the registers' mean at
+# SS, and their seed outputs missed hold into the feet by up to 23.6 ps. The
+# buffers that clock one tile alone go to the next slower flavour, from the
+# tile back, while the tile is more than the tolerance before the mean at
+# SS. A swap is undone where the hold slack into the tile's inputs at either
+# corner falls under the margin and below what it was.
+proc tile_input_hold {tile} {
+  set pins {}
+  foreach pin [get_pins -of_objects $tile] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+      lappend pins $pin
+    }
+  }
+  set worst 1e9
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -to $pins -group_path_count 1] {
+      set worst [expr {min($worst, 1e12 * [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+proc swap_clock_balance {tolerance hold_margin} {
+  set block [ord::get_db_block]
+  set insertion [tile_insertion $::env(TILE_LIB_SLOW)]
+  set mean [mean_clock_arrival clk slow]
+  set swapped 0
+  set lines {}
+  foreach tile [tile_cells] {
+    set name [get_full_name $tile]
+    set pin [get_pins $name/clk]
+
+    # buffers that clock this tile alone, from the tile back
+    set chain {}
+    set net [[[$block findInst $name] findITerm clk] getNet]
+    while {$net ne "NULL" && [$net getBTermCount] == 0 && [$net getITermCount] == 2} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+
+    set offset [expr {[lindex [pin_arrivals [list $pin] clk slow] 0] + $insertion - $mean}]
+    set before $offset
+    set count 0
+    foreach inst $chain {
+      if {$offset >= -$tolerance} {
+        break
+      }
+      set master [$inst getMaster]
+      set slower [slower_flavour $master]
+      if {$slower eq "NULL"} {
+        continue
+      }
+      set hold [tile_input_hold $tile]
+      $inst swapMaster $slower
+      if {[tile_input_hold $tile] < min($hold, $hold_margin)} {
+        $inst swapMaster $master
+        break
+      }
+      set offset [expr {[lindex [pin_arrivals [list $pin] clk slow] 0] + $insertion - $mean}]
+      incr count
+    }
+    incr swapped $count
+    lappend lines [format "clock balance by flavour: %s %.1f to %.1f ps at SS, %d of %d buffers swapped" \
+      $name $before $offset $count [llength $chain]]
+  }
+  puts [join $lines \n]
+  return $swapped
+}
