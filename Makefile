@@ -114,7 +114,7 @@ tile-views: $(tile_view_after_$(TILE_VIEW_SOURCE))
 	$(STAGE) $(TILE_DIR) views_slow --outputs dts_tile_slow.lib dts_tile.lef \
 	  --inputs $(TILE_VIEW_ODB) $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).spef) $(TILE_SDC) flow/tile/views.tcl $(COMMON_TCL) \
 	  $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).v) flow/tile/view_arcs.py checks/model_compare.py checks/model_compare.tcl \
-	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=slow VIEW_CLOCK_SLEW=$(MODEL_CLOCK_SLEW_slow) \
+	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=slow VIEW_CLOCK_SLEWS="$(MODEL_CLOCK_SLEWS_slow)" \
 	  -- $(OPENROAD) flow/tile/views.tcl
 	$(STAGE) $(TILE_DIR) views_typical --outputs dts_tile_typical.lib \
 	  --inputs $(TILE_VIEW_ODB) $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).spef) $(TILE_SDC) flow/tile/views.tcl $(COMMON_TCL) \
@@ -123,7 +123,7 @@ tile-views: $(tile_view_after_$(TILE_VIEW_SOURCE))
 	$(STAGE) $(TILE_DIR) views_fast --outputs dts_tile_fast.lib \
 	  --inputs $(TILE_VIEW_ODB) $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).spef) $(TILE_SDC) flow/tile/views.tcl $(COMMON_TCL) \
 	  $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).v) flow/tile/view_arcs.py checks/model_compare.py checks/model_compare.tcl \
-	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=fast VIEW_CLOCK_SLEW=$(MODEL_CLOCK_SLEW_fast) \
+	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=fast VIEW_CLOCK_SLEWS="$(MODEL_CLOCK_SLEWS_fast)" \
 	  -- $(OPENROAD) flow/tile/views.tcl
 	$(STAGE) $(TILE_DIR) abstract --outputs dts_tile_cover.lef \
 	  --inputs $(TILE_DIR)/dts_tile.lef $(TILE_VIEW_GDS) flow/tile/abstract.py \
@@ -148,12 +148,12 @@ tile-early-views: tile-cts
 	$(STAGE) $(TILE_EARLY_DIR) views_slow --outputs dts_tile_slow.lib dts_tile.lef \
 	  --inputs $(TILE_EARLY_DIR)/5_cts.odb $(TILE_EARLY_DIR)/5_cts.spef $(TILE_EARLY_DIR)/5_cts.v $(TILE_SDC) \
 	  flow/tile/views.tcl $(COMMON_TCL) flow/tile/view_arcs.py checks/model_compare.py checks/model_compare.tcl \
-	  --set $(TILE_EARLY_COMMON) VIEW_SOURCE=$(TILE_EARLY_DIR)/5_cts.odb VIEW_CORNER=slow VIEW_CLOCK_SLEW=$(MODEL_CLOCK_SLEW_slow) \
+	  --set $(TILE_EARLY_COMMON) VIEW_SOURCE=$(TILE_EARLY_DIR)/5_cts.odb VIEW_CORNER=slow VIEW_CLOCK_SLEWS="$(MODEL_CLOCK_SLEWS_slow)" \
 	  -- $(OPENROAD) flow/tile/views.tcl
 	$(STAGE) $(TILE_EARLY_DIR) views_fast --outputs dts_tile_fast.lib \
 	  --inputs $(TILE_EARLY_DIR)/5_cts.odb $(TILE_EARLY_DIR)/5_cts.spef $(TILE_EARLY_DIR)/5_cts.v $(TILE_SDC) \
 	  flow/tile/views.tcl $(COMMON_TCL) flow/tile/view_arcs.py checks/model_compare.py checks/model_compare.tcl \
-	  --set $(TILE_EARLY_COMMON) VIEW_SOURCE=$(TILE_EARLY_DIR)/5_cts.odb VIEW_CORNER=fast VIEW_CLOCK_SLEW=$(MODEL_CLOCK_SLEW_fast) \
+	  --set $(TILE_EARLY_COMMON) VIEW_SOURCE=$(TILE_EARLY_DIR)/5_cts.odb VIEW_CORNER=fast VIEW_CLOCK_SLEWS="$(MODEL_CLOCK_SLEWS_fast)" \
 	  -- $(OPENROAD) flow/tile/views.tcl
 	$(STAGE) $(TILE_EARLY_DIR) abstract --outputs dts_tile_cover.lef \
 	  --inputs $(TILE_EARLY_DIR)/dts_tile.lef flow/tile/abstract.py \

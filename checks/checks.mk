@@ -191,14 +191,17 @@ $(CHECKS_DIR)/dts_top/%_slow.spef $(CHECKS_DIR)/dts_top/%_fast.spef: $(TOP_DIR)/
 	  $(OPENROAD) checks/estimate_spef.tcl > $(CHECKS_DIR)/dts_top/$*_spef.log 2>&1
 
 # timing models against flat timing
-# The model's arcs do not depend on the clock pin slew, so they are compared
-# at the slew that the top's tree gives the tile clock pins (at most 39.3 ps
-# at SS and 22.5 ps at FF at the tree stage of T13).
+# The model's arcs do not depend on the clock pin slew, so flat timing runs at
+# both ends of the range of slews that the top's tree gives the tile clock
+# pins, and each arc is judged at its worse end. The routed top T21c gives
+# 18.7 to 20.4 ps at SS and 11.1 to 12.6 ps at FF (rise and fall, twelve
+# pins), and the tree stage of T13 gave up to 39.3 and 22.5 ps. The low end is
+# the lowest of T21c less 3 ps, rounded down.
 .PHONY: check-models-tile check-models-top
 
 MODEL_CORNERS := slow fast
-MODEL_CLOCK_SLEW_slow ?= 40
-MODEL_CLOCK_SLEW_fast ?= 25
+MODEL_CLOCK_SLEWS_slow ?= 15 40
+MODEL_CLOCK_SLEWS_fast ?= 8 25
 MODEL_BOUND ?= 1
 MODEL_TILE_LIB_slow ?= $(TILE_DIR)/dts_tile_slow.lib
 MODEL_TILE_LIB_fast ?= $(TILE_DIR)/dts_tile_fast.lib
@@ -207,7 +210,7 @@ MODEL_TOP_LIB_fast ?= $(HANDOFF_DIR)/dts_top_ff.lib
 
 define model_check
 VT_LIST="$(VT_LIST)" python3 checks/model_compare.py $1 --corner $2 --lib $3 --sdc $4 \
-  --clock-slew $(MODEL_CLOCK_SLEW_$2) --bound $(MODEL_BOUND) --work $(CHECKS_DIR)/models \
+  --clock-slew $(MODEL_CLOCK_SLEWS_$2) --bound $(MODEL_BOUND) --work $(CHECKS_DIR)/models \
   --threads $(CHECK_THREADS) $5 || status=1;
 endef
 
@@ -226,8 +229,8 @@ MODEL_TOP_CLOCK_SLEW_fast ?= 40
 MODEL_TOP_BOUND ?= 2
 
 check-models-top: MODEL_BOUND = $(MODEL_TOP_BOUND)
-check-models-top: MODEL_CLOCK_SLEW_slow = $(MODEL_TOP_CLOCK_SLEW_slow)
-check-models-top: MODEL_CLOCK_SLEW_fast = $(MODEL_TOP_CLOCK_SLEW_fast)
+check-models-top: MODEL_CLOCK_SLEWS_slow = $(MODEL_TOP_CLOCK_SLEW_slow)
+check-models-top: MODEL_CLOCK_SLEWS_fast = $(MODEL_TOP_CLOCK_SLEW_fast)
 check-models-top: | kit
 	@status=0; \
 	$(foreach corner,$(MODEL_CORNERS),$(call model_check,dts_top,$(corner),$(MODEL_TOP_LIB_$(corner)),$(TOP_SDC), \

@@ -158,9 +158,10 @@ def write_wrapper(path, cell, ports):
         handle.write("\n".join(lines) + "\n")
 
 
-def run_timing(args, side, environment, log):
+def run_timing(args, side, environment, log, clock_slew=None):
+    clock_slew = args.clock_slew if clock_slew is None else clock_slew
     environment = dict(os.environ, MODEL_SIDE=side, MODEL_CORNER=args.corner, MODEL_SDC=args.sdc,
-                      MODEL_CLOCK_SLEW=str(args.clock_slew), **environment)
+                      MODEL_CLOCK_SLEW=str(clock_slew), **environment)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "model_compare.tcl")
     command = ["sta", "-no_splash", "-exit", "-threads", str(args.threads), script]
     with open(log, "w") as handle:
@@ -191,6 +192,36 @@ def optimism(group, model, flat):
     return flat - model if late else model - flat
 
 
+def worst_over_slews(runs):
+    # Each arc takes the flat value that is hardest on the model over the runs
+    # at the ends of the clock slew range, the largest in a late group and the
+    # smallest in an early one. An arc that only one run times is an error,
+    # because its worst end is unknown.
+    sides = dict((name, side) for name, _, side in GROUPS)
+    slews = sorted(runs)
+    keys = set(runs[slews[0]])
+    for slew in slews[1:]:
+        if set(runs[slew]) != keys:
+            missing = sorted(keys.symmetric_difference(runs[slew]))
+            raise KeyError(f"the flat runs at {slews[0]:g} and {slew:g} ps time different arcs, "
+                           f"for example {missing[0]}")
+    worst = {}
+    ends = {}
+    for key in keys:
+        values = [(runs[slew][key], slew) for slew in slews]
+        if sides.get(key[0]) == "late":
+            value, slew = max(values)
+        elif sides.get(key[0]) == "early":
+            value, slew = min(values)
+        else:
+            value, slew = values[-1]
+        if len(values) > 1 and len({value for value, _ in values}) == 1:
+            slew = None
+        worst[key] = value
+        ends[key] = slew
+    return worst, ends
+
+
 def describe(key):
     group, port, related, edge, load = key
     text = f"{port} {edge}"
@@ -210,7 +241,8 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--block-spef", nargs=2, action="append", default=[], metavar=("INSTANCES", "SPEF"))
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--clock-slew", type=float, required=True)
+    parser.add_argument("--clock-slew", dest="clock_slews", type=float, nargs="+", required=True,
+                        metavar="PS", help="one slew, or the low and high ends of a range")
     parser.add_argument("--bound", type=float, required=True)
     parser.add_argument("--loads", type=float, nargs="*")
     parser.add_argument("--work", required=True)
@@ -225,6 +257,10 @@ def main():
         print(f"error: {text}")
         print(f"{label}: FAIL")
         sys.exit(1)
+
+    if len(args.clock_slews) > 2 or args.clock_slews != sorted(args.clock_slews):
+        fail(f"--clock-slew takes one slew or a low and a high end, not {args.clock_slews}")
+    clock_slews = sorted(set(args.clock_slews))
 
     # inputs
     missing = [path for path in [args.lib, args.spef, args.sdc] + args.netlist + [spef for _, spef in args.block_spef]
@@ -244,29 +280,43 @@ def main():
         fail(f"{args.lib} has no load index, give the loads with --loads")
 
     # the model, then flat timing at the slews that the model's input driver gives
+    # The model's arcs do not follow the clock pin slew, so the model is timed
+    # once, and flat timing at each end of the range.
     wrapper = f"{stem}_wrapper.v"
     write_wrapper(wrapper, cell, ports)
     common = {"MODEL_LOADS": " ".join(f"{load:g}" for load in loads), "MODEL_INPUT_SLEWS": f"{stem}_model.csv"}
     model = run_timing(args, "model", dict(common, MODEL_LIB=args.lib, MODEL_TOP="model_wrapper",
                                             MODEL_NETLISTS=wrapper, MODEL_SPEF="", MODEL_BLOCK_SPEF="",
-                                            MODEL_CSV=f"{stem}_model.csv"), f"{stem}_model.log")
+                                            MODEL_CSV=f"{stem}_model.csv"), f"{stem}_model.log",
+                       clock_slews[-1])
     if model is None:
         fail("the model's timing run did not finish")
-    flat = run_timing(args, "flat", dict(common, MODEL_LIB="", MODEL_TOP=args.level,
-                                          MODEL_NETLISTS=" ".join(args.netlist), MODEL_SPEF=args.spef,
-                                          MODEL_BLOCK_SPEF=" ".join(" ".join(pair) for pair in args.block_spef),
-                                          MODEL_CSV=f"{stem}_flat.csv"), f"{stem}_flat.log")
-    if flat is None:
-        fail("the flat timing run did not finish")
+    runs = {}
+    for slew in clock_slews:
+        name = f"{stem}_flat" if len(clock_slews) == 1 else f"{stem}_flat_{slew:g}ps"
+        runs[slew] = run_timing(args, "flat", dict(common, MODEL_LIB="", MODEL_TOP=args.level,
+                                                   MODEL_NETLISTS=" ".join(args.netlist), MODEL_SPEF=args.spef,
+                                                   MODEL_BLOCK_SPEF=" ".join(" ".join(pair) for pair in args.block_spef),
+                                                   MODEL_CSV=f"{name}.csv"), f"{name}.log", slew)
+        if runs[slew] is None:
+            fail(f"the flat timing run at a clock pin slew of {slew:g} ps did not finish")
+    try:
+        flat, ends = worst_over_slews(runs)
+    except KeyError as problem:
+        fail(problem.args[0])
 
     # comparison
     errors = []
     worst = {}
     report = open(f"{stem}.rpt", "w")
     slews = [value for key, value in model.items() if key[0] == "input_slew"] or [0.0]
-    print(f"clock pin slew {args.clock_slew:g} ps, input slews {min(slews):.1f} to {max(slews):.1f} ps, "
+    clock = " to ".join(f"{slew:g}" for slew in clock_slews)
+    print(f"clock pin slew {clock} ps, input slews {min(slews):.1f} to {max(slews):.1f} ps, "
           f"loads {', '.join(f'{load:g}' for load in loads)} fF, bound {args.bound:g} ps; "
           f"a positive optimism is a model arc that is optimistic against flat timing")
+    if len(clock_slews) > 1:
+        print("each flat arc is taken at the end of the clock slew range that is hardest on the model "
+              "(column 'at', '-' where both ends agree)")
     for group, title, _ in GROUPS:
         keys = sorted(key for key in set(flat) | set(model) if key[0] == group)
         if not keys:
@@ -283,12 +333,16 @@ def main():
             continue
         rows.sort(key=lambda row: (-row[0], row[1]))
         worst[group] = rows[0]
-        header = f"{'arc':<34} {'model ps':>10} {'flat ps':>10} {'model-flat':>10} {'optimism':>9}"
-        print(f"\n{title}: {len(rows)} arcs, optimism {rows[-1][0]:.1f} to {rows[0][0]:.1f} ps")
+        header = f"{'arc':<34} {'model ps':>10} {'flat ps':>10} {'model-flat':>10} {'optimism':>9} {'at ps':>6}"
+        counts = ", ".join(f"{sum(1 for _, key in rows if ends[key] == slew)} at {slew:g} ps" for slew in clock_slews)
+        counts += f", {sum(1 for _, key in rows if ends[key] is None)} equal" if len(clock_slews) > 1 else ""
+        print(f"\n{title}: {len(rows)} arcs ({counts}), optimism {rows[-1][0]:.1f} to {rows[0][0]:.1f} ps")
         print(header)
         report.write(f"{title}\n{header}\n")
         for position, (excess, key) in enumerate(rows):
-            line = f"{describe(key):<34} {model[key]:>10.1f} {flat[key]:>10.1f} {model[key] - flat[key]:>10.1f} {excess:>9.1f}"
+            end = "-" if ends[key] is None else f"{ends[key]:g}"
+            line = (f"{describe(key):<34} {model[key]:>10.1f} {flat[key]:>10.1f} {model[key] - flat[key]:>10.1f} "
+                    f"{excess:>9.1f} {end:>6}")
             report.write(line + "\n")
             if position < SHOWN or position == len(rows) - 1:
                 if position == len(rows) - 1 and len(rows) > SHOWN + 1:
@@ -297,17 +351,19 @@ def main():
         report.write("\n")
         over = [row for row in rows if row[0] > args.bound]
         if over:
+            at = "" if ends[over[0][1]] is None else f" (clock pin at {ends[over[0][1]]:g} ps)"
             errors.append(f"{title}: {len(over)} arcs optimistic by more than {args.bound:g} ps, "
-                          f"worst {over[0][0]:.1f} ps at {describe(over[0][1])}")
+                          f"worst {over[0][0]:.1f} ps at {describe(over[0][1])}{at}")
 
     # insertion, which the level above uses for its tree only
     print(f"\nclock insertion inside {args.level} (not judged)")
-    print(f"{'arc':<34} {'model ps':>10} {'flat ps':>10} {'model-flat':>10}")
+    print(f"{'arc':<34} {'model ps':>10} {'flat ps':>10} {'model-flat':>10} {'at ps':>6}")
     for group, kind in INSERTION:
-        for key in sorted(key for key in flat if key[0] == group):
-            if kind in insertion:
-                print(f"{key[1] + ' ' + kind:<34} {insertion[kind]:>10.1f} {flat[key]:>10.1f} "
-                      f"{insertion[kind] - flat[key]:>10.1f}")
+        for slew in clock_slews:
+            for key in sorted(key for key in runs[slew] if key[0] == group):
+                if kind in insertion:
+                    print(f"{key[1] + ' ' + kind:<34} {insertion[kind]:>10.1f} {runs[slew][key]:>10.1f} "
+                          f"{insertion[kind] - runs[slew][key]:>10.1f} {slew:>6g}")
     report.close()
 
     if not worst:

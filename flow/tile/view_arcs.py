@@ -9,8 +9,9 @@ import model_compare
 CHECKS = ("setup_rising", "hold_rising")
 
 
-def measure(args, side, view, cell, ports, loads):
+def measure(args, side, view, cell, ports, loads, clock_slew):
     stem = os.path.join(args.work, f"{cell}_{args.corner}")
+    name = f"{stem}_{side}" if side == "model" or len(args.clock_slews) == 1 else f"{stem}_{side}_{clock_slew:g}ps"
     wrapper = f"{stem}_wrapper.v"
     model_compare.write_wrapper(wrapper, cell, ports)
     common = {"MODEL_LOADS": " ".join(f"{load:g}" for load in loads), "MODEL_INPUT_SLEWS": f"{stem}_model.csv"}
@@ -20,10 +21,14 @@ def measure(args, side, view, cell, ports, loads):
     else:
         environment = dict(common, MODEL_LIB="", MODEL_TOP=cell, MODEL_NETLISTS=args.netlist,
                            MODEL_SPEF=args.spef, MODEL_BLOCK_SPEF="")
-    values = model_compare.run_timing(args, side, dict(environment, MODEL_CSV=f"{stem}_{side}.csv"),
-                                      f"{stem}_{side}.log")
+    values = model_compare.run_timing(args, side, dict(environment, MODEL_CSV=f"{name}.csv"), f"{name}.log",
+                                      clock_slew)
     if values is None:
         sys.exit(f"error: the {side} timing run for {args.out} failed")
+    return values
+
+
+def by_pin(values):
     return {(group, port, edge, load): value for (group, port, _, edge, load), value in values.items()}
 
 
@@ -120,10 +125,13 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--clock-slew", type=float, required=True)
+    parser.add_argument("--clock-slew", dest="clock_slews", type=float, nargs="+", required=True, metavar="PS")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
+    if len(args.clock_slews) > 2 or args.clock_slews != sorted(args.clock_slews):
+        sys.exit(f"error: --clock-slew takes one slew or a low and a high end, not {args.clock_slews}")
+    args.clock_slews = sorted(set(args.clock_slews))
     os.makedirs(args.work, exist_ok=True)
     cell, ports, loads, _ = model_compare.read_model(args.raw)
 
@@ -142,8 +150,20 @@ def main():
     with open(prepared_view, "w") as handle:
         handle.write("".join(prepared))
 
-    model = measure(args, "model", prepared_view, cell, ports, loads)
-    flat = measure(args, "flat", None, cell, ports, loads)
+    # Each check and clock-to-output arc is written at the end of the clock
+    # slew range that is hardest on the level above, as model_compare.py
+    # judges it. The model's own arcs do not follow the clock slew.
+    model = by_pin(measure(args, "model", prepared_view, cell, ports, loads, args.clock_slews[-1]))
+    runs = {slew: measure(args, "flat", None, cell, ports, loads, slew) for slew in args.clock_slews}
+    try:
+        flat, ends = model_compare.worst_over_slews(runs)
+    except KeyError as problem:
+        sys.exit(f"error: {problem.args[0]}")
+    for group in ("setup", "hold", "clock_out_max", "clock_out_min"):
+        keys = [key for key in ends if key[0] == group]
+        counts = ", ".join(f"{sum(1 for key in keys if ends[key] == slew)} at {slew:g} ps" for slew in args.clock_slews)
+        print(f"{group}: {len(keys)} arcs, {counts}, {sum(1 for key in keys if ends[key] is None)} equal")
+    flat = by_pin(flat)
     try:
         result, replaced = rewrite(prepared, flat, model)
     except KeyError as missing:

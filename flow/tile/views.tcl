@@ -31,12 +31,17 @@ if {[file exists $spef]} {
 }
 
 set view $level_dir/$::env(DESIGN)_$corner.lib
-if {![info exists ::env(VIEW_CLOCK_SLEW)] || ![file exists $spef]} {
+if {![info exists ::env(VIEW_CLOCK_SLEWS)] || ![file exists $spef]} {
   write_timing_model -library_name dts_tile_$corner -cell_name $::env(DESIGN) $view
 } else {
-  # The clock port takes the slew that the top's tree gives the tile clock
-  # pins, because no arc of the view follows the clock slew.
-  set_input_transition $::env(VIEW_CLOCK_SLEW) [get_ports clk]
+  # VIEW_CLOCK_SLEWS is the low and high end of the slews that the top's tree
+  # gives the tile clock pins. No arc of the view follows the clock slew, so
+  # the raw model and its insertion arcs are written at the high end.
+  lassign $::env(VIEW_CLOCK_SLEWS) low_slew high_slew
+  if {$high_slew eq ""} {
+    set high_slew $low_slew
+  }
+  set_input_transition $high_slew [get_ports clk]
   set work $level_dir/views_$corner
   file mkdir $work
   write_timing_model -library_name dts_tile_$corner -cell_name $::env(DESIGN) $work/raw.lib
@@ -46,10 +51,11 @@ if {![info exists ::env(VIEW_CLOCK_SLEW)] || ![file exists $spef]} {
   # input driver into every check and writes one clock-to-output table from
   # the latest arrival, which left the views up to 37 ps optimistic for hold.
   # The checks are written again from derated flat timing of the same netlist
-  # and parasitics, and each output gets an early and a late table.
+  # and parasitics at both ends of the slew range, each arc at its worse end,
+  # and each output gets an early and a late table.
   exec python3 flow/tile/view_arcs.py $work/raw.lib $view --corner $corner \
     --netlist [file rootname $source].v --spef $spef --sdc $::env(SDC_FILE) \
-    --clock-slew $::env(VIEW_CLOCK_SLEW) --work $work --threads $::env(THREADS) >@ stdout 2>@ stderr
+    --clock-slew $low_slew $high_slew --work $work --threads $::env(THREADS) >@ stdout 2>@ stderr
 }
 
 # timing arcs of the view
