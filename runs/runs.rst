@@ -430,15 +430,27 @@ Commits name the state of the repository that the run was made from.
      - 70,481
      - not measured
      - top_backend.rst
+   * - T22c
+     - dts_top
+     - 8e44fc3 (own folder, T22b's route copied)
+     - T22b's route through the three swap stages with the tile clocks balanced by flavour first (157, 126 and 131 s; 32 tile clock buffers swapped, the second swap stage set to swap by hand), the finish (420 s), GDS (31 s) and the sign-off checks lvs, electrical, slack, clocks and ir
+     - -5.7 after the swaps and in the sign-off run
+     - -26.7
+     - -6.9 (SS), -2.4 (FF) after the swaps and in the sign-off run, func and shift
+     - 0
+     - 0
+     - 70,481
+     - not measured
+     - top_backend.rst
    * - T23
      - dts_top
      - 196cb14 for the repair stage, 2c7fa17 after it (own folder, T22's stages to the tree copied)
-     - the repair stage with the scan ports timed for hold, the ties made again at their loads and a fifth of slew and capacitance room (6,284 s beside T22b's route and two flat timing sessions), the kept guides (326 s)
+     - the repair stage with the scan ports timed for hold, the ties made again at their loads and a fifth of slew and capacitance room (6,284 s beside T22b's route and two flat timing sessions), the kept guides (326 s); its route was stopped after about an hour, at low priority beside T22b's route, to make room for T22c
      - +9.0 after repair; -43.8 on the kept guides
      - 0 after repair; -860 on the kept guides
      - -18.7 (SS), -2.4 (FF) on the kept guides
      - 0
-     - not yet routed
+     - not routed
      - 70,966 on the kept guides
      - not measured
      - top_backend.rst

@@ -11,15 +11,15 @@ block is built in ASAP7 at 1.082 GHz as two levels: the tile partition
 with the stub router, the merge network, the APB bridge and the reset
 logic.
 
-![dts_top routed and filled, T21c (not signed off)](runs/dts_top_final.png)
+![dts_top routed and filled, T22c (not signed off)](runs/dts_top_final.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T6, 3a31ee2; the same in the T17 rebuild, d3a110c |
-| compute clock, top | 924 ps (1.082 GHz) at SS | routed top with the route-keeping ECO stage: -50.2 ps setup (SS, TNS -74.9 ps), -5.2 ps (SS) and -3.7 ps (FF) hold on the route's extraction (open); T12 sign-off: -158.1 ps setup (SS) and -75.1 ps hold (FF) | T21c (T21b's route, 31d154a, with the ECO stage of df3a25b); T12 sign-off, 333b8a7 |
-| top clock tree | port registers within 46 ps of the mean | routed with the tile clock rule taken off: port registers within 49.0 ps (SS) and 22.6 ps (FF), tile flops 5.6 to 64.6 ps (SS) and 17.9 to 71.4 ps (FF) after the mean (open); the rule at twice the spacing, kept through routing: tiles -11.4 to +3.5 ps (SS) and +12.2 to +29.7 ps (FF) on the global route, not yet routed | T21b, 31d154a; T22, 0b8fd08 |
+| compute clock, top | 924 ps (1.082 GHz) at SS | T22c sign-off: -5.7 ps setup (SS, 9 endpoints, TNS -26.7 ps), -6.9 ps (SS) and -2.4 ps (FF) hold in func and shift (open); T21c: -50.2 ps setup; T12 whole run: -158.1 ps setup (SS) and -75.1 ps hold (FF) | T22c sign-off checks (T22's route at 2c7fa17 with the swap stages of 8e44fc3); T21c, df3a25b; T12, 333b8a7 |
+| top clock tree | port registers within 46 ps of the mean | T22b sign-off: the clocks check passes (port skew and clock slew); routed, the tiles launched 8 to 44 ps before the registers' mean at SS, and the swap stages' balance by flavour put them 2.9 to 13.7 ps before it at SS and 6.9 to 19.3 ps after it at FF | T22b and T22c (2c7fa17, 8e44fc3) |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T17 sign-off, d3a110c; T6 sign-off, 70ed551 |
-| top sign-off | SIGNOFF PASS | not signed off. T21c, checks run: lvs, routing, parasitics, corners, placement, macros, grid and power pass; sdc, constrained and exceptions pass; slack (-50.2 ps setup at SS, -3.7 ps hold at FF in func, -61.4 ps hold at FF in shift), electrical (417 slew pins at SS), ir (VSS) and clocks (port skew 49.0 ps on 1 of 496 registers; the TT clock slew passes) open; verdict SIGNOFF PARTIAL (11 passed; open: ir, slack, clocks, electrical); drc and the function checks not run on it. T12 whole run: SIGNOFF FAIL on slack, electrical, clocks, ir and rtl | T21c sign-off checks (df3a25b on T21b's route); T12 sign-off, 333b8a7 |
+| top sign-off | SIGNOFF PASS | not signed off. T22b, checks run: lvs, routing, parasitics, corners, placement, macros, grid, power, sdc, constrained, exceptions and clocks pass; slack, electrical (442 slew pins at SS on tie-driven router decoder inputs, three scan input buffers over 92.16 fF) and ir (VDD 3.52% on the band's top rail) open; verdict SIGNOFF FAIL only on the stale pending row of the passing clocks check, now removed. T22c (the same route with the balance by flavour): lvs and clocks pass, slack -5.7 ps setup and -6.9 ps hold, electrical and ir as T22b; both runs left out the tiles' power (no tile sign-off run in their build folders); drc and the function checks not run on either | T22b and T22c sign-off checks (2c7fa17, 8e44fc3) |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 7af10f7 |
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
 | stub pin to tile buffer | at most 6 cycles | 5 (291 samples, `make check-latency`) | T14, b52cde8 |
@@ -28,12 +28,12 @@ logic.
 | coverage | 90% of lines and branches | top 99.1% and 98.5%, tile 98.7% and 98.3% | CI run, 30a1622 |
 | tile size | 24,000 cells planned | 53,278 cells, 7,096.7 um2 at STUB_DEPTH 8 (7,699.4 um2 with scan flops) | T1, 0edb036; the same at RTL freeze, ff33841 |
 | placed cells | 305,000 planned for all levels | tile 60,102 in its final layout, so 721,224 in the twelve tiles; the top's final count needs its final layout (`make size-table`) | T6 layout, counted at ec89b6c |
-| tile timing views | not optimistic against flat timing | rewritten from derated flat timing: `make check-models-tile` passes at SS and FF, worst optimism 0.0 ps against the sign-off extraction (before: hold 29.3 to 35.7 ps optimistic at SS, 15.7 to 18.8 ps at FF) | T16, 3b42175; T14, b52cde8 |
+| tile timing views | not optimistic against flat timing | written over a clock pin slew range (15 to 40 ps at SS, 8 to 25 ps at FF; the routed T21c gives 18.7 to 20.4 ps and 11.1 to 12.6 ps), `make check-models-tile` passes at 0.0 ps; the views at one slew were 6.1 ps (SS) and 2.8 ps (FF) optimistic for setup into the tiles and their earliest clock to output, and the top runs so far used them. Flat timing of T21c with both levels' parasitics stitched reads hold -12.8 ps at SS against -5.2 ps on the views, 7.6 ps of it on the tile-3 seed path | bb66840 (views of the T6 tile); 9f61010, T21c |
 | top timing models | not optimistic against flat timing | rewritten from derated flat timing: `make check-models-top` passes at SS and FF on the tree stage with placement estimates (before: hold 91.9 ps optimistic at SS, 49.2 ps at FF); not yet written from a routed top | T17 tree stage (eba1f8b), models of 1275c5c |
 | tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1, 0edb036; the same at RTL freeze, ff33841 |
 | tile power | | 11.66 mW on the tile workload | T6 sign-off, 70ed551 |
 | tile static drop | 1% | 0.46% | T6 sign-off, 70ed551 |
-| top static drop | 2% | new grid with the band's cells: VDD 1.34%, VSS 5.95% at one spot in the band (41.6 mV at (365.1, 43.7) um, 1.2 mV on average; open); study without the band's cells: 1.31%/1.23% with the tile current at its strap centres, 0.50%/0.58% spread along the straps, 1.16%/1.01% with the tiles flat | T21c sign-off checks; T14 drop study, 2184b09 |
+| top static drop | 2% | T22b: VDD 3.52% (24.6 mV) on the rail of the band's top row, tied down only in the channels, with no tile power in that run (open); T21c with the tiles' power: VDD 1.34%, VSS 5.95% on the same kind of rail; the grid now puts that rail inside the top grid (8ca06c6, not yet built); study without the band's cells: 0.50% to 1.31% | T22b sign-off checks; T21c; T14 drop study, 2184b09 |
 | top power | | 148.1 mW on the workload, each tile counted at its own 11.66 mW | T12 sign-off, 333b8a7 |
 | top die | channels at most 12 um | 591.4 x 381.0 um, band 42.7 um, channels 11.66 and 11.88 um (591.4 x 371.8 um, band 33.5 um in every routed run so far) | T15b trial floorplan, e976822; T8, 51bb432 |
 | SLVT share | at most 32% per level | tile 15.5%, top 13.8% of the final layouts' cells (`make check-final`) | T6, 3a31ee2; T12, 333b8a7 |
@@ -88,19 +88,35 @@ called for: the hub in a region of its own in the middle of the strip
 (+89.5 ps setup at placement against -73.0 ps), the tile clock rule at
 twice the spacing and the default width and kept through routing, hold
 chains in the repair stage before the route, and the column merge change
-below. Its repair stage ended at +10.4 ps setup at SS; its kept-guide stage
-read -61.3 ps and then stopped in its closing constraint check (330
-unconstrained endpoints, cause not yet read). T22 is not routed.
+below. Its kept-guide stage stopped on unclocked pins, which the timer's
+clock network had lost while the stale nets' pins were off (fa5a313), and
+it had put the long stale nets on M2 and M3 (-61.3 ps setup at SS); with
+M2 and M3 derated for that pass it read +3.0 ps (2c7fa17). T22b is that
+route: no router violation, -71.4 ps setup at SS as routed and -5.7 ps after
+the swap stages, with the tiles 8 to 44 ps before the registers' mean at SS.
+The swap stages now also balance the tile clocks by slower flavours of the
+buffers that clock one tile alone (8e44fc3), which in T22c, on the same
+route, left -6.9 ps (SS) and -2.4 ps (FF) of hold. The scan inputs are now
+timed for hold as in shift mode, and no longer miss (-61.4 ps at FF in
+T21c). T23, T22's tree stage through a repair stage that also makes the tie
+cells again next to their loads and keeps a fifth of slew and capacitance
+room, was stopped in its route to make room for T22c.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
-the cause of T22's unconstrained endpoints, then its route; flat timing of
-T21c, which reads hold 41.8 ps worse than the sign-off run on the tile
-views (-47.0 against -5.2 ps at SS on the same path from tile 3); setup on the
-band's long nets and hold after routing; the electrical misses; the static
-drop of the new grid with the band's cells; the top models against flat
-timing of a routed top; and a rebuild from an empty build folder within
-five hours, which fits only if the route needs no full ECO stage. The RTL
-was frozen at ff33841; the one change after it ties the sector bits that
+setup on the column-0 foot's read selects, whose buffer trees detour through
+the channel above the first tile row because the band is short of tracks,
+and hold from the tiles into the feet (T22c: -5.7 and -6.9 ps at SS); the
+electrical misses (tie slews and scan input buffers, which the repair stage
+addresses from T23 on, not yet routed); the static drop on the rail under the
+first tile row (the grid of 8ca06c6, not yet built); drc and the function
+checks on a routed top; the top models against flat timing of a routed
+top; and a rebuild from an empty build folder within five hours, which the
+tile views over a clock slew range (bb66840) and the grid change both need.
+T22b and T22c were timed on the tile views at one clock slew, which are
+6.1 ps (SS) optimistic for the tiles' earliest clock to output at the
+routed top's slews, so their hold into the feet reads that much too good.
+
+The RTL was frozen at ff33841; the one change after it ties the sector bits that
 every row of a column shares in the column merge (959e8e4 and 38aaa80),
 with its reason in the specification's RTL freeze section. It removes the
 `[[retimed]]` entry, with which T21b's netlist had passed the rtl check's
