@@ -430,6 +430,66 @@ Commits name the state of the repository that the run was made from.
      - 70,481
      - not measured
      - top_backend.rst
+   * - T22r
+     - dts_top
+     - fa5a313 (T22's folder)
+     - T22's kept guides as the stage wrote them after the clock fix (-61.3 ps), routed on 12 threads; the kernel's out-of-memory killer ended the router in its first pass after 25 minutes (about 18 GB, 15,169 violations at 60%), beside the repair stage of T23 and two flat timing sessions of about 10 GB each; not run again, since the derating trial (T22k) replaced its guides
+     - -61.3 on the kept guides
+     - -1,359 on the kept guides
+     - -17.9 (SS), -2.8 (FF) on the kept guides
+     - 0
+     - 15,169 at 60% of the first pass, stopped
+     - 70,481
+     - not measured
+     - top_backend.rst
+   * - T22p
+     - dts_top
+     - 8ca06c6 (scratch folders, T22's floorplan)
+     - the grid stage twice on T22's floorplan, with the tile grid's halo as wide as the placement halo and one row narrower, each with the new check on V2 vias per placeable rail
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - grid only
+     - not measured
+     - top_backend.rst
+   * - T22s
+     - dts_top
+     - 8e44fc3's procedure in a scratch session on T22b's 6_eco_3 database
+     - all 108 tile-only clock buffers to RVT (tiles +51.9 to +103.7 ps at SS, hold -3.4 ps at SS and -16.6 ps at FF), then the balance by flavour alone from the same database (32 buffers in 5 s)
+     - -5.7 (unchanged in both)
+     - -26.7
+     - all RVT: -3.4 (SS), -16.6 (FF); by flavour: -6.9 (SS), -2.4 (FF)
+     - 0 (routed)
+     - 0 (route kept)
+     - 70,481
+     - not measured
+     - top_backend.rst
+   * - T21f
+     - dts_top, dts_tile
+     - 3f14a83 (flat-timing check on T21c's sign-off netlists and extraction)
+     - flat timing at SS and FF in both modes with both levels' parasitics stitched into one file a corner, against the split files; the check seen to fail on a stitched file with one boundary net taken out
+     - -50.2 (SS, func)
+     - not recorded
+     - -12.8 (SS, func and shift), -6.6 (FF, func), -27.2 (FF, shift); split files -47.0, -47.0, -27.7, -39.6
+     - 0 (routed)
+     - 0
+     - 774,419 drivers, 0 partly annotated
+     - not measured
+     - checks/README.rst
+   * - T6v
+     - dts_tile
+     - 31363d5 (own folder, the T6 tile's 6_final)
+     - the tile views written over a clock pin slew range (15 to 40 ps at SS, 8 to 25 ps at FF), and check-models-tile on the new views and, as the bad input, on the single-slew views
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - views only
+     - not measured
+     - checks/README.rst
    * - T22c
      - dts_top
      - 8e44fc3 (own folder, T22b's route copied)
