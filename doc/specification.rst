@@ -415,8 +415,8 @@ Sizes
 Level                       Planned cells  ``cells`` limit  Synthesized cells  Placed cells
 ==========================  =============  ===============  =================  =================
 ``dts_tile``                24,000         48,000           53,278             60,102
-``dts_top`` (own logic)     17,000         34,000           37,733             no final layout
-all levels                  305,000                         677,069            no final layout
+``dts_top`` (own logic)     17,000         34,000           37,909             no final layout
+all levels                  305,000                         677,245            no final layout
 ==========================  =============  ===============  =================  =================
 
 The ``cells`` limit is twice the estimate, because synthesis settings alone
@@ -445,27 +445,28 @@ tile's own logic       1          1,539   454    2.9%
 total                             53,278  8,267  100.0%
 =====================  =========  ======  =====  ======
 
-The top's synthesized cells by unit:
+The top's synthesized cells by unit, with the leaf FIFO's read pointer in
+four copies (RTL freeze section):
 
 =====================  =========  ======  ======  ======
 Unit                   Instances  Cells   Flops   Share
 =====================  =========  ======  ======  ======
-``dts_column_foot``    4          21,752  9,403   57.6%
-``dts_link_merge``     2          7,208   2,972   19.1%
+``dts_column_foot``    4          21,891  9,546   57.7%
+``dts_link_merge``     2          7,252   3,020   19.1%
 ``dts_stub_router``    1          5,525   617     14.6%
-``dts_seed_skid``      2          1,724   656     4.6%
-``dts_config_hub``     1          1,238   340     3.3%
+``dts_seed_skid``      2          1,724   656     4.5%
+``dts_config_hub``     1          1,231   340     3.2%
 ``dts_apb_bridge``     1          237     89      0.6%
 ``dts_sync``           2          8       4       0.0%
 top's own logic        1          41      0       0.1%
-total                             37,733  14,081  100.0%
+total                             37,909  14,272  100.0%
 =====================  =========  ======  ======  ======
 
 The tile's calculator and enumerator, which form and judge the triplets,
 take over half of it, and every unit is built at the lowest STUB_DEPTH that
 the throughput allows, so the count above the plan cannot be reduced by the
 depth. The top's feet hold the leaf FIFOs and column merges of the seed
-network, 9,403 of its 14,081 flops.
+network, 9,546 of its 14,272 flops.
 
 RTL freeze
 ----------
@@ -486,4 +487,15 @@ of the T12 sign-off run found that synthesis had replaced the column-3
 register of bit 7, which has no reset, with a constant 1, which the
 comparison from an arbitrary start state cannot match. With the bits tied,
 the top synthesizes one flop fewer and the configuration needs no
-``[[retimed]]`` entry. The tile's RTL is unchanged.
+``[[retimed]]`` entry.
+
+A second change keeps the leaf FIFO's one-hot read pointer in four copies,
+each selecting one quarter of the 158 data bits. In every routed top so far
+the worst setup paths ran from a read pointer bit of a column-0 or column-1
+leaf FIFO into the column merge register (T17r: a buffer net of 34 loads and
+107 fF routed round the foot, 860 ps of wire; the T22c sign-off run: -5.7 ps
+at SS, 9 endpoints, all of this class). Each pointer bit drove the and-or
+select of all 158 bits across the foot, so its buffer tree spanned the
+foot's congestion. The copies carry a keep attribute, since synthesis would
+otherwise merge them, and the FIFO's behaviour and latency are unchanged.
+The tile's RTL is unchanged.

@@ -15,11 +15,17 @@ module dts_leaf_fifo
 );
 
   localparam int DEPTH = 4;
+  localparam int SELECT_COPIES = 4;
+  localparam int SLICE = (WIDTH + SELECT_COPIES - 1) / SELECT_COPIES;
 
   logic [WIDTH-1:0] entry [DEPTH];
   logic [DEPTH-1:0] entry_clk;
   logic [DEPTH-1:0] write_select;
-  logic [DEPTH-1:0] read_select;
+
+  // The read pointer is kept in one copy for each slice of the data, so that
+  // each copy's fanout stays local: a single pointer's buffer trees spanned
+  // the whole foot and were routed round its congestion.
+  (* keep *) logic [DEPTH-1:0] read_select [SELECT_COPIES];
   logic [2:0] count;
 
   // entries, with one-hot pointers so the read is a plain and-or
@@ -44,7 +50,9 @@ module dts_leaf_fifo
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select <= DEPTH'(1);
-      read_select <= DEPTH'(1);
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        read_select[c] <= DEPTH'(1);
+      end
       count <= '0;
       credit <= 1'b0;
     end else begin
@@ -52,7 +60,9 @@ module dts_leaf_fifo
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        for (int c = 0; c < SELECT_COPIES; c++) begin
+          read_select[c] <= {read_select[c][DEPTH-2:0], read_select[c][DEPTH-1]};
+        end
       end
       count <= count + 3'(push) - 3'(pop);
       credit <= pop;
@@ -64,7 +74,9 @@ module dts_leaf_fifo
   always_comb begin
     head_data = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      head_data = head_data | (entry[e] & {WIDTH{read_select[e]}});
+      for (int b = 0; b < WIDTH; b++) begin
+        head_data[b] = head_data[b] | (entry[e][b] & read_select[b / SLICE][e]);
+      end
     end
   end
 
