@@ -179,6 +179,7 @@ proc balance_clock {label} {
   lappend clock_lines [format "%d leaf nets split, %d buffers ahead of the register tree (%.0f ps), %d tiles delayed" \
     [llength $split_sources] $root_count $shift $delayed]
   puts [join $clock_lines \n]
+  return [expr {[llength $split_sources] + $root_count + $delayed}]
 }
 
 # Legalizes the cells that are not in masters (a dict of instance names and

@@ -91,13 +91,29 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
-set masters [instance_masters]
-global_route -start_incremental
-balance_clock "global route"
+# The balance is read again on a new estimate after each round, and
+# repeated while a round still changes the tree. After T22's single round the
+# stage read the tiles at -11.4 to +3.5 ps from the registers' mean at SS,
+# and its repair database, read in a new session on the same views, at -28.8
+# to +4.3 ps, with no clock cell changed in between but by legalization moves
+# under 2 um. The global route estimate keeps the nets that the edits marked
+# invalid, and only the placement estimate clears them.
+set all_clock_lines {}
+for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
+  set masters [instance_masters]
+  global_route -start_incremental
+  set changes [balance_clock "global route, round $round"]
+  lappend all_clock_lines {*}$clock_lines
+  puts "clock balance round $round: [unroute_changed $masters $split_sources] nets routed again"
+  global_route -end_incremental
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  if {$changes == 0} {
+    break
+  }
+}
+set clock_lines $all_clock_lines
 step_time "clock balance"
-puts "clock balance: [unroute_changed $masters $split_sources] nets routed again"
-global_route -end_incremental
-estimate_parasitics -global_routing
 
 # Clock gates are left free. When a repair has to buffer the enable net of a
 # held gate, repair_design stops with RSZ-3006 (T18, the request gate of the
@@ -127,11 +143,8 @@ report_top_clock $level_dir/reports/6_1_clock_clock.rpt
 
 # repair on global route parasitics
 # The balance's edits leave nets marked invalid in the estimator, and the
-# repair commands stop on any such net (EST-0104). An estimate from global
-# routing keeps the marks and only the placement estimate clears them, so
-# the placement estimate runs first and the global route estimate replaces it.
-estimate_parasitics -placement
-estimate_parasitics -global_routing
+# repair commands stop on any such net (EST-0104), so the balance ends on a
+# placement estimate replaced by the global route's.
 # Routing lengthens the long nets beyond their global route, and in T21c's
 # sign-off 280 of the 415 pins over the slew limit at SS were within a fifth
 # of it, and three input buffers drove up to 20% over their capacitance

@@ -96,8 +96,10 @@ TOP_ROUTE := $(TOP_EXCEPTED) THREADS=12
 # BUFx12 ahead of a tile clock pin at 22 ps at SS: on the tree stage's
 # placement the chained BUFx2 gave 18.5 ps and a BUFx12 driving a tile clock
 # pin 29 to 30 ps, less the load that it takes off the buffer before it.
+# The repair stage reads the balance again and repeats it, up to three rounds,
+# while a round still changes the tree.
 TOP_BALANCE := CTS_BUFFERS=BUFx12 CTS_DELAY_BUFFER=BUFx2 BALANCE_TOLERANCE=10 BALANCE_SLEW=55 \
-  BALANCE_SPLIT_DELAY=1 BALANCE_ROOT_STEP=18 BALANCE_TILE_STEP=22
+  BALANCE_SPLIT_DELAY=1 BALANCE_ROOT_STEP=18 BALANCE_TILE_STEP=22 BALANCE_ROUNDS=3
 TOP_GRT += $(TOP_BALANCE)
 
 # post-route ECO
