@@ -4,10 +4,14 @@
 proc join_band_groups {} {
   set block [ord::get_db_block]
   set region_boxes {}
-  set band_top 0
+  set die [$block getDieArea]
+  lassign [list [$die xMax] [$die yMax] 0 0] band_left band_bottom band_right band_top
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
       lappend region_boxes $box [lindex [$region getGroups] 0]
+      set band_left [expr {min($band_left, [$box xMin])}]
+      set band_bottom [expr {min($band_bottom, [$box yMin])}]
+      set band_right [expr {max($band_right, [$box xMax])}]
       set band_top [expr {max($band_top, [$box yMax])}]
     }
   }
@@ -29,7 +33,14 @@ proc join_band_groups {} {
     if {$y >= $tile_bottom} {
       continue
     }
-    set y [expr {min($y, $band_top - 1)}]
+    # Buffers on a port's net are made at its pin, below the core and so in
+    # no region, and the legalizer put them in the nearest free rows outside
+    # the regions, in the channels between the tile columns. In T24's tree
+    # stage a hold buffer of stub_link_1[0] went 117.8 um from beside the
+    # link's pins, and after repair that link's input nets ran 480 to 920 um
+    # for 1 to 13 um between their ends.
+    set x [expr {min(max($x, $band_left), $band_right - 1)}]
+    set y [expr {min(max($y, $band_bottom), $band_top - 1)}]
     foreach {box group} $region_boxes {
       if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
         $group addInst $inst
