@@ -1,3 +1,31 @@
+# A cell whose every neighbour lies under the bottom tile row serves the band
+# alone. In T24b's tree stage 416 such cells stood above the band, 203 of them
+# placement repair buffers, in the channels between the tile columns and
+# beside the die edge, and their nets ran round the first tile row.
+proc band_bound {inst tile_bottom} {
+  set neighbours 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[[$other_inst getMaster] isBlock] || [[$other_inst getBBox] yMax] > $tile_bottom} {
+        return 0
+      }
+      incr neighbours
+    }
+    if {[$net getBTermCount] > 0} {
+      return 0
+    }
+  }
+  return [expr {$neighbours > 0}]
+}
+
 # The legalizer keeps cells that belong to no group out of the band regions, so
 # every new cell under the bottom tile row (clock, delay, repair and hold
 # buffers) joins the group of the region below it before each legalization.
@@ -30,7 +58,7 @@ proc join_band_groups {} {
     set bbox [$inst getBBox]
     set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
     set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-    if {$y >= $tile_bottom} {
+    if {$y >= $tile_bottom && ![band_bound $inst $tile_bottom]} {
       continue
     }
     # Buffers on a port's net are made at its pin, below the core and so in
