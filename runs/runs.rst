@@ -526,3 +526,51 @@ Commits name the state of the repository that the run was made from.
      - T19c plus 1,990
      - not measured
      - top_backend.rst
+   * - T22t
+     - dts_top
+     - 649f199 (scratch sessions on T22b's databases, four threads)
+     - the tile clock offsets of T22b read again at SS on the repair database, the kept guides and the route, with early and routed tile views, and the clock nets' estimate against the extraction
+     - not timed
+     - not timed
+     - not timed
+     - not applicable
+     - not applicable
+     - T22b's
+     - not measured
+     - top_backend.rst
+   * - T24
+     - dts_top
+     - 21fb0c8 (own folder, the T6 tile's databases copied, its views written again over the clock slew range)
+     - from synthesis with the read pointer copies, the grid of 8ca06c6 and the balance in rounds: placement, tree, repair (4,415 s), kept guides (239 s), detailed routing on 12 threads, three swap stages, finish and GDS
+     - -52.7 at placement; -76.3 after the tree; -292.1 after repair; -298.4 on the kept guides (-10.6 without the stub_link_1 inputs)
+     - -1,086.7 on the kept guides
+     - -13.6 (SS), +3.5 (FF) on the kept guides
+     - 0
+     - see top_backend.rst
+     - 59,324 at placement
+     - not measured
+     - top_backend.rst
+   * - T24b
+     - dts_top
+     - e1fcd21 (own folder from T24's global placement)
+     - the band groups taking in cells below or beside the band: placement, tree, repair (2,761 s), kept guides (254 s); not routed
+     - -52.7 at placement; +10.2 after the tree; +11.0 after repair; +9.9 on the kept guides
+     - 0 on the kept guides
+     - -6.7 (SS), -1.6 (FF) on the kept guides
+     - 0
+     - not routed
+     - not counted
+     - not measured
+     - top_backend.rst
+   * - T24c
+     - dts_top
+     - 899fbb5 (own folder from T24's global placement)
+     - the band groups also taking in cells above the band whose every neighbour lies in it: placement, tree, repair (880 s), kept guides (259 s)
+     - +114.7 at placement; +16.1 after the tree; +11.2 after repair; +21.5 on the kept guides
+     - 0 on the kept guides
+     - -10.9 (SS), -11.9 (FF) on the kept guides
+     - 0
+     - see top_backend.rst
+     - not counted
+     - not measured
+     - top_backend.rst

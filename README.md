@@ -83,44 +83,45 @@ which the sign-off lvs check found (193 open nets); the stage now stops if
 any net loses its wire. The full stage runs only where slack is negative or
 a pin breaks its slew or capacitance limit.
 
-T22 rebuilt the top from synthesis with the fixes that T21b's figures
-called for: the hub in a region of its own in the middle of the strip
-(+89.5 ps setup at placement against -73.0 ps), the tile clock rule at
-twice the spacing and the default width and kept through routing, hold
-chains in the repair stage before the route, and the column merge change
-below. Its kept-guide stage stopped on unclocked pins, which the timer's
-clock network had lost while the stale nets' pins were off (fa5a313), and
-it had put the long stale nets on M2 and M3 (-61.3 ps setup at SS); with
-M2 and M3 derated for that pass it read +3.0 ps (2c7fa17). T22b is that
-route: no router violation, -71.4 ps setup at SS as routed and -5.7 ps after
-the swap stages, with the tiles 8 to 44 ps before the registers' mean at SS.
-The swap stages now also balance the tile clocks by slower flavours of the
-buffers that clock one tile alone (8e44fc3), which in T22c, on the same
-route, left -6.9 ps (SS) and -2.4 ps (FF) of hold. The scan inputs are now
-timed for hold as in shift mode, and no longer miss (-61.4 ps at FF in
-T21c). T23, T22's tree stage through a repair stage that also makes the tie
-cells again next to their loads and keeps a fifth of slew and capacitance
-room, was stopped in its route to make room for T22c.
+T22 rebuilt the top from synthesis with the hub in the middle of the strip,
+the tile clock rule kept through routing and hold chains before the route.
+T22b is its route: -71.4 ps setup at SS as routed and -5.7 ps after the
+swap stages. The swap stages now also balance the tile clocks by slower
+flavours of the buffers that clock one tile alone (8e44fc3), which in T22c,
+on the same route, left -5.7 ps setup and -6.9 ps (SS) and -2.4 ps (FF)
+hold in its sign-off run.
+
+T24 rebuilt the top from synthesis with the leaf FIFO's read pointer in
+four copies (the worst setup class of every routed top so far, 8272722), the
+tile views over a clock slew range (bb66840), the grid that ties down the
+rail under the first tile row (8ca06c6), the repair stage's ties and slew
+room (403d627, 196cb14) and a clock balance read again on a new estimate
+and repeated in rounds (21fb0c8; T22's balance had read its own result
+17 ps too early). T24 showed why the band's nets ran round the first tile
+row: cells that serve the band alone but stood outside its regions (port
+and hold buffers made at a pin below the core, placement repair buffers
+placed above the band) were put by the legalizer in the channels between
+the tile columns and beside the die edge, and repair then chained buffers
+through them (172 buffer chains over three times their ends' distance in
+T24's repair database, 169 in T22's). Such cells now join the band's
+regions (e1fcd21, 899fbb5). On the same global placement, T24c then read
++114.7 ps setup at SS after placement (T24: -52.7 ps), +21.5 ps on the kept
+guides (T24: -298.4 ps, six stub_link_1 inputs) with -10.9 ps (SS) and
+-11.9 ps (FF) hold, one such chain, 12.5% less wire on the repair stage's
+global route, and a repair stage of 15 minutes instead of 74.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
-setup on the column-0 foot's read selects, whose buffer trees detour through
-the channel above the first tile row because the band is short of tracks,
-and hold from the tiles into the feet (T22c: -5.7 and -6.9 ps at SS); the
-electrical misses (tie slews and scan input buffers, which the repair stage
-addresses from T23 on, not yet routed); the static drop on the rail under the
-first tile row (the grid of 8ca06c6, not yet built); drc and the function
-checks on a routed top; the top models against flat timing of a routed
-top; and a rebuild from an empty build folder within five hours, which the
-tile views over a clock slew range (bb66840) and the grid change both need.
-T22b and T22c were timed on the tile views at one clock slew, which are
-6.1 ps (SS) optimistic for the tiles' earliest clock to output at the
-routed top's slews, so their hold into the feet reads that much too good.
+a routed and signed-off T24c (its route was started at the end of the
+session that built it); the static drop, the electrical misses and the hold
+from the tiles into the feet on a routed top with these fixes; drc and the
+function checks on a routed top; the top models against flat timing of a
+routed top; and a rebuild from an empty build folder within five hours.
 
-The RTL was frozen at ff33841; the one change after it ties the sector bits that
-every row of a column shares in the column merge (959e8e4 and 38aaa80),
-with its reason in the specification's RTL freeze section. It removes the
-`[[retimed]]` entry, with which T21b's netlist had passed the rtl check's
-comparison (the check then failed only on its now stale pending row).
+The RTL was frozen at ff33841. Two changes follow it, each with its reason
+in the specification's RTL freeze section: the column merge ties the sector
+bits that every row of a column shares (959e8e4 and 38aaa80), which removes
+the `[[retimed]]` entry, and the leaf FIFO keeps its read pointer in four
+copies (8272722).
 
 ## Running
 
