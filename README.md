@@ -16,10 +16,10 @@ logic.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T6, 3a31ee2; the same in the T17 rebuild, d3a110c |
-| compute clock, top | 924 ps (1.082 GHz) at SS | T22c sign-off: -5.7 ps setup (SS, 9 endpoints, TNS -26.7 ps), -6.9 ps (SS) and -2.4 ps (FF) hold in func and shift (open); T21c: -50.2 ps setup; T12 whole run: -158.1 ps setup (SS) and -75.1 ps hold (FF) | T22c sign-off checks (T22's route at 2c7fa17 with the swap stages of 8e44fc3); T21c, df3a25b; T12, 333b8a7 |
-| top clock tree | port registers within 46 ps of the mean | T22b sign-off: the clocks check passes (port skew and clock slew); routed, the tiles launched 8 to 44 ps before the registers' mean at SS, and the swap stages' balance by flavour put them 2.9 to 13.7 ps before it at SS and 6.9 to 19.3 ps after it at FF | T22b and T22c (2c7fa17, 8e44fc3) |
+| compute clock, top | 924 ps (1.082 GHz) at SS | T24 sign-off: -233.4 ps setup (SS, 7 endpoints, six stub_link_1 inputs whose nets ran through buffers in the channels, a class removed at e1fcd21 and 899fbb5), -13.2 ps (SS) and -4.6 ps (FF) hold (open); T24c, with those changes, on its kept guides: +21.5 ps setup, -10.9 ps (SS) and -11.9 ps (FF) hold, not yet routed; T22c sign-off: -5.7 ps setup, -6.9 ps hold | T24 sign-off checks, 21fb0c8; T24c, 899fbb5; T22c, 8e44fc3 |
+| top clock tree | port registers within 46 ps of the mean | T24 route: port registers within 27.3 ps (SS) and 15.9 ps (FF) of the mean; the tiles 4.2 to 9.6 ps before it at SS and 9.7 to 24.1 ps after it at FF after the balance by flavour (routed, before it: 4.2 to 29.0 ps before at SS); the clocks check last run on T22b and T22c (pass) | T24 finish report, 21fb0c8; T22b and T22c sign-off |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T17 sign-off, d3a110c; T6 sign-off, 70ed551 |
-| top sign-off | SIGNOFF PASS | not signed off. T22b, checks run: lvs, routing, parasitics, corners, placement, macros, grid, power, sdc, constrained, exceptions and clocks pass; slack, electrical (442 slew pins at SS on tie-driven router decoder inputs, three scan input buffers over 92.16 fF) and ir (VDD 3.52% on the band's top rail) open; verdict SIGNOFF FAIL only on the stale pending row of the passing clocks check, now removed. T22c (the same route with the balance by flavour): lvs and clocks pass, slack -5.7 ps setup and -6.9 ps hold, electrical and ir as T22b; both runs left out the tiles' power (no tile sign-off run in their build folders); drc and the function checks not run on either | T22b and T22c sign-off checks (2c7fa17, 8e44fc3) |
+| top sign-off | SIGNOFF PASS | not signed off. T24 sign-off checks: lvs passes, ir passes (its stale pending row, now removed, failed the run), slack (-233.4 ps setup, -13.2 ps hold) and electrical (48 slew pins at SS, capacitance passes) open. T22b: routing, parasitics, corners, placement, macros, grid, power, sdc, constrained, exceptions and clocks pass. drc and the function checks not yet run on a routed top | T24 sign-off checks (21fb0c8); T22b (2c7fa17) |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 7af10f7 |
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
 | stub pin to tile buffer | at most 6 cycles | 5 (291 samples, `make check-latency`) | T14, b52cde8 |
@@ -33,8 +33,8 @@ logic.
 | tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1, 0edb036; the same at RTL freeze, ff33841 |
 | tile power | | 11.66 mW on the tile workload | T6 sign-off, 70ed551 |
 | tile static drop | 1% | 0.46% | T6 sign-off, 70ed551 |
-| top static drop | 2% | T22b: VDD 3.52% (24.6 mV) on the rail of the band's top row, tied down only in the channels, with no tile power in that run (open); T21c with the tiles' power: VDD 1.34%, VSS 5.95% on the same kind of rail; the grid now puts that rail inside the top grid (8ca06c6, not yet built); study without the band's cells: 0.50% to 1.31% | T22b sign-off checks; T21c; T14 drop study, 2184b09 |
-| top power | | 148.1 mW on the workload, each tile counted at its own 11.66 mW | T12 sign-off, 333b8a7 |
+| top static drop | 2% | VDD 1.30% (9.12 mV) and VSS 1.29% (9.05 mV) at u_tile_5, with the tiles' power (149 mW) | T24 sign-off checks, 21fb0c8 |
+| top power | | 149 mW on the workload with the tiles' power (the drop analysis's total); 148.1 mW in the T12 power check | T24 ir check, 21fb0c8; T12 sign-off, 333b8a7 |
 | top die | channels at most 12 um | 591.4 x 381.0 um, band 42.7 um, channels 11.66 and 11.88 um (591.4 x 371.8 um, band 33.5 um in every routed run so far) | T15b trial floorplan, e976822; T8, 51bb432 |
 | SLVT share | at most 32% per level | tile 15.5%, top 13.8% of the final layouts' cells (`make check-final`) | T6, 3a31ee2; T12, 333b8a7 |
 | M6 and M7 straps | at most 10% of tracks | 7.5% and 7.8% on the T13 grid (8.0% and 7.8% before) | T13 rebuild, 8fc84d7; T2, 49a8da3 |
