@@ -541,12 +541,12 @@ Commits name the state of the repository that the run was made from.
    * - T24
      - dts_top
      - 21fb0c8 (own folder, the T6 tile's databases copied, its views written again over the clock slew range)
-     - from synthesis with the read pointer copies, the grid of 8ca06c6 and the balance in rounds: placement, tree, repair (4,415 s), kept guides (239 s), detailed routing on 12 threads, three swap stages, finish and GDS
-     - -52.7 at placement; -76.3 after the tree; -292.1 after repair; -298.4 on the kept guides (-10.6 without the stub_link_1 inputs)
-     - -1,086.7 on the kept guides
-     - -13.6 (SS), +3.5 (FF) on the kept guides
+     - from synthesis with the read pointer copies, the grid of 8ca06c6 and the balance in rounds: placement, tree, repair (4,415 s), kept guides (239 s), detailed routing (6,040 s on 12 threads), three swap stages (114, 99 and 93 s), finish (302 s), GDS (27 s) and the sign-off checks slack, electrical, ir and lvs
+     - -52.7 at placement; -76.3 after the tree; -292.1 after repair; -298.4 on the kept guides (-10.6 without the stub_link_1 inputs); -228.5 routed and after the swaps; -233.4 in the sign-off run
+     - -755.4 after the swaps
+     - -13.6 (SS), +3.5 (FF) on the kept guides; -32.2 (SS), -10.2 (FF) routed; -13.2 (SS), -4.6 (FF) after the swaps and in the sign-off run
      - 0
-     - see top_backend.rst
+     - 0
      - 59,324 at placement
      - not measured
      - top_backend.rst
@@ -565,12 +565,12 @@ Commits name the state of the repository that the run was made from.
    * - T24c
      - dts_top
      - 899fbb5 (own folder from T24's global placement)
-     - the band groups also taking in cells above the band whose every neighbour lies in it: placement, tree, repair (880 s), kept guides (259 s)
-     - +114.7 at placement; +16.1 after the tree; +11.2 after repair; +21.5 on the kept guides
-     - 0 on the kept guides
-     - -10.9 (SS), -11.9 (FF) on the kept guides
+     - the band groups also taking in cells above the band whose every neighbour lies in it: placement, tree, repair (880 s), kept guides (259 s), detailed routing (5,617 s on 12 threads), three swap stages (91, 85 and 85 s), finish and GDS
+     - +114.7 at placement; +16.1 after the tree; +11.2 after repair; +21.5 on the kept guides; +21.8 routed; +41.9 after the swaps
+     - 0 routed
+     - -10.9 (SS), -11.9 (FF) on the kept guides; -36.7 (SS), -14.9 (FF) routed; -6.6 (SS), -5.3 (FF) after the swaps
      - 0
-     - see top_backend.rst
+     - 0
      - not counted
      - not measured
      - top_backend.rst

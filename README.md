@@ -11,7 +11,7 @@ block is built in ASAP7 at 1.082 GHz as two levels: the tile partition
 with the stub router, the merge network, the APB bridge and the reset
 logic.
 
-![dts_top routed and filled, T22c (not signed off)](runs/dts_top_final.png)
+![dts_top routed and filled, T24c (not signed off)](runs/dts_top_final.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -108,14 +108,19 @@ regions (e1fcd21, 899fbb5). On the same global placement, T24c then read
 +114.7 ps setup at SS after placement (T24: -52.7 ps), +21.5 ps on the kept
 guides (T24: -298.4 ps, six stub_link_1 inputs) with -10.9 ps (SS) and
 -11.9 ps (FF) hold, one such chain, 12.5% less wire on the repair stage's
-global route, and a repair stage of 15 minutes instead of 74.
+global route, and a repair stage of 15 minutes instead of 74. T24c is the
+first routed top that meets setup: +21.8 ps at SS as routed and +41.9 ps
+after the swap stages, with -6.6 ps (SS) and -5.3 ps (FF) of hold and 54
+slew pins left, for which the ECO's full stage (new cells and a detailed
+route) has not been run.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
-a routed and signed-off T24c (its route was started at the end of the
-session that built it); the static drop, the electrical misses and the hold
-from the tiles into the feet on a routed top with these fixes; drc and the
-function checks on a routed top; the top models against flat timing of a
-routed top; and a rebuild from an empty build folder within five hours.
+the hold from the tiles into the feet (routed, T24c's tiles launched 12 to
+61 ps before the registers' mean at SS, and the balance by flavour left
+tile 2 at -25.8 ps); the slew misses on the stub broadcast nets into the
+feet; the ECO's full stage on a routed top; drc and the function checks on
+a routed top; the top models against flat timing of a routed top; and a
+rebuild from an empty build folder within five hours.
 
 The RTL was frozen at ff33841. Two changes follow it, each with its reason
 in the specification's RTL freeze section: the column merge ties the sector
