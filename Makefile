@@ -217,8 +217,8 @@ signoff:
 	+MAKE="$(MAKE)" bash checks/signoff.sh $(SIGNOFF_STEPS)
 
 # Both levels to their final databases. With two jobs the top's stages up to
-# its clock tree, which run on the tile's early views, go beside the tile's
-# route; each stage keeps its own pinned thread count.
+# its detailed route, which run on the tile's early views, go beside the
+# tile's route; each stage keeps its own pinned thread count.
 .PHONY: layouts
 
 layouts:

@@ -9,10 +9,10 @@ TOP_TILE_LIB_SLOW ?= $(TILE_DIR)/dts_tile_slow.lib
 TOP_TILE_LIB_FAST ?= $(TILE_DIR)/dts_tile_fast.lib
 TOP_TILE_LIBS := $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 
-# The stages up to the repair on global routing run on the tile's early views
-# (its tree stage, Makefile), beside the tile's route; the global route of the
-# repaired placement and the stages after it run on the routed tile's views,
-# and the ECO balances the clock and repairs on them.
+# The stages up to the detailed route run on the tile's early views (its tree
+# stage, Makefile), beside the tile's route; the ECO and the stages after it
+# run on the routed tile's views, and the ECO balances the clock and repairs
+# on them.
 TOP_EARLY_TARGET ?= tile-early-views
 TOP_EARLY_LEF ?= $(TILE_DIR)/early/dts_tile_cover.lef
 TOP_EARLY_LIB_SLOW ?= $(TILE_DIR)/early/dts_tile_slow.lib

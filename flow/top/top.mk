@@ -57,23 +57,28 @@ top-grt-repair: top-cts
 	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_GRT) \
 	  -- $(OPENROAD) flow/top/grt_repair.tcl
 
-top-grt: top-grt-repair tile-views
-	@cmp -s $(TOP_EARLY_LEF) $(TOP_TILE_LEF) || { echo "error: the tile abstract of the top's floorplan ($(TOP_EARLY_LEF)) differs from the routed tile's ($(TOP_TILE_LEF))"; exit 1; }
+# The global route of the kept guides and the detailed route are not timing
+# driven (global_route's critical net share is left at its default of none,
+# and the detailed router reads no timing), so they run on the tile's early
+# views too, beside the tile's route, and their timing reports are on those
+# views. The ECO is the first stage on the routed tile's views.
+top-grt: top-grt-repair
 	$(STAGE) $(TOP_DIR) 6_1_global_route --outputs 6_1_global_route.odb \
-	  --inputs $(TOP_DIR)/6_1_repair.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/global_route.tcl flow/top/grt_common.tcl flow/top/centre_line.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_GRT) \
+	  --inputs $(TOP_DIR)/6_1_repair.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/global_route.tcl flow/top/grt_common.tcl flow/top/centre_line.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_GRT) \
 	  -- $(OPENROAD) flow/top/global_route.tcl
 
 top-route: top-grt
 	$(STAGE) $(TOP_DIR) 6_route --outputs 6_route.odb 6_route.spef \
-	  --inputs $(TOP_DIR)/6_1_global_route.odb $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/route.tcl flow/top/route_common.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_ROUTE) \
+	  --inputs $(TOP_DIR)/6_1_global_route.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/route.tcl flow/top/route_common.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_ROUTE) \
 	  -- $(OPENROAD) flow/top/route.tcl
 
 # post-route repair in three stages, each on the extraction of the stage
 # before: Vt swaps that keep the route, a repair that routes again where
 # slack is still negative, and Vt swaps again (flow/top/eco.tcl)
-top-eco: top-route
+top-eco: top-route tile-views
+	@cmp -s $(TOP_EARLY_LEF) $(TOP_TILE_LEF) || { echo "error: the tile abstract of the top's floorplan ($(TOP_EARLY_LEF)) differs from the routed tile's ($(TOP_TILE_LEF))"; exit 1; }
 	$(STAGE) $(TOP_DIR) 6_eco --outputs 6_eco.odb 6_eco.spef \
 	  --inputs $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=swap ECO_SOURCE=6_route ECO_NAME=6_eco \

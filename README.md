@@ -140,7 +140,7 @@ Python 3 with pytest. `.ci/run` installs what is missing.
 | `make tile-place` | the tile from RTL to detailed placement in `build/dts_tile/` |
 | `make top-place` | the top from RTL to detailed placement in `build/dts_top/` |
 | `make tile-views` | the tile to GDS, with its abstract and its SS, TT and FF views |
-| `make layouts` | both levels to GDS with two jobs, the top's stages up to its repair on the tile's early views beside the tile's route |
+| `make layouts` | both levels to GDS with two jobs, the top's stages up to its detailed route on the tile's early views beside the tile's route |
 | `make signoff` | both levels to GDS, then `signoff run` on each level, the project's own checks (`checks/README.rst`) and the hand-off views |
 | `make handoff` | the hand-off views of the final databases into `build/handoff/` (`flow/handoff/README.rst`) |
 | `make size-table` | planned, synthesized and placed cells of each level |
