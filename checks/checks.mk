@@ -248,6 +248,13 @@ SIGNOFF_CONFIG_DIR ?= signoff
 signoff-tile signoff-top: signoff-%:
 	signoff run $(SIGNOFF_CONFIG_DIR)/dts_$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dts_$*
 
-SIGNOFF_STEPS := layouts signoff-tile signoff-top \
-  check-flat check-pins-final check-bumps check-reset check-final check-scan-tile check-scan-top check-latency size-table check-models-tile \
-  handoff check-pins-handoff check-models-top
+# Steps run in order, and the targets of a step that are joined by commas run
+# side by side (checks/signoff.sh). The tile's tree stage and early views
+# come first; the tile's route and views then go beside the top's stages up
+# to its detailed route, the tile's sign-off run beside the top's ECO and
+# finish, and the checks that read only the final databases and the hand-off
+# beside the top's sign-off run, whose netlist and parasitics the last step
+# reads.
+SIGNOFF_STEPS := tile-early-views tile-views,top-route signoff-tile,top-final,check-scan-tile \
+  signoff-top,check-pins-final,check-bumps,check-reset,check-final,check-scan-top,check-latency,size-table,handoff \
+  check-flat,check-models-tile,check-pins-handoff,check-models-top

@@ -9,37 +9,31 @@ opened=0
 built=1
 final=1
 
-# one make target a step, each run whatever failed before it
-for step in "$@"; do
-  log=$work/$step.log
-  echo "== $step"
-
+# Each step is one make target, or several joined by commas, which run side
+# by side and are each judged on their own; a step starts when every target
+# of the step before it has ended. Targets of one step must share no stage
+# that is not yet built.
+skip_reason() {
+  local target=$1
   # The top is built on the tile's views, so a failed tile build leaves it out.
-  if [[ $step == top-* && $built == 0 ]]; then
-    echo "$step: FAIL (not run, the tile build failed)" | tee -a $summary
-    failed=1
-    final=0
-    continue
-  fi
-
+  if [[ $target == top-* && $built == 0 ]]; then
+    echo "not run, the tile build failed"
   # The hand-off is written from the final databases, so a failed build
   # leaves it out rather than hand off the databases of an earlier run.
-  if [[ ($step == handoff* || $step == check-pins-handoff) && $final == 0 ]]; then
-    echo "$step: FAIL (not run, a level's build failed)" | tee -a $summary
-    failed=1
-    continue
+  elif [[ ($target == handoff* || $target == check-pins-handoff) && $final == 0 ]]; then
+    echo "not run, a level's build failed"
   fi
+}
 
-  $make --no-print-directory $step 2>&1 | tee $log
-  status=${PIPESTATUS[0]}
-
+judge() {
+  local target=$1 status=$2 log=$work/$1.log result
   if [[ $status != 0 ]]; then
     result=FAIL
     failed=1
-    if [[ $step == tile-* ]]; then
+    if [[ $target == tile-* ]]; then
       built=0
     fi
-    if [[ $step == tile-* || $step == top-* || $step == layouts ]]; then
+    if [[ $target == tile-* || $target == top-* || $target == layouts ]]; then
       final=0
     fi
   else
@@ -49,30 +43,62 @@ for step in "$@"; do
   # A sign-off run exits with 0 on OPEN and PARTIAL too. OPEN leaves the
   # design unsigned without failing the target, and PARTIAL means a step left
   # checks out, so it fails.
-  if [[ $step == signoff-* ]]; then
+  if [[ $target == signoff-* ]]; then
     verdict=$(grep -E '^SIGNOFF [A-Z]+' $log | tail -n 1)
     case "$verdict" in
       "SIGNOFF PASS"*) ;;
       "SIGNOFF OPEN"*) opened=1 ;;
       *) result=FAIL; failed=1 ;;
     esac
-    echo "$step: $result (${verdict:-no verdict line})" >> $summary
+    echo "$target: $result (${verdict:-no verdict line})" >> $summary
     grep -E '^(FAIL|OPEN) ' $log | sed 's/^/    /' >> $summary
   else
-    echo "$step: $result" >> $summary
+    echo "$target: $result" >> $summary
     grep -E '^error: |: (PASS|FAIL)( |$)' $log | head -n 20 | sed 's/^/    /' >> $summary
   fi
+}
+
+count=0
+for step in "$@"; do
+  echo "== $step ($(date -u '+%H:%M:%S'))"
+  IFS=, read -r -a targets <<< "$step"
+  pids=()
+  names=()
+  for target in "${targets[@]}"; do
+    count=$((count + 1))
+    reason=$(skip_reason $target)
+    if [[ -n $reason ]]; then
+      echo "$target: FAIL ($reason)" | tee -a $summary
+      failed=1
+      [[ $target == top-* ]] && final=0
+      continue
+    fi
+    if [[ ${#targets[@]} == 1 ]]; then
+      $make --no-print-directory $target 2>&1 | tee $work/$target.log
+      judge $target ${PIPESTATUS[0]}
+    else
+      $make --no-print-directory $target > $work/$target.log 2>&1 &
+      pids+=($!)
+      names+=($target)
+    fi
+  done
+  for i in "${!pids[@]}"; do
+    wait ${pids[$i]}
+    status=$?
+    echo "-- ${names[$i]}: exit $status ($(date -u '+%H:%M:%S')), log $work/${names[$i]}.log"
+    judge ${names[$i]} $status
+  done
 done
 
 echo
 echo "== summary"
 cat $summary
 if [[ $failed != 0 ]]; then
-  echo "make signoff: FAIL ($(grep -c '^[^ ].*: FAIL' $summary) of $# steps failed)"
+  echo "make signoff: FAIL ($(grep -c '^[^ ].*: FAIL' $summary) of $count steps failed)"
   exit 1
 fi
 if [[ $opened != 0 ]]; then
   echo "make signoff: OPEN (every step passed, a sign-off run left items open)"
   exit 0
 fi
-echo "make signoff: PASS ($# steps)"
+echo "make signoff: PASS ($count steps)"
