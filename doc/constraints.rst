@@ -29,11 +29,11 @@ the level above would read hold at the block pins as better than it is.
 Top ports
 ---------
 
-The top budgets are the specification's. The stub router abuts the south
-edge, so the stub inputs leave 554 ps of the cycle to reach the pin register.
-The track builder is farther off. It takes the seeds and drives
-``seed_ready_*`` from the same distance, so those inputs get the same 462 ps
-as the seed outputs.
+The top budgets follow from the adjacent router and the more distant track
+builder. The stub router abuts the south edge, so the stub inputs leave
+554 ps of the cycle to reach the pin register. The track builder is farther
+off. It takes the seeds and drives ``seed_ready_*`` from the same distance,
+so those inputs get the same 462 ps as the seed outputs.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ as the seed outputs.
      - ``pclk``
      - 4.5 ns, 0
      - 4.5 ns, 0
-   * - ``scan_in[0]`` to ``[318]``, ``scan_out[0]`` to ``[318]``
+   * - ``scan_in[0]`` to ``[326]``, ``scan_out[0]`` to ``[326]``
      - ``clk``
      - 4.5 ns, 0, cut
      - 4.5 ns, 0
@@ -82,15 +82,16 @@ Tile ports
 
 Every tile input comes from a top register and every tile output goes to a
 top register, in the router, a column foot or the bridge. The wire between
-them runs from the band up a column on M7, at most about 190 um to the south
-edge of the third tile. About 740 ps of the 924 ps cycle remain for wire and
-logic once the uncertainty, the derates, the flops and the scan mux are
-taken off (specification, Timing budget). The top and the tile share that
-path equally, so each tile port gets half a period (462 ps) as its input or
-output delay, and the tile keeps the other half for the route between its
-south-edge pin and the register behind it. The same rule gives 5 ns in the
-shift mode. The tile's scan ports follow the rule too, so the tile needs no
-exception.
+them runs from the band up a column on M7, about 229 um from the top of the
+band to the south edge of the third tile (two row pitches of 113.94 um, T13,
+and the 1.08 um halo), and farther from a register in the foot. About 740 ps
+of the 924 ps cycle remain for wire and logic once the uncertainty, the
+derates, the flops and the scan mux are taken off (specification, Timing
+budget). The top and the tile share that path equally, so each tile port
+gets half a period (462 ps) as its input or output delay, and the tile keeps
+the other half for the route between its south-edge pin and the register
+behind it. The same rule gives 5 ns in the shift mode. The tile's scan ports
+follow the rule too, so the tile needs no exception.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +147,6 @@ passed the request or acknowledge through two stages. A bound of one ``clk``
 period on every path between the domains therefore keeps the held bus
 settled before it is used, in both directions. The reset pins get the same
 bound to their first synchronizer stage, so a reset reaches its synchronizer
-within one cycle of the pin and the minimum reset length of the interface
-description holds. The clocks
-stay asynchronous in the shift mode, because no chain crosses between them.
+within one cycle of the pin and the minimum reset length (Riverbank-DTS
+interface, Resets) holds. The clocks stay asynchronous in the shift mode,
+because no chain crosses between them.

@@ -9,10 +9,8 @@ no memory macro. The macro abuts the stub router and the track builder on
 its south edge and is fed from the chip's bumps over M9.
 
 Every figure below names the run that gave it, as listed in the run table
-(``runs/runs.rst``) and the run records. The top was last routed in T12,
-before the grid and tile clock changes of T13, the tile views rewritten from
-flat timing and the taller band of T15, so the routed figures of the top
-will change with its next routed run.
+and the run records (Runs). The latest routed top is T24c (899fbb5), which
+is not signed off.
 
 Outline
 -------
@@ -24,16 +22,16 @@ Outline
      - Value
      - Run
    * - die
-     - 591.408 x 380.970 um, origin at the lower left corner (591.408 x
-       371.790 um in every routed run so far)
-     - T15 band trial floorplan (5d879a5 with the band at 33%); T13 rebuild
-       floorplan (8fc84d7)
+     - 591.408 x 382.320 um, origin at the lower left corner
+     - T22 floorplan (0b8fd08), the die of the routed T22b and T22c, not
+       recorded for T24 and T24c
    * - core
      - 1.08 um inside each die edge
      - T13 rebuild floorplan (8fc84d7)
    * - band of top logic along the south edge
-     - 42.66 um high (33.48 um in every routed run so far)
-     - T15 band trial floorplan; T13 rebuild floorplan (8fc84d7)
+     - 44.01 um high (strip 19.98 um, feet 24.03 um)
+     - T22 floorplan (0b8fd08), where the strip grew by 1.35 um from the
+       42.66 um band of T15b
    * - tiles
      - 136.08 x 102.06 um each
      - T1 (0edb036), unchanged at RTL freeze (ff33841)
@@ -60,10 +58,12 @@ Pins
 Every signal pin is a rectangle 0.4 um long from the die edge, at the
 minimum width of its layer (0.024 um on M4 and M5, 0.032 um on M7). Each
 group of pins is spread at one pitch, a whole number of routing tracks, and
-centred on its span by ``flow/top/floorplan.tcl``. The positions and
-pitches below are read from the T13 rebuild floorplan (8fc84d7). The pin
-order check passed on the routed top of T12
-(333b8a7) with 496 south, 89 west and 657 north pins.
+centred on its span. The positions and pitches below are read from the T13
+rebuild floorplan (8fc84d7). The west edge pins span the band, which has
+been taller since T15b and T22, so their positions on the current floorplan
+differ from those below and have not been read again. The pin order check
+last passed on a routed top in T12 (333b8a7), with 496 south, 89 west and
+657 north pins, and has not run on a later routed top.
 
 The full order is in the hand-off file ``dts_top_pins.txt``, one pin a line
 as edge, position from 0 and name. Positions run from west to east on the
@@ -133,12 +133,13 @@ North edge, M7, 0.896 um pitch, from west to east (pin centres x = 1.808 to
 Port budgets
 ------------
 
-The chip side must meet the budgets below at each port. They are the ones
-that the macro was built and signed off against, in the constraints of each
-mode and in ``signoff/dts_top.toml``. Every input is assumed to be driven
-by a BUFx4_ASAP7_75t_R and every output to drive 10 fF. Clock uncertainty is
-28 ps for setup and 8 ps for hold, with 5% early and late derates, in both
-modes.
+The chip side must meet the budgets below at each port. They are the
+budgets in the constraints of each mode (``dts_top_func.sdc`` and
+``dts_top_shift.sdc`` of the hand-off) and in the top's sign-off
+configuration, against which the macro was built and checked. Every input
+is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to drive
+10 fF. Clock uncertainty is 28 ps for setup and 8 ps for hold, with 5% early
+and late derates, in both modes.
 
 A budget counts from the mean clock arrival at the macro's registers of
 that clock, not from the clock pin. An input budget is the latest time after
@@ -198,10 +199,10 @@ Clock insertion delay
 
 ``clk`` has a period of 924 ps and ``pclk`` of 10 ns. The two clocks are
 asynchronous and meet only in the APB bridge. The insertion delay from each
-clock pin to the macro's registers is listed below. The routed figures are
-from T12, whose tile clock arrived late. The grid, the routing rule of the
-tile clock nets and the post-route clock step have changed since (T13) and
-have not yet been routed.
+clock pin to the macro's registers is listed below. The tile figures are
+from T24c (899fbb5) after its swap stages. The T24c record gives no mean
+insertion, so the mean is that of T22b's route, the latest recorded. The top
+is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -213,34 +214,31 @@ have not yet been routed.
      - Run
    * - ``clk``
      - SS
-     - 848.5 ps, mean of the top's registers
-     - routed
-     - T12 (333b8a7)
+     - 780.3 ps, mean of the top's registers
+     - routed, route extraction, before the swap stages
+     - T22b (2c7fa17), read in T22t
    * - ``clk``
      - SS
-     - tile flops 52.6 to 118.1 ps later than that mean
-     - routed
-     - T12 (333b8a7)
+     - tile flops 25.8 to 4.4 ps earlier than the mean of the top's
+       registers
+     - routed, after the swap stages
+     - T24c (899fbb5)
    * - ``clk``
      - FF
-     - tile flops 64.1 to 112.9 ps later than the mean of the top's
+     - tile flops 2.2 to 17.1 ps later than the mean of the top's
        registers
-     - routed
-     - T12 (333b8a7)
-   * - ``clk``
-     - SS
-     - 871.5 ps, mean of the top's registers
-     - clock tree, before routing
-     - T11 (dddaf4b)
+     - routed, after the swap stages
+     - T24c (899fbb5)
    * - ``pclk``
      - SS
      - 125.9 ps, mean of the APB registers
      - clock tree, before routing
      - T11 (dddaf4b)
 
-The stub and seed port registers lie within 25.0 ps (SS) and 12.0 ps (FF) of
-the mean after routing (T12, 333b8a7), inside the 46 ps that the
-specification allows. The timing models of the hand-off are written with
+The clocks check of the sign-off runs of T22b and T22c found every stub and
+seed port register within the 46.2 ps of the mean that the specification
+allows, where T21c had one at 49.0 ps. The check has not run on T24 or
+T24c. The timing models of the hand-off are written with
 propagated clocks and the routed parasitics, so a chip timing run reads the
 insertion delay from them.
 
@@ -265,8 +263,11 @@ is given in the interface description (Resets).
 Scan chains
 -----------
 
-Every flop is a scan flop on one of 328 chains. The T12 routed top (333b8a7)
-held 113,285 flops on chains of 91 to 359 flops, within the limit of 400.
+Every flop is a scan flop on one of 328 chains. The routed top of T12
+(333b8a7), before the changes to the top's RTL after the freeze, held
+113,285 flops on chains of 91 to 359 flops, within the limit of 400. The
+current RTL has 113,476 flops (8,267 in each tile and 14,272 at the top,
+T24 synthesis), and no routed top since T12 has had its chains checked.
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +305,9 @@ chip's bumps feed from above. The drop figures assume one bump per rail on a
 origin. Each bump is taken to feed every M9 strap of its rail under its pad
 (a square of half the bump pitch about the bump) at a point every 5 um of
 strap. ``flow/top/bump_sources.py`` writes these points into the power
-section of ``signoff/dts_top.toml`` from the top's grid, currently 1015 for
-VDD and 910 for VSS. A chip bump plan that differs from this one needs a new
-drop analysis.
+section of ``signoff/dts_top.toml`` from the top's grid, 1,015 for VDD and
+910 for VSS in the sign-off runs of T22b, T22c and T24. A chip bump plan
+that differs from this one needs a new drop analysis.
 
 The static drop limit of 3% is divided into 1% inside each tile and 2% in the
 top grid.
@@ -320,19 +321,17 @@ top grid.
    * - tile drop
      - 0.46%
      - T6 sign-off (70ed551)
-   * - top drop, routed, T12 grid (mesh at 21.6 um, 105 VDD and 91 VSS
-       points)
-     - 3.92% on VDD (27.4 mV, at ``u_tile_10``), 5.52% on VSS (38.7 mV, in
-       the band)
-     - T12 sign-off (333b8a7)
-   * - top drop, current grid, floorplan only, tiles at their own power,
+   * - top drop, routed, with the tiles' power from the tile's sign-off run
+     - 1.30% on VDD (9.12 mV), 1.29% on VSS (9.05 mV), both at ``u_tile_5``
+     - T24 sign-off checks (21fb0c8)
+   * - top drop, T13 grid, floorplan only, tiles at their own power,
        band cells left out
      - 1.31% on VDD, 1.23% on VSS
      - T13 analysis (f4ae08c), the same on the rebuild (8fc84d7)
    * - power on the sustained workload (``dts_top_tb +test=workload``),
-       each tile counted at its own 11.66 mW
-     - 148.1 mW
-     - T12 sign-off (333b8a7)
+       with the tiles' power from the tile's sign-off run
+     - 149 mW, the total of the drop analysis
+     - T24 sign-off checks (21fb0c8)
    * - tile power on the tile workload
      - 11.66 mW
      - T6 sign-off (70ed551)
@@ -437,9 +436,9 @@ hold arcs optimistic. ``make check-models-top`` holds every arc taken from
 flat timing to within 2 ps of it, a bound that covers the slew which the
 driver gives the port's own net (Project checks, Timing models).
 
-The models have not yet been written from a routed top. On the top's tree
-stage (eba1f8b, on the tile's early views), with parasitics estimated from
-placement, the worst optimism against flat timing was:
+On the top's tree stage (eba1f8b, on the tile's early views), with
+parasitics estimated from placement, the worst optimism of the models
+against flat timing was:
 
 .. list-table::
    :header-rows: 1
@@ -485,11 +484,15 @@ is not judged.
 Not checked
 -----------
 
-The top is not signed off. Its sign-off run in T12 (333b8a7) ended in
-SIGNOFF FAIL on slack (setup -158.1 ps at SS, hold -75.1 ps at FF, both
-inside the macro), slew and capacitance, clock slew at TT, static drop
-and the RTL comparison, as listed in ``signoff/pending``. The post-route ECO stage has
-not yet run.
+The top is not signed off. The whole sign-off command last ran on it in T12
+(333b8a7) and ended in SIGNOFF FAIL. The last sign-off checks, on T24
+(21fb0c8), passed lvs and the static drop and left slack open (setup
+-233.4 ps at SS on ``stub_link_1`` inputs, hold -13.2 ps at SS and -4.6 ps
+at FF), as well as 48 pins over the slew limit. T24c has had no sign-off
+run. After its swap stages it meets setup at SS (+41.9 ps) and misses hold
+by 6.6 ps (SS) and 5.3 ps (FF), with 54 slew and capacitance violations.
+The ECO's full stage, with new cells and a new detailed route, has never run
+to its end.
 
 .. list-table::
    :header-rows: 1
@@ -517,9 +520,10 @@ not yet run.
      - The budgets were checked inside the macro only, against the assumed
        driving cell and load.
    * - hand-off from a routed top
-     - ``make handoff`` has so far run only with the routed tile standing in
-       for the top, so no hand-off of ``dts_top`` has been written yet.
+     - No hand-off of ``dts_top`` has been written. ``make handoff`` has been
+       run only with the routed tile in place of the top (T14).
    * - timing models against flat timing
-     - The models were compared on the tree stage with placement estimates
-       only. The check cannot judge the late clock-to-output tables of the
-       APB outputs, which stay as ``write_timing_model`` writes them.
+     - No model has been written from a routed top. The models were
+       compared on the tree stage with placement estimates only. The check
+       cannot judge the late clock-to-output tables of the APB outputs,
+       which stay as ``write_timing_model`` writes them.

@@ -3,7 +3,8 @@ Riverbank-DTS interface
 
 This description gives what is seen at the ports and registers of
 ``dts_top`` and ``dts_tile``. The formats of the stub and seed words, the
-event rules and the arithmetic are in the specification.
+event rules and the arithmetic are given in the Riverbank-DTS specification
+(Stub word, Seed word, Event handling, Arithmetic).
 
 Top ports
 ---------
@@ -33,9 +34,9 @@ scan_out            out        328    scan chain outputs
 ==================  =========  =====  ===================================================
 
 Every output is driven from a register. ``seed_ready_0`` and ``seed_ready_1``
-are registered at their pins. Scan chains 0 to 287 are the tile chains, 24 per
-tile, tile t on chains 24t to 24t+23. Chains 288 to 327 are the top's own, and chain 327 holds the
-``pclk`` flops.
+are registered at their pins. Scan chains 0 to 287 are the tile chains, 24
+per tile, tile t on chains 24t to 24t+23. Chains 288 to 327 are the top's
+own, and chain 327 holds the ``pclk`` flops.
 
 Pin order
 ---------
@@ -71,15 +72,12 @@ low.
 Latency
 -------
 
-With no contention and no back-pressure:
-
-- a stub is written into its tile buffer 5 cycles after it is sampled at its
-  pin, within the bound of 6;
-- a seed leaves the tile's seed register and appears at the seed pins 5
-  cycles later, within the bound of 6;
-- the first seed of an event, when its first triplet is kept, appears at the
-  seed pins ``FIRST_SEED_LATENCY`` = 28 cycles after the last event-start word
-  of the next event that closes its window is sampled at the pins.
+With no contention and no back-pressure, a stub reaches its tile buffer and
+a seed the seed pins within the path latencies of the Riverbank-DTS
+specification (Latency). The first seed of an event, when its first triplet
+is kept, appears at the seed pins ``FIRST_SEED_LATENCY`` = 28 cycles after
+the last event-start word of the next event that closes its window is
+sampled at the pins.
 
 APB
 ---

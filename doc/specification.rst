@@ -13,8 +13,8 @@ placed twelve times. The top ``dts_top`` holds the stub router, the column
 feet, the seed merge network, the APB bridge, the reset logic and the tile
 array. There are no memory macros, so every buffer and table is built from
 flip-flops. Ports, registers and the behaviour seen at them are given in the
-interface description. The Python reference model in ``model/`` implements
-this specification and is bit-exact for seeds, drops and counters.
+Riverbank-DTS interface. The Python reference model implements this
+specification and is bit-exact for seeds, drops and counters.
 
 Names
 -----
@@ -256,11 +256,9 @@ seed link 0 and columns 2 and 3 (sectors 6 to 11) feed seed link 1, through a
 round-robin link merge and an output skid buffer of two entries. The link
 merges lie by the seed pins, up to 450 um from the column feet, so each
 column sends on credits into a four-entry link FIFO at its link merge, and
-only registers drive the long wires in either direction. The sector
-is inserted at the column merge. ``seed_ready_0`` and ``seed_ready_1`` are
-registered at their pins, and a seed is transferred in each cycle in which
-valid and ready are both high at the pins. Seeds of one tile keep their
-order on the link. The order between tiles is free.
+only registers drive the long wires in either direction. The sector is
+inserted at the column merge. Seed link transfers are as in Riverbank-DTS
+interface, Seed link.
 
 Throughput and budget
 ---------------------
@@ -285,7 +283,8 @@ The two seed links carry at most 2 x 486 / 12 = 81 seeds per tile and event
 on average. All tiles enumerate in the same cycles, so when the six tiles of
 a link all hold seeds each drains at one seed in six cycles. The eight-entry
 tile FIFO and the four-entry leaf FIFO absorb the bursts of the sustained
-workload (dense events, about 12% of triplets kept) with no freeze cycle.
+workload (the ``workload`` case, 15 dense events with cuts that keep at
+least 11% of the enumerated triplets) with no freeze cycle.
 
 Latency
 -------
@@ -305,7 +304,8 @@ Configuration
 Cuts, window tables and counters are reached over 32-bit APB. Writes to the
 window table and the cuts are held in written copies and take effect when an
 event's enumeration starts, so every event is evaluated with the values in
-force at that moment. The register map is in the interface description.
+force at that moment. The register map is given in Riverbank-DTS interface,
+Register map.
 
 Clocks and resets
 -----------------
@@ -338,30 +338,32 @@ Floorplan
 ---------
 
 The tile outline is a 4:3 rectangle with the long side south, sized from the
-synthesized cell area with scan flops at 58% utilization. All tile signal pins are on the
-south edge on M5, because every tile connection comes from the top logic
-below it. The stub buffers and the seed FIFO lie along the south edge, the
-enumerator above them and the calculator in the northern half. Tile signals
-use M1 to M5, and the tile grid has M1 and M2 rails and M5 straps, with its
-supply pins on M5.
+synthesized cell area with scan flops at 58% utilization. All tile signal
+pins are on the south edge on M5, because every tile connection comes from
+the top logic below it. The stub buffers and the seed FIFO lie along the
+south edge, the enumerator above them and the calculator in the northern
+half. Tile signals use M1 to M5, and the tile grid has M1 and M2 rails and
+M5 straps, with its supply pins on M5.
 
 The top places the tiles in four columns and three rows, all in R0, with
 channels of 12 um at most. Column c holds sectors 3c to 3c+2 from south to
 north. A band along the south edge holds each column foot under its own
 column, the router in the west half by the stub pins and the two link merges
-in the east half by the seed pins. The band's height follows from the
-synthesized area of its blocks at 33% utilization (42.7 um at 591.4 um
-width, a die 381.0 um high), which leaves room for the buses that leave the
-west half along it. At the plan's 24 um the band's global route overflowed,
-and at 33.5 um it reached no overflow only by running short nets of the west
-half several hundred microns around (T15). Stub pins are on the west half of the
-south edge and seed pins on the east half, in the pin order of the interface
-description. APB, clock and reset pins are on the west edge and scan pins on
-the north edge. Top signals use M1 to M7, and the tiles leave M6 and M7 free,
-so the column buses run on M7 over the tiles and the east-west traffic runs
-on M6 over the bottom row and the band. The top grid is a mesh on M8 and M9
-with M6 and M7 straps that reach the tile M5 straps, taking at most 10% of
-the M6 and M7 tracks.
+in the east half by the seed pins. The configuration hub has a region of its
+own, 43.2 um wide, in the middle of the band's strip, because it writes to
+every column foot in one cycle. The band's height follows from the
+synthesized area of its blocks at 33% utilization (44.0 um at 591.4 um
+width, a die 382.3 um high, T22), which leaves room for the buses that leave
+the west half along it. At the plan's 24 um the band's global route
+overflowed, and at 33.5 um it reached no overflow only by running short nets
+of the west half several hundred microns around (T15). Stub pins are on the
+west half of the south edge and seed pins on the east half, in the order of
+Riverbank-DTS interface, Pin order. APB, clock and reset pins are on the
+west edge and scan pins on the north edge. Top signals use M1 to M7, and the
+tiles leave M6 and M7 free, so the column buses run on M7 over the tiles and
+the east-west traffic runs on M6 over the bottom row and the band. The top
+grid is a mesh on M8 and M9 with M6 and M7 straps that reach the tile M5
+straps, taking at most 10% of the M6 and M7 tracks.
 
 Timing budget
 -------------
@@ -385,20 +387,23 @@ bumps, one bump per rail on a 50 um pitch over M9. The SLVT share is at most
 The static drop of the top grid depends on where the tile current enters it.
 The tile abstract has only its M5 straps, one pin a net, and OpenROAD's
 ``analyze_power_grid``, which read the T12 grid within 0.13 points of the
-sign-off run, takes each tile's current at the centre of every strap, so that
-most of it passes the one V5 via at the tile's mid-height. The top grid therefore places a VSS
-and a VDD strap of M6 at every tile row's mid-height. The drop study of the
-top floorplan (``flow/top/drop``, each tile at its own 11.66 mW, the band's
-cells left out) gives the figures below. Spread in equal parts along each
-strap, as the tile's rails draw it, the same current reads 0.8 points less
-on VDD. With each tile flat, its own grid and cells included and its current
-shaped by a vectorless power analysis, the figures are estimates that
-include 0.46% and 0.50% of drop inside the tile, against the 3% of both
-levels. The centre figure is therefore the pessimistic one, and the 2% of
-the top grid holds with either model. On the routed top with the band's
-cells (T21c), the sign-off analysis reads 1.34% on VDD, and 5.95% on VSS at
-one spot in the band's top row under the column-2 tiles, with 1.2 mV on
-average; that spot breaks the limit and its cause is open.
+sign-off run, takes each tile's current at the centre of every strap, so
+that most of it passes the one V5 via at the tile's mid-height. The top grid
+therefore places a VSS and a VDD strap of M6 at every tile row's mid-height.
+The drop study of that grid on its floorplan (T13, f4ae08c, and T14,
+2184b09), each tile at its own 11.66 mW and the band's cells left out, gives
+the figures below. Spread in equal parts along each strap, as the tile's
+rails draw it, the same current reads 0.8 points less on VDD. With each tile
+flat, its own grid and cells included and its current shaped by a vectorless
+power analysis, the figures are estimates that include 0.46% and 0.50% of
+drop inside the tile, against the 3% of both levels. The centre figure is
+therefore the pessimistic one, and the 2% of the top grid holds with either
+model. On the routed top with the band's cells and the tiles' power, the
+sign-off analysis reads 1.30% on VDD and 1.29% on VSS, both at ``u_tile_5``
+(T24, 21fb0c8). The VSS hot spot of T21c (5.95%) lay on the rail under the
+first tile row, which had V2 vias only in the channels. The tile grid's halo
+is therefore one row narrower than the placement halo (8ca06c6), so that
+rail lies inside the top grid.
 
 =================================  =====  =====
 Tile current                       VDD    VSS
@@ -411,23 +416,25 @@ flat tile                          1.16%  1.01%
 Sizes
 -----
 
-==========================  =============  ===============  =================  =================
-Level                       Planned cells  ``cells`` limit  Synthesized cells  Placed cells
-==========================  =============  ===============  =================  =================
-``dts_tile``                24,000         48,000           53,278             60,102
-``dts_top`` (own logic)     17,000         34,000           37,909             no final layout
-all levels                  305,000                         677,245            no final layout
-==========================  =============  ===============  =================  =================
+==========================  =============  =================  =================  =================  ==================
+Level                       Planned cells  ``cells`` setting  Synthesis limit    Synthesized cells  Placed cells
+==========================  =============  =================  =================  =================  ==================
+``dts_tile``                24,000         48,000             72,000             53,278             60,102
+``dts_top`` (own logic)     17,000         34,000             51,000             37,909             not counted (T24c)
+all levels                  305,000                                              677,245            not counted (T24c)
+==========================  =============  =================  =================  =================  ==================
 
-The ``cells`` limit is twice the estimate, because synthesis settings alone
-move the count by half. The tile outline follows from the synthesized area
-at RTL freeze. Synthesized cells count the netlist at STUB_DEPTH 8, the
-lowest depth at which a full event gives 448 triplets. Placed cells count
-the final layout without taps and fillers (``make size-table``, which reads
-both levels' synthesis reports and final databases). The tile's placed
-count holds 41,010 logic cells, 8,267 flops, 1,357 clock buffers and gates,
-9,464 repair and hold buffers and 4 tie cells (T6 layout). The twelve tiles
-alone hold 721,224 placed cells.
+The ``cells`` setting of the sign-off configuration is twice the estimate,
+because synthesis settings alone move the count by half, and the size check
+holds the synthesized cells to 1.5 times that setting (the synthesis limit).
+The tile outline follows from the synthesized area at RTL freeze.
+Synthesized cells count the netlist at STUB_DEPTH 8, the lowest depth at
+which a full event gives 448 triplets. Placed cells count the final layout
+without taps and fillers (``make size-table``, which reads both levels'
+synthesis reports and final databases). The tile's placed count holds 41,010
+logic cells, 8,267 flops, 1,357 clock buffers and gates, 9,464 repair and
+hold buffers and 4 tie cells (T6 layout). The twelve tiles alone hold
+721,224 placed cells.
 
 The tile's synthesized cells by unit, at STUB_DEPTH 8:
 
@@ -471,31 +478,37 @@ network, 9,546 of its 14,272 flops.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ff33841, the last commit that changed ``rtl/``.
-At freeze the tile synthesizes to 53,278 cells and 7,096.7 um2 of cell area,
-and to 7,699.4 um2 once every flop is a scan flop. That scan area at 58%
-utilization needs 13,274.8 um2 of core, which a 4:3 outline with the long
-side south and a core margin of 1.08 um, rounded up to the placement grid,
-gives as 136.08 x 102.06 um (13,378.6 um2 of core). An RTL change after the
-freeze needs a reason from a report, a review or a failing test, named in
-its commit.
+The RTL is frozen at commit ff33841. The changes after it are listed below,
+each with its reason. At freeze the tile synthesizes to 53,278 cells and
+7,096.7 um2 of cell area, and to 7,699.4 um2 once every flop is a scan flop.
+That scan area at 58% utilization needs 13,274.8 um2 of core, which a 4:3
+outline with the long side south and a core margin of 1.08 um, rounded up to
+the placement grid, gives as 136.08 x 102.06 um (13,378.6 um2 of core). An
+RTL change after the freeze needs a reason from a report, a review or a
+failing test, named in its commit.
 
-One change to the top's RTL follows the freeze. The column merge ties the
-sector bits that every row of its column shares (bits 7:6 in column 0, bit 7
-in column 1, bits 7:6 in column 3) instead of registering them. The rtl check
-of the T12 sign-off run found that synthesis had replaced the column-3
-register of bit 7, which has no reset, with a constant 1, which the
-comparison from an arbitrary start state cannot match. With the bits tied,
-the top synthesizes one flop fewer and the configuration needs no
-``[[retimed]]`` entry.
+Three commits change the top's RTL after the freeze. The first two change
+the column merge. It ties the sector bits that every row of its column
+shares (bits 7:6 in column 0, bit 7 in column 1, bits 7:6 in column 3)
+instead of registering them. The rtl check of the T12 sign-off run found
+that synthesis had replaced the column-3 register of bit 7, which has no
+reset, with a constant 1, which the comparison from an arbitrary start state
+cannot match. With the bits tied, the top synthesizes one flop fewer and the
+configuration needs no ``[[retimed]]`` entry (959e8e4). The registered seed
+and sector bits are held in internal registers and ``column_data`` is
+assigned once, because Icarus, which runs the reset simulation, rejects a
+vector driven by both a continuous assignment and an ``always_ff`` block
+(38aaa80).
 
-A second change keeps the leaf FIFO's one-hot read pointer in four copies,
-each selecting one quarter of the 158 data bits. In every routed top so far
-the worst setup paths ran from a read pointer bit of a column-0 or column-1
-leaf FIFO into the column merge register (T17r: a buffer net of 34 loads and
-107 fF routed round the foot, 860 ps of wire; the T22c sign-off run: -5.7 ps
-at SS, 9 endpoints, all of this class). Each pointer bit drove the and-or
-select of all 158 bits across the foot, so its buffer tree spanned the
-foot's congestion. The copies carry a keep attribute, since synthesis would
-otherwise merge them, and the FIFO's behaviour and latency are unchanged.
-The tile's RTL is unchanged.
+The third commit (8272722) keeps the leaf FIFO's one-hot read pointer in
+four copies, each selecting one quarter of the 158 data bits. From T17r to
+T22c the worst setup paths ran from a read pointer bit of a column-0 or
+column-1 leaf FIFO into the column merge register (T17r global route: a
+buffer net of 34 loads and 107 fF routed round the foot, 860 ps of wire; the
+T22c sign-off run: -5.7 ps at SS, 9 endpoints, all of this class). Each
+pointer bit drove the and-or select of all 158 bits across the foot, so its
+buffer tree spanned the foot's congestion. The copies carry a keep
+attribute, since synthesis would otherwise merge them, and the FIFO's
+behaviour and latency are unchanged. After the change no read pointer path
+is among the ten worst on the kept guides of T24b. The tile's RTL is
+unchanged.
