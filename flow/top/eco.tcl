@@ -92,7 +92,7 @@ if {$mode eq "swap"} {
     error "the swap stage left [expr {[unrouted_count] - $unrouted}] more nets without wires"
   }
   keep_route $source $name
-} elseif {min(0.0, {*}$worst) >= 0.0 && $electrical == 0} {
+} elseif {[tcl::mathfunc::min 0.0 {*}$worst] >= 0.0 && $electrical == 0} {
   puts "eco: no negative slack and no slew or capacitance violation, the route stays"
   keep_route $source $name
 } else {
