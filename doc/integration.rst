@@ -22,9 +22,8 @@ Outline
      - Value
      - Run
    * - die
-     - 591.408 x 382.320 um, origin at the lower left corner
-     - T22 floorplan (0b8fd08), the die of the routed T22b and T22c, not
-       recorded for T24 and T24c
+     - 591.408 x 382.590 um, origin at the lower left corner
+     - T25s final layout (c2d95b1)
    * - core
      - 1.08 um inside each die edge
      - T13 rebuild floorplan (8fc84d7)

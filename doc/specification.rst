@@ -353,7 +353,8 @@ in the east half by the seed pins. The configuration hub has a region of its
 own, 43.2 um wide, in the middle of the band's strip, because it writes to
 every column foot in one cycle. The band's height follows from the
 synthesized area of its blocks at 33% utilization (44.0 um at 591.4 um
-width, a die 382.3 um high, T22), which leaves room for the buses that leave
+width, a die 382.3 um high, T22; 382.6 um in T25, with the read pointer
+copies), which leaves room for the buses that leave
 the west half along it. At the plan's 24 um the band's global route
 overflowed, and at 33.5 um it reached no overflow only by running short nets
 of the west half several hundred microns around (T15). Stub pins are on the

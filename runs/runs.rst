@@ -574,3 +574,27 @@ Commits name the state of the repository that the run was made from.
      - not counted
      - not measured
      - top_backend.rst
+   * - T25
+     - dts_tile, dts_top
+     - 0b9f0d9 (``make signoff`` from an empty build folder on a new machine), again at c2d95b1 from the top's ECO on
+     - tile to GDS, views and sign-off (SIGNOFF PASS); top to its detailed route (116.9 min on 12 threads, beside the tile's route) and its first swap stage; the full ECO stage stopped in the router with DRT-1231 after 39 min
+     - tile +9.4; top +21.5 on the kept guides (early tile views), +21.8 routed
+     - 0
+     - tile +4.9 (FF); top -2.0 (SS), -4.3 (FF) on the kept guides (early tile views), -6.6 (SS), -5.3 (FF) after the first swap stage
+     - 0
+     - 0 (tile and top routers)
+     - tile 61,772; top 71,088
+     - not measured
+     - top_backend.rst
+   * - T25s
+     - dts_top
+     - c2d95b1 (own folder from T25's first swap stage)
+     - the second ECO stage in swap mode, third swap stage, finish, GDS, sign-off run and the project's checks
+     - +41.9 after the swaps; +40.5 in the sign-off run
+     - 0
+     - -6.6 (SS, 14 endpoints), -5.3 (FF, 30) in the sign-off run
+     - 0
+     - 0 (router); sign-off drc see top_backend.rst
+     - 56,028 in the size table, 71,088 in the finish report
+     - not measured
+     - top_backend.rst
