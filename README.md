@@ -17,18 +17,18 @@ logic.
 |---|---|---|---|
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T25 rebuild from an empty build folder, 0b9f0d9; the same in T6 (3a31ee2) and T17 (d3a110c) |
 | compute clock, top | 924 ps (1.082 GHz) at SS | T25s sign-off: setup met, +40.5 ps (SS) and +209.4 ps (FF); hold -6.6 ps (SS, 14 endpoints) and -5.3 ps (FF, 30), tile seed outputs into the feet's leaf FIFOs (open) | T25s sign-off run, c2d95b1 |
-| top clock tree | port registers within 46 ps of the mean | T25s after the swap stages: the tiles 25.8 to 4.4 ps before the registers' mean at SS and 2.2 to 17.1 ps after it at FF (routed, before them: 60.5 to 12.4 ps before at SS); the clocks check last passed on T22b and T22c | T25s, c2d95b1; T22b and T22c sign-off |
+| top clock tree | port registers within 46 ps of the mean | T25s sign-off: 4 of 496 port registers over, worst 50.8 ps at SS (`u_router/pin_valid[1]`), within 21.3 ps at FF, and one APB clock pin at 68.8 ps of slew at TT (open); the tiles 25.8 to 4.4 ps before the registers' mean at SS and 2.2 to 17.1 ps after it at FF after the swap stages | T25s sign-off run and finish report, c2d95b1 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T25 `make signoff`, c2d95b1; T17 (d3a110c) and T6 (70ed551) |
-| top sign-off | SIGNOFF PASS | not signed off. T25s sign-off run: slack (hold), electrical (54 slew pins at SS) and rtl (48 renamed read pointer copies) open; bench, coverage, design, structure, grid, lvs, macros, placement, power, crossings, ir, parasitics and corners pass; see Status for the checks still running or run again | T25s sign-off run, c2d95b1 |
+| top sign-off | SIGNOFF PASS | not signed off. T25s sign-off run: slack (hold), electrical (54 slew pins at SS), clocks (port register spread, one APB clock pin's slew at TT) and rtl (48 renamed read pointer copies) open; bench, coverage, mutants, design, structure, size, equiv, gatesim, grid, lvs, macros, placement, power, crossings, ir, parasitics, corners, exceptions, constrained and sdc pass; see Status for the checks still running or run again | T25s sign-off run, c2d95b1 |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 7af10f7 |
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
 | stub pin to tile buffer | at most 6 cycles | 5 (291 samples, `make check-latency`) | T25s checks, c2d95b1; T14, b52cde8 |
 | tile seed register to seed pin | at most 6 cycles | 5 (`make check-latency`) | T25s checks, c2d95b1; T14, b52cde8 |
-| mutants | 26 of 30 and 14 of 20 | top 28 and 19, tile 30 and 19 | CI run, 30a1622 |
-| coverage | 90% of lines and branches | top 99.1% and 98.5%, tile 98.7% and 98.3% | CI run, 30a1622 |
+| mutants | 26 of 30 and 14 of 20 | tile 100% and 95% of the two sets (T25); top passes (T25s); top 28 and 19, tile 30 and 19 in the CI run of 30a1622 | T25 tile sign-off and T25s sign-off, c2d95b1; CI run, 30a1622 |
+| coverage | 90% of lines and branches | tile 98.7% and 98.3% (T25); top passes (T25s); top 99.1% and 98.5% in the CI run of 30a1622 | T25 tile sign-off and T25s sign-off, c2d95b1; CI run, 30a1622 |
 | tile size | 24,000 cells planned | 53,278 cells, 7,096.7 um2 at STUB_DEPTH 8 (7,699.4 um2 with scan flops) | T1, 0edb036; the same at RTL freeze, ff33841 |
 | placed cells | 305,000 planned for all levels | 12 x 60,102 + 56,028 = 777,252, 2.55 times the plan (`make size-table`) | T25s, c2d95b1 |
-| tile timing views | not optimistic against flat timing | written over a clock pin slew range (15 to 40 ps at SS, 8 to 25 ps at FF; the routed T21c gives 18.7 to 20.4 ps and 11.1 to 12.6 ps), `make check-models-tile` passes at 0.0 ps; the views at one slew were 6.1 ps (SS) and 2.8 ps (FF) optimistic for setup into the tiles and their earliest clock to output, and the top runs so far used them. Flat timing of T21c with both levels' parasitics stitched reads hold -12.8 ps at SS against -5.2 ps on the views, 7.6 ps of it on the tile-3 seed path | bb66840 (views of the T6 tile); 9f61010, T21c |
+| tile timing views | not optimistic against flat timing | open: flat timing of T25s at SS (func) reads setup -29.0 ps and hold -7.0 ps against +40.5 ps and -6.6 ps on the views, about 70 ps of setup on a foot register into tile 2 through the tile's input hold buffer; the views are written over a clock pin slew range (15 to 40 ps at SS, 8 to 25 ps at FF) and `make check-models-tile` passed on them at bb66840 (not run on T25s) | T25s `make check-flat`, c2d95b1; bb66840 |
 | top timing models | not optimistic against flat timing | rewritten from derated flat timing: `make check-models-top` passes at SS and FF on the tree stage with placement estimates (before: hold 91.9 ps optimistic at SS, 49.2 ps at FF); not yet written from a routed top | T17 tree stage (eba1f8b), models of 1275c5c |
 | tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1, 0edb036; the same at RTL freeze, ff33841 |
 | tile power | | 11.66 mW on the tile workload | T6 sign-off, 70ed551 |
@@ -46,7 +46,7 @@ The tile `dts_tile` is routed to GDS and signed off: its whole sign-off
 run ends in SIGNOFF PASS (T6, the T17 rebuild at d3a110c, and T25's
 `make signoff` from an empty build folder at c2d95b1). The top `dts_top`
 is not signed off. Its last whole sign-off run (T25s, c2d95b1) leaves
-slack (hold), electrical (slew) and rtl open (`signoff/pending`).
+slack (hold), electrical (slew), clocks and rtl open (`signoff/pending`).
 Before that, T12's whole run ended in SIGNOFF FAIL on slack, electrical,
 clocks, ir and rtl.
 Since then the top has a new grid (T13), a clock balance on route
@@ -132,19 +132,25 @@ stopped it in T21b, so `make signoff` had no final top. T25s carried T25's
 route through the swap stages alone (as T24 and T24c) to a final top and ran
 its whole sign-off run and the project's checks: setup is met at SS (+40.5
 ps); hold misses by 6.6 ps (SS) and 5.3 ps (FF) on tile seed outputs into
-the feet; 54 pins break the slew limit at SS; and the rtl check finds no
-partner for 48 read pointer copies that synthesis renamed. Pin order, bump
-sources, the four-state reset simulation, the floorplan and flavour checks,
-scan shift on both levels, the path latencies and the size table pass on
-T25s.
+the feet; 54 pins break the slew limit at SS; four stub and seed port
+registers lie up to 50.8 ps from the registers' mean at SS, over the 46 ps
+bound, and one APB clock pin breaks the clock slew limit at TT; and the rtl
+check finds no partner for 48 read pointer copies that synthesis renamed.
+Pin order, bump sources, the four-state reset simulation, the floorplan and
+flavour checks, scan shift on both levels, the path latencies and the size
+table pass on T25s.
 
-Open, with the figures in `signoff/pending` and `runs/top_backend.rst`:
-the hold from the tiles into the feet and the slew misses on the stub
-broadcast nets into the feet, for which the ECO's full stage needs its
-router to go past DRT-1231 (destroying the wires of the reported pin's net
-and routing again); the names of the link merges' read pointer copies
-(an RTL change, so that synthesis does not read the copies as one
-memory); and one `make signoff` that ends with a final top.
+Open, with the figures in `signoff/pending` and `runs/top_backend.rst`: the
+hold from the tiles into the feet and the slew misses on the stub broadcast
+nets into the feet, for which the ECO's full stage needs its router to go
+past DRT-1231 (destroying the wires of the reported pin's net and routing
+again); the names of the link merges' read pointer copies (an RTL change, so
+that synthesis does not read the copies as one memory); the port register
+spread and the APB clock pin's slew at TT (clocks); flat timing, which reads
+setup -29.0 ps at SS on T25s (a foot register into tile 2 through the tile's
+input hold buffer, about 70 ps worse than the tile view gives), so the tile
+view is optimistic there; the top's timing models, whose SS model did not
+finish in the session; and one `make signoff` that ends with a final top.
 
 The RTL was frozen at ff33841. Two changes follow it, each with its reason
 in the specification's RTL freeze section: the column merge ties the sector
