@@ -19,7 +19,7 @@ logic.
 | compute clock, top | 924 ps (1.082 GHz) at SS | T25s sign-off: setup met, +40.5 ps (SS) and +209.4 ps (FF); hold -6.6 ps (SS, 14 endpoints) and -5.3 ps (FF, 30), tile seed outputs into the feet's leaf FIFOs (open) | T25s sign-off run, c2d95b1 |
 | top clock tree | port registers within 46 ps of the mean | T25s sign-off: 4 of 496 port registers over, worst 50.8 ps at SS (`u_router/pin_valid[1]`), within 21.3 ps at FF, and one APB clock pin at 68.8 ps of slew at TT (open); the tiles 25.8 to 4.4 ps before the registers' mean at SS and 2.2 to 17.1 ps after it at FF after the swap stages | T25s sign-off run and finish report, c2d95b1 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T25 `make signoff`, c2d95b1; T17 (d3a110c) and T6 (70ed551) |
-| top sign-off | SIGNOFF PASS | not signed off. T25s sign-off run: slack (hold), electrical (54 slew pins at SS), clocks (port register spread, one APB clock pin's slew at TT) and rtl (48 renamed read pointer copies) open; bench, coverage, mutants, design, structure, size, equiv, gatesim, grid, lvs, macros, placement, power, crossings, ir, parasitics, corners, exceptions, constrained and sdc pass; see Status for the checks still running or run again | T25s sign-off run, c2d95b1 |
+| top sign-off | SIGNOFF PASS | not signed off. T25s sign-off run: slack (hold), electrical (54 slew pins at SS), clocks (port register spread, one APB clock pin's slew at TT) and rtl (48 renamed read pointer copies) open; drc (468 of 2,340 windows), levels, bench, coverage, mutants, design, structure, grid, lvs, macros, placement, power, crossings, ir, parasitics, corners, routing, exceptions, constrained and sdc pass; size, equiv and gatesim pass when run again (the scratch folder lacked the synthesis netlist at first); record fails on the T12 figures of `runs/signoff.csv` | T25s sign-off run, c2d95b1 |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 7af10f7 |
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
 | stub pin to tile buffer | at most 6 cycles | 5 (291 samples, `make check-latency`) | T25s checks, c2d95b1; T14, b52cde8 |
@@ -45,8 +45,9 @@ logic.
 The tile `dts_tile` is routed to GDS and signed off: its whole sign-off
 run ends in SIGNOFF PASS (T6, the T17 rebuild at d3a110c, and T25's
 `make signoff` from an empty build folder at c2d95b1). The top `dts_top`
-is not signed off. Its last whole sign-off run (T25s, c2d95b1) leaves
-slack (hold), electrical (slew), clocks and rtl open (`signoff/pending`).
+is not signed off. Its last whole sign-off run (T25s, c2d95b1) fails on
+clocks, rtl and record and leaves slack (hold) and electrical (slew) open
+(`signoff/pending`).
 Before that, T12's whole run ended in SIGNOFF FAIL on slack, electrical,
 clocks, ir and rtl.
 Since then the top has a new grid (T13), a clock balance on route
