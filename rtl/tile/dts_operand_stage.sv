@@ -33,6 +33,7 @@ module dts_operand_stage #(
   output logic [11:0]                           out_cut_impact,
   output logic                                  leaving,
   output logic                                  leaving_bank,
+  output logic                                  held,
   output logic                                  drained
 );
 
@@ -132,7 +133,8 @@ module dts_operand_stage #(
   end
 
   // A triplet in the output register already holds its stubs and goes on after an abort,
-  // but it no longer counts for its event and its end mark is dropped.
+  // also while the pipeline is frozen. It counts for the aborted event in the abort's
+  // cycle (held), and not again when it leaves, and its end mark is dropped.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       out_valid <= 1'b0;
@@ -150,6 +152,7 @@ module dts_operand_stage #(
   end
 
   assign leaving = advance && out_valid && out_live;
+  assign held = out_valid && out_live;
   assign leaving_bank = out_bank;
   assign drained = advance && out_end && !(abort && (abort_bank == out_bank));
 

@@ -13,7 +13,9 @@ module dts_seed_fifo
 );
 
   localparam int ENTRIES = 8;
-  localparam int CREDITS = 4;
+  // one credit for each entry of the leaf FIFO at the column foot, whose
+  // credit loop is five cycles long
+  localparam int CREDITS = 5;
 
   logic [ENTRIES-1:0][TILE_SEED_W-1:0] entry;
   logic [2:0]                          write_pointer;

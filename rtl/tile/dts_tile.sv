@@ -105,6 +105,7 @@ module dts_tile
   logic            drained;
   logic            leaving;
   logic            leaving_bank;
+  logic            held;
 
   assign advance = !freeze;
 
@@ -294,6 +295,7 @@ module dts_tile
     .out_cut_impact   (operand_cut_impact),
     .leaving          (leaving),
     .leaving_bank     (leaving_bank),
+    .held             (held),
     .drained          (drained)
   );
 
@@ -309,6 +311,7 @@ module dts_tile
     .scan_en     (scan_en),
     .leaving     (leaving),
     .leaving_bank(leaving_bank),
+    .held        (held),
     .drained     (drained),
     .abort       (abort),
     .abort_bank  (abort_bank),

@@ -8,6 +8,7 @@ module dts_triplet_count
   input  logic               scan_en,
   input  logic               leaving,
   input  logic               leaving_bank,
+  input  logic               held,
   input  logic               drained,
   input  logic               abort,
   input  logic               abort_bank,
@@ -54,7 +55,9 @@ module dts_triplet_count
 
   always_ff @(posedge report_clk) begin
     end_count <= count[leaving_bank] + COUNT_W'(leaving);
-    abort_count <= count[abort_bank] + COUNT_W'(leaving && (leaving_bank == abort_bank));
+    // A live triplet of the aborted event in the operand stage's output register becomes a
+    // seed, whether it leaves in this cycle or after a freeze, so it counts here.
+    abort_count <= count[abort_bank] + COUNT_W'(held && (leaving_bank == abort_bank));
   end
 
 endmodule

@@ -116,8 +116,13 @@ module dts_column_foot
   localparam logic [TILE_SEED_W-1:0] LIVE_BITS = live_bits();
 
   // leaf fifos and column merge
+  // A seed sent by a tile in cycle n is popped here at n+2 at the earliest,
+  // and its credit is back in the tile's seed FIFO for a send at n+5. Five
+  // entries and five credits keep one seed a cycle flowing round that loop.
   for (genvar r = 0; r < ROWS; r++) begin : g_leaf
-    dts_leaf_fifo u_fifo (
+    dts_leaf_fifo #(
+      .DEPTH (5)
+    ) u_fifo (
       .clk        (clk),
       .rst_n      (reset_n),
       .scan_en    (scan_en),

@@ -1,7 +1,8 @@
 module dts_leaf_fifo
   import dts_pkg::*;
 #(
-  parameter int WIDTH = TILE_SEED_W
+  parameter int WIDTH = TILE_SEED_W,
+  parameter int DEPTH = 5
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -14,7 +15,6 @@ module dts_leaf_fifo
   output logic                   credit
 );
 
-  localparam int DEPTH = 4;
   localparam int SELECT_COPIES = 4;
   localparam int SLICE = (WIDTH + SELECT_COPIES - 1) / SELECT_COPIES;
 
@@ -24,9 +24,25 @@ module dts_leaf_fifo
 
   // The read pointer is kept in one copy for each slice of the data, so that
   // each copy's fanout stays local: a single pointer's buffer trees spanned
-  // the whole foot and were routed round its congestion.
-  (* keep *) logic [DEPTH-1:0] read_select [SELECT_COPIES];
+  // the whole foot and were routed round its congestion. Each copy is a
+  // variable of its own, since synthesis packs an array of copies into one
+  // memory word and the copies lose their names.
+  logic [DEPTH-1:0] read_select [SELECT_COPIES];
   logic [2:0] count;
+
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_copy
+    (* keep *) logic [DEPTH-1:0] pointer;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer <= DEPTH'(1);
+      end else if (pop) begin
+        pointer <= {pointer[DEPTH-2:0], pointer[DEPTH-1]};
+      end
+    end
+
+    assign read_select[c] = pointer;
+  end
 
   // entries, with one-hot pointers so the read is a plain and-or
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -50,19 +66,11 @@ module dts_leaf_fifo
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select <= DEPTH'(1);
-      for (int c = 0; c < SELECT_COPIES; c++) begin
-        read_select[c] <= DEPTH'(1);
-      end
       count <= '0;
       credit <= 1'b0;
     end else begin
       if (push) begin
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
-      end
-      if (pop) begin
-        for (int c = 0; c < SELECT_COPIES; c++) begin
-          read_select[c] <= {read_select[c][DEPTH-2:0], read_select[c][DEPTH-1]};
-        end
       end
       count <= count + 3'(push) - 3'(pop);
       credit <= pop;

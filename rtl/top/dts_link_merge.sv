@@ -32,7 +32,8 @@ module dts_link_merge
   // column fifos, written straight from the far column registers
   for (genvar c = 0; c < 2; c++) begin : g_column
     dts_leaf_fifo #(
-      .WIDTH (SEED_W)
+      .WIDTH (SEED_W),
+      .DEPTH (4)
     ) u_fifo (
       .clk        (clk),
       .rst_n      (reset_n),
