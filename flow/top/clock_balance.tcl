@@ -215,12 +215,9 @@ proc unroute_changed {masters nets} {
     dict set unrouted [$net getName] $net
   }
   # The nets of the cells that a new or resized cell abuts in its row are
-  # routed again too. In T21b's first ECO stage the detailed router stopped
-  # in its third pass with DRT-1231 (no access point) on the scan enable pin
-  # of an untouched flop in the column-2 foot, whose wire had been kept
-  # (whether that flop abutted a changed cell was not read; the ECO's
-  # database was not written). Where the router reports such a pin, the
-  # wires of its net have to go as well.
+  # routed again too. The router can still stop with DRT-1231 (no access
+  # point) on a pin of an untouched flop whose wire was kept. The stage then
+  # starts again with that pin's net unrouted as well (route_common.tcl).
   set gap [ord::microns_to_dbu 0.2]
   set rows {}
   foreach inst [$block getInsts] {

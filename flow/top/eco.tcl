@@ -32,11 +32,19 @@ set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
 set source $::env(ECO_SOURCE)
 set name $::env(ECO_NAME)
-load_top_checkpoint $level_dir/$source.odb
+set attempt [expr {[info exists ::env(ROUTE_ATTEMPT)] ? $::env(ROUTE_ATTEMPT) : 1}]
+if {$attempt > 1} {
+  load_top_checkpoint $level_dir/${name}_unrouted.odb
+} else {
+  file delete $level_dir/${name}_restart_nets.txt
+  load_top_checkpoint $level_dir/$source.odb
+}
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-dict for {corner tag} $kit_corners {
-  read_spef -corner $corner $level_dir/$source.spef
+if {$attempt == 1} {
+  dict for {corner tag} $kit_corners {
+    read_spef -corner $corner $level_dir/$source.spef
+  }
 }
 
 proc keep_route {source name} {
@@ -61,62 +69,69 @@ proc unrouted_count {} {
 }
 
 constrain_scan_hold
-set masters [instance_masters]
-set unrouted [unrouted_count]
-set worst {}
-foreach corner {slow fast} {
-  lappend worst [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
-}
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco %s from %s: worst setup %.1f (SS) %.1f (FF), hold %.1f (SS) %.1f (FF) ps, %d slew and capacitance violations" \
-  $mode $source [lindex $worst 0] [lindex $worst 2] [lindex $worst 1] [lindex $worst 3] $electrical]
-
-if {$mode eq "swap"} {
-  swap_clock_balance $::env(BALANCE_TOLERANCE) $::env(ECO_HOLD_MARGIN)
-  swap_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
-  swap_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
-  # every changed cell must keep its place and its layout but for the flavour
-  set moved 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set was [dict get $masters [$inst getName]]
-    set now [[$inst getMaster] getName]
-    if {$was ne $now && [regsub {_(SL|L|R)$} $was ""] ne [regsub {_(SL|L|R)$} $now ""]} {
-      puts "eco: [$inst getName] changed from $was to $now"
-      incr moved
-    }
-  }
-  if {$moved > 0 || [llength [[ord::get_db_block] getInsts]] != [dict size $masters]} {
-    error "the swap stage changed cells other than by flavour"
-  }
-  if {[unrouted_count] != $unrouted} {
-    error "the swap stage left [expr {[unrouted_count] - $unrouted}] more nets without wires"
-  }
-  keep_route $source $name
-} elseif {[tcl::mathfunc::min 0.0 {*}$worst] >= 0.0 && $electrical == 0} {
-  puts "eco: no negative slack and no slew or capacitance violation, the route stays"
-  keep_route $source $name
+if {$attempt > 1} {
+  # restart of the full stage at its detailed route
+  puts "eco $mode, attempt $attempt, from ${name}_unrouted"
+  unroute_listed $name
+  route_and_check $name 1
 } else {
-  global_route -start_incremental
-  set split_sources {}
-  balance_clock "routed"
-  fix_hold $::env(ECO_HOLD_MARGIN) $hold_setup_room
-  repair_design
-  repair_timing -setup \
-    -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
-    -repair_tns 100 \
-    -max_iterations 6000 \
-    -verbose
+  set masters [instance_masters]
+  set unrouted [unrouted_count]
+  set worst {}
+  foreach corner {slow fast} {
+    lappend worst [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
+  }
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "eco %s from %s: worst setup %.1f (SS) %.1f (FF), hold %.1f (SS) %.1f (FF) ps, %d slew and capacitance violations" \
+    $mode $source [lindex $worst 0] [lindex $worst 2] [lindex $worst 1] [lindex $worst 3] $electrical]
 
-  # New and resized cells, the clock step's among them, are legalized and
-  # their nets routed again, with the clock nets that lost loads to a split.
-  set changed [unroute_changed $masters $split_sources]
-  puts "eco: $changed nets routed again"
-  global_route -end_incremental
-  if {$changed > 0} {
-    route_and_check $name
-  } else {
+  if {$mode eq "swap"} {
+    swap_clock_balance $::env(BALANCE_TOLERANCE) $::env(ECO_HOLD_MARGIN)
+    swap_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+    swap_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
+    # every changed cell must keep its place and its layout but for the flavour
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set was [dict get $masters [$inst getName]]
+      set now [[$inst getMaster] getName]
+      if {$was ne $now && [regsub {_(SL|L|R)$} $was ""] ne [regsub {_(SL|L|R)$} $now ""]} {
+        puts "eco: [$inst getName] changed from $was to $now"
+        incr moved
+      }
+    }
+    if {$moved > 0 || [llength [[ord::get_db_block] getInsts]] != [dict size $masters]} {
+      error "the swap stage changed cells other than by flavour"
+    }
+    if {[unrouted_count] != $unrouted} {
+      error "the swap stage left [expr {[unrouted_count] - $unrouted}] more nets without wires"
+    }
     keep_route $source $name
+  } elseif {[tcl::mathfunc::min 0.0 {*}$worst] >= 0.0 && $electrical == 0} {
+    puts "eco: no negative slack and no slew or capacitance violation, the route stays"
+    keep_route $source $name
+  } else {
+    global_route -start_incremental
+    set split_sources {}
+    balance_clock "routed"
+    fix_hold $::env(ECO_HOLD_MARGIN) $hold_setup_room
+    repair_design
+    repair_timing -setup \
+      -setup_margin $::env(ECO_SETUP_MARGIN) \
+      -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+      -repair_tns 100 \
+      -max_iterations 6000 \
+      -verbose
+
+    # New and resized cells, the clock step's among them, are legalized and
+    # their nets routed again, with the clock nets that lost loads to a split.
+    set changed [unroute_changed $masters $split_sources]
+    puts "eco: $changed nets routed again"
+    global_route -end_incremental
+    if {$changed > 0} {
+      route_and_check $name 1
+    } else {
+      keep_route $source $name
+    }
   }
 }
 

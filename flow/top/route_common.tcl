@@ -4,11 +4,20 @@
 # Routes, writes the checkpoint $name, a summary of router violations,
 # unrouted nets and antennas, and the slack on extracted parasitics; stops on
 # any routing violation or unrouted net.
-proc route_and_check {name} {
+proc route_and_check {name {restartable 0}} {
   set dir $::level_dir/reports
+  if {$restartable} {
+    write_checkpoint ${name}_unrouted
+  }
   utl::teeStringBegin
-  detailed_route -output_drc $dir/${name}_drc.rpt -verbose 1
+  set status [catch {detailed_route -output_drc $dir/${name}_drc.rpt -verbose 1} message]
   set router_log [utl::teeStringEnd]
+  if {$status} {
+    if {$restartable} {
+      restart_without_access $name $router_log
+    }
+    error $message
+  }
 
   write_checkpoint $name
 
@@ -62,4 +71,47 @@ proc route_and_check {name} {
     error "$violations routing violations and [llength $unrouted] unrouted nets"
   }
   check_constraints
+}
+
+# An ECO's router can stop with DRT-1231 on a pin whose net kept its wires
+# (a scan enable pin of an untouched flop in T25). The reported nets are
+# listed, and the stage exits with status 3 so that flow/top/restart.sh runs
+# it again from the unrouted checkpoint with those nets' wires destroyed too.
+proc restart_without_access {name router_log} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
+  if {![llength $pins]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set fh [open $::level_dir/${name}_restart_nets.txt a]
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for the pin $pin that the router reports"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "route: $pin has no access point, its net [$net getName] loses its wires and the stage starts again"
+    puts $fh [$net getName]
+  }
+  close $fh
+  exit 3
+}
+
+# wires of the nets that earlier attempts listed
+proc unroute_listed {name} {
+  set block [ord::get_db_block]
+  set fh [open $::level_dir/${name}_restart_nets.txt]
+  set names [lsort -unique [split [string trim [read $fh]] \n]]
+  close $fh
+  foreach net_name $names {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "no net $net_name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route: [llength $names] listed nets routed again"
 }
