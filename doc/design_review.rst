@@ -39,7 +39,8 @@ run of the top testbench is recorded in Runs.
        tile FIFO a burst of 24 kept triplets froze the tile for up to 96
        cycles and the event aborted at 24 seeds.
      - high
-     - Eight-entry tile FIFO plus a four-entry leaf FIFO per tile, depths
+     - Eight-entry tile FIFO plus a five-entry leaf FIFO per tile, with one
+       credit for each leaf entry over the five-cycle credit loop, depths
        checked against the model's seed stream for the sustained workload.
      - ``dts_top_tb +test=workload`` (``FIGURE freeze_cycles`` must be 0)
        and ``+test=burst``.

@@ -9,8 +9,8 @@ no memory macro. The macro abuts the stub router and the track builder on
 its south edge and is fed from the chip's bumps over M9.
 
 Every figure below names the run that gave it, as listed in the run table
-and the run records (Runs). The latest routed top is T24c (899fbb5), which
-is not signed off.
+and the run records (Runs). The latest routed top with a whole sign-off run
+is T25s (c2d95b1), T24c's layout again, which ended in SIGNOFF FAIL.
 
 Outline
 -------
@@ -61,8 +61,7 @@ centred on its span. The positions and pitches below are read from the T13
 rebuild floorplan (8fc84d7). The west edge pins span the band, which has
 been taller since T15b and T22, so their positions on the current floorplan
 differ from those below and have not been read again. The pin order check
-last passed on a routed top in T12 (333b8a7), with 496 south, 89 west and
-657 north pins, and has not run on a later routed top.
+passed on the final database of T25s (c2d95b1).
 
 The full order is in the hand-off file ``dts_top_pins.txt``, one pin a line
 as edge, position from 0 and name. Positions run from west to east on the
@@ -198,10 +197,8 @@ Clock insertion delay
 
 ``clk`` has a period of 924 ps and ``pclk`` of 10 ns. The two clocks are
 asynchronous and meet only in the APB bridge. The insertion delay from each
-clock pin to the macro's registers is listed below. The tile figures are
-from T24c (899fbb5) after its swap stages. The T24c record gives no mean
-insertion, so the mean is that of T22b's route, the latest recorded. The top
-is not signed off.
+clock pin to the macro's registers is listed below, from T25s (c2d95b1),
+whose layout is T24c's after its swap stages. The top is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -213,31 +210,33 @@ is not signed off.
      - Run
    * - ``clk``
      - SS
-     - 780.3 ps, mean of the top's registers
-     - routed, route extraction, before the swap stages
-     - T22b (2c7fa17), read in T22t
+     - 797.4 ps, mean of the stub and seed port registers
+     - final database, sign-off run
+     - T25s (c2d95b1)
    * - ``clk``
      - SS
      - tile flops 25.8 to 4.4 ps earlier than the mean of the top's
        registers
      - routed, after the swap stages
-     - T24c (899fbb5)
+     - T24c (899fbb5), the same layout as T25s
    * - ``clk``
      - FF
      - tile flops 2.2 to 17.1 ps later than the mean of the top's
        registers
      - routed, after the swap stages
-     - T24c (899fbb5)
+     - T24c (899fbb5), the same layout as T25s
    * - ``pclk``
      - SS
      - 125.9 ps, mean of the APB registers
      - clock tree, before routing
      - T11 (dddaf4b)
 
-The clocks check of the sign-off runs of T22b and T22c found every stub and
-seed port register within the 46.2 ps of the mean that the specification
-allows, where T21c had one at 49.0 ps. The check has not run on T24 or
-T24c. The timing models of the hand-off are written with
+The clocks check of the T25s sign-off run found 4 of the 496 stub and seed
+port registers farther from the mean than the 46.2 ps that the
+specification allows at SS, the worst ``u_router/pin_valid[1]`` at 50.8 ps
+(848.2 ps), and at FF every port register within 21.3 ps. A chip timing run
+must allow for that spread at the router and the track builder until a
+layout passes the check. The timing models of the hand-off are written with
 propagated clocks and the routed parasitics, so a chip timing run reads the
 insertion delay from them.
 
@@ -262,11 +261,9 @@ is given in the interface description (Resets).
 Scan chains
 -----------
 
-Every flop is a scan flop on one of 328 chains. The routed top of T12
-(333b8a7), before the changes to the top's RTL after the freeze, held
-113,285 flops on chains of 91 to 359 flops, within the limit of 400. The
-current RTL has 113,476 flops (8,267 in each tile and 14,272 at the top,
-T24 synthesis), and no routed top since T12 has had its chains checked.
+Every flop is a scan flop on one of 328 chains. The final database of T25s
+(c2d95b1) holds 113,476 flops on chains of 91 to 364 flops, within the
+limit of 400, and every chain shifted in the scan shift check.
 
 .. list-table::
    :header-rows: 1
@@ -483,13 +480,13 @@ is not judged.
 Not checked
 -----------
 
-The top is not signed off. The whole sign-off command last ran on it in T12
-(333b8a7) and ended in SIGNOFF FAIL. The last sign-off checks, on T24
-(21fb0c8), passed lvs and the static drop and left slack open (setup
--233.4 ps at SS on ``stub_link_1`` inputs, hold -13.2 ps at SS and -4.6 ps
-at FF), as well as 48 pins over the slew limit. T24c has had no sign-off
-run. After its swap stages it meets setup at SS (+41.9 ps) and misses hold
-by 6.6 ps (SS) and 5.3 ps (FF), with 54 slew and capacitance violations.
+The top is not signed off. The whole sign-off command last ran on it in
+T25s (c2d95b1) and ended in SIGNOFF FAIL. It met setup (+40.5 ps at SS) and
+missed hold by 6.6 ps (SS) and 5.3 ps (FF), with 54 pins over the slew
+limit. The rtl check failed on the read pointer copies of the link merges'
+FIFOs, which synthesis renamed, and the clocks check on the port register
+spread above. lvs, drc, the static drop and the rest passed. Flat timing of
+that layout read setup -29.0 ps at SS, 69.5 ps worse than the tile views.
 The ECO's full stage, with new cells and a new detailed route, has never run
 to its end.
 
@@ -519,8 +516,9 @@ to its end.
      - The budgets were checked inside the macro only, against the assumed
        driving cell and load.
    * - hand-off from a routed top
-     - No hand-off of ``dts_top`` has been written. ``make handoff`` has been
-       run only with the routed tile in place of the top (T14).
+     - ``make handoff`` on T25s (c2d95b1) wrote the top's GDS, LEF, netlists
+       and SPEF, and did not finish the top's SS timing model in 85 minutes,
+       so no timing model, listing or hand-off pin check of the top exists.
    * - timing models against flat timing
      - No model has been written from a routed top. The models were
        compared on the tree stage with placement estimates only. The check

@@ -77,7 +77,9 @@ a seed the seed pins within the path latencies of the Riverbank-DTS
 specification (Latency). The first seed of an event, when its first triplet
 is kept, appears at the seed pins ``FIRST_SEED_LATENCY`` = 28 cycles after
 the last event-start word of the next event that closes its window is
-sampled at the pins.
+sampled at the pins. The cycles are counted in ``clk`` edges from the edge
+that samples that event-start word to the first edge that samples
+``seed_valid`` high.
 
 APB
 ---
@@ -85,8 +87,8 @@ APB
 The bridge is an APB3 slave on ``pclk`` with 32-bit data. Every access has
 wait states while the request crosses to ``clk`` and back. An access to an
 address that is not mapped completes with PSLVERR, reads zero and has no
-effect. Writes to read-only identification registers are ignored without an
-error. While the compute domain is in reset, and until its release has
+effect. Writes to read-only registers (ID, PARAMS and TRIPLETS_LAST) are
+ignored without an error. While the compute domain is in reset, and until its release has
 reached the APB side, every access completes with PSLVERR, reads zero and
 has no effect.
 
@@ -107,7 +109,7 @@ Address          Register              Access  Bits   Reset          Meaning
 0x1000 + 0x100 t tile t registers      see below
 ===============  ====================  ======  =====  =============  ===============================================
 
-The tile register block of tile t (t = 0 to 11) holds:
+Tile t (t = 0 to 11) serves sector t. Its register block holds:
 
 =========  ====================  ======  =====  ============  ==============================================
 Offset     Register              Access  Bits   Reset         Meaning
@@ -125,7 +127,8 @@ Offset     Register              Access  Bits   Reset         Meaning
 
 A window table entry holds pair_lo in bits 11:0 and pair_hi in bits 23:12
 (both two's complement, phi LSB), and third_half in bits 31:24 (unsigned).
-The reset value opens every window fully.
+The reset value is the widest window that the fields hold (pair_lo -2048,
+pair_hi 2047, third_half 255).
 
 RC counters count up and hold at 0xFFFF. A write of any value clears them.
 TRIPLETS_MIN is set to 0xFFFF by a write of any value, and otherwise takes
@@ -149,7 +152,9 @@ overlap written during an event                 stubs routed after the write use
 two tiles' seeds ready in one cycle             round-robin at the column and link merges; the order is free
 stub for a bank that is full or not filling     dropped and counted in the layer's drop counter
 open strobe for a bank that still holds an      the event is aborted and counted; triplets that hold only indices
-event                                           are dropped, triplets past the operand stage become seeds
+event                                           are dropped; the triplet in the operand stage's output register and
+                                                those past it become seeds, and the one in the output register
+                                                counts for the aborted event, also while the tile is frozen
 ==============================================  ===================================================================
 
 In operation without freeze, a window or cut write that completes (PREADY
@@ -177,8 +182,15 @@ both together                   both outcomes above
 ==============================  ========================================================================
 
 Each reset is asserted for at least four ``pclk`` periods (40 ns), with both
-clocks running. An access whose setup phase begins six or more ``pclk``
-cycles after ``rst_n`` rises completes normally. An earlier one completes
+clocks running. The compute domain enters reset at the fifth ``clk`` edge
+after ``rst_n`` falls, and leaves it at the fifth edge after ``rst_n`` rises
+(the sixth where the change reaches the synchronizer too late for its first
+edge). Until it enters reset, ``seed_valid`` can stay high and seeds can be
+transferred, and from the edge at which it leaves reset stub words are
+taken. An access whose setup phase begins four or more ``pclk`` cycles after
+``rst_n`` falls, and ends before ``rst_n`` rises, completes with PSLVERR. An
+access whose setup phase begins six or more ``pclk`` cycles after ``rst_n``
+rises completes normally. An earlier one completes
 either normally or with PSLVERR and no effect. An access may begin in the
 first ``pclk`` cycle after ``presetn`` rises and completes normally.
 
@@ -216,5 +228,10 @@ A 39-bit tile stub word holds r in bits 6:0, phi in 20:7, z in 28:21, bend in
 35:29, the layer in 37:36 (0 for L2, 1 for L3, 2 for L4) and the bank in 38.
 Word indices 0 to 39 of ``cfg_addr`` follow the tile register block above
 (offset / 4). Index 40 is the tile's CUT_CURVATURE and 41 its CUT_IMPACT,
-which the top writes to every tile together. The tile starts with four
-credits.
+which the top writes to every tile together. Indices 42 to 63 read zero and
+ignore writes. The tile starts with five credits, one for each entry of the
+leaf FIFO at its column foot.
+
+The close strobe, like the open strobe, acts ahead of its cycle's stubs, so
+a stub for the bank that it closes is dropped and counted. Layer code 3, and
+an open and a close strobe in one cycle, are not allowed.

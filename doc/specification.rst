@@ -85,12 +85,13 @@ bits 161:8 and 3:0. The merge network inserts the sector.
 Event handling
 --------------
 
-The router owns the event boundaries. Links may be skewed against each other
-by up to S = 16 cycles. Events arrive every 486 cycles (18 bunch crossings).
+The router owns the event boundaries. With the window length S = 16, links
+may be skewed against each other by up to S - 1 = 15 cycles. Events arrive
+every 486 cycles (18 bunch crossings).
 
 *Alignment window.* An event start seen on any link while no window is open
-opens an alignment window, provided that at least H = 243 cycles (half the
-event period) have passed since the previous window opened, or no window has
+opens an alignment window, provided that it falls in window cycle H = 243
+(half the event period) or later of the previous window, or no window has
 opened since reset. The cycle of that first event start is window cycle 0.
 A link whose event start arrives in window cycles 0 to S-1 is aligned for the
 new event. The window closes at the end of cycle S-1, or at the end of the
@@ -101,9 +102,12 @@ missing for that event. Its missing-event counter counts once, and its valid
 words are discarded, and counted in its discarded-stub counter, until its
 next event start that opens or joins a window. An event start that arrives
 after the window has closed but fewer than H cycles after it opened is that
-link's late start. It joins no event, and the link stays missing. After a
-compute reset, every link is discarded without counting until its first event
-start.
+link's late start. It joins no event, and the link stays missing. Any other
+event start that opens or joins no window is ignored, and its link keeps its
+state (an aligned link stays aligned). After a compute reset, every link is
+discarded without counting until its first event start. A link that misses
+the first window after a compute reset counts in MISSING_EVENTS, and its
+words are not counted until its first event start.
 
 *Banks.* Events alternate between two banks in every tile. Each new window
 takes the other bank and the next event number (modulo 16, starting at 0 for
@@ -187,7 +191,10 @@ even while the next event's enumeration starts.
 *Triplet count.* Each triplet that leaves the operand stage counts towards
 its event's triplet count. When an event ends (its last triplet has left the
 operand stage, or it is aborted) the count is written to TRIPLETS_LAST and
-folded into TRIPLETS_MIN.
+folded into TRIPLETS_MIN. An event without triplets ends when its
+enumeration ends, with count 0. A triplet held in the operand stage's output
+register when its event is aborted becomes a seed, also while the pipeline
+is frozen, and counts for the aborted event.
 
 Arithmetic
 ----------
@@ -238,8 +245,11 @@ positive magnitude (8192 and 2048).
 
 *Seed FIFO and freeze.* A kept triplet becomes a 158-bit tile seed and enters
 an eight-entry seed FIFO. The FIFO sends one seed per cycle to the leaf FIFO
-at the column foot while it holds a credit. It starts with four credits and
-regains one for each credit pulse from the column foot. When the FIFO holds
+at the column foot while it holds a credit. It starts with five credits, one
+for each leaf FIFO entry, and regains one for each credit pulse from the
+column foot. A seed sent in cycle n can leave the leaf FIFO in cycle n+2, and
+its credit can be spent again in cycle n+5, so five credits keep one seed per
+cycle flowing while the column merge takes them. When the FIFO holds
 seven or more entries after a cycle, a registered freeze signal is asserted
 for the next cycle. It enters the enable of every pipeline stage clock gate,
 so the enumerator, the operand stage, the calculator, the cut stage and the
@@ -249,14 +259,15 @@ frozen. Each frozen cycle counts in the FREEZE_CYCLES counter.
 Merge network
 -------------
 
-Each tile's seeds enter a four-entry leaf FIFO at its column foot. The column
+Each tile's seeds enter a five-entry leaf FIFO at its column foot. The column
 merge takes one seed per cycle from the three leaf FIFOs of its column,
 round-robin, into a column register. Columns 0 and 1 (sectors 0 to 5) feed
 seed link 0 and columns 2 and 3 (sectors 6 to 11) feed seed link 1, through a
 round-robin link merge and an output skid buffer of two entries. The link
 merges lie by the seed pins, up to 450 um from the column feet, so each
-column sends on credits into a four-entry link FIFO at its link merge, and
-only registers drive the long wires in either direction. The sector is
+column sends on credits into a four-entry link FIFO at its link merge, whose
+credit loop is four cycles long, and only registers drive the long wires in
+either direction. The sector is
 inserted at the column merge. Seed link transfers are as in Riverbank-DTS
 interface, Seed link.
 
@@ -282,9 +293,29 @@ STUB_DEPTH is 8 to 12.
 The two seed links carry at most 2 x 486 / 12 = 81 seeds per tile and event
 on average. All tiles enumerate in the same cycles, so when the six tiles of
 a link all hold seeds each drains at one seed in six cycles. The eight-entry
-tile FIFO and the four-entry leaf FIFO absorb the bursts of the sustained
-workload (the ``workload`` case, 15 dense events with cuts that keep at
-least 11% of the enumerated triplets) with no freeze cycle.
+tile FIFO, which freezes at seven entries, and the five-entry leaf FIFO
+absorb the bursts of the sustained workload with no freeze cycle. That
+workload is the ``workload`` case:
+
+- 15 events, one every 486 cycles, with the links' event starts up to 4
+  cycles apart;
+- in every event and sector, a jet of STUB_DEPTH tracks from a displaced
+  vertex whose axis lies within 200 phi LSB of the sector centre, each
+  track with one stub in each of L2, L3 and L4 within 1 cm of 35, 50 and
+  68 cm and one in each of L1, L5 and L6 with a probability of one half, and
+  at least B triplets through the windows;
+- window n centred on -1.5 times the mean bend of its range, with
+  pair_lo and pair_hi 200 either side and third_half 250;
+- CUT_IMPACT at the 80th percentile of the triplets' impact parameters, and
+  CUT_CURVATURE the least value that then keeps at least 11% of the
+  enumerated triplets.
+
+Kept triplets that are bunched more tightly freeze tiles for tens of cycles,
+and no seed is lost. A curvature cut alone, with every sector given 8 stubs
+in each layer within 30 phi LSB of its centre, keeps neighbouring triplets
+together: at CUT_CURVATURE 34 it keeps about 12% of the enumerated triplets
+but up to half of 60 consecutive ones of a tile, more than the two FIFOs
+hold above the tile's share of its link.
 
 Latency
 -------
@@ -488,8 +519,8 @@ the placement grid, gives as 136.08 x 102.06 um (13,378.6 um2 of core). An
 RTL change after the freeze needs a reason from a report, a review or a
 failing test, named in its commit.
 
-Three commits change the top's RTL after the freeze. The first two change
-the column merge. It ties the sector bits that every row of its column
+Four commits change the RTL after the freeze. The first two change the
+column merge. It ties the sector bits that every row of its column
 shares (bits 7:6 in column 0, bit 7 in column 1, bits 7:6 in column 3)
 instead of registering them. The rtl check of the T12 sign-off run found
 that synthesis had replaced the column-3 register of bit 7, which has no
@@ -511,5 +542,15 @@ pointer bit drove the and-or select of all 158 bits across the foot, so its
 buffer tree spanned the foot's congestion. The copies carry a keep
 attribute, since synthesis would otherwise merge them, and the FIFO's
 behaviour and latency are unchanged. After the change no read pointer path
-is among the ten worst on the kept guides of T24b. The tile's RTL is
-unchanged.
+is among the ten worst on the kept guides of T24b.
+
+The fourth commit (eacb330) changes both levels. The tile starts with five
+credits and the feet's leaf FIFOs have five entries (the link merges' FIFOs
+keep four), because the credit loop between a tile and its foot is five
+cycles long and four credits let a busy tile send only four seeds in five
+cycles, which a top testbench run showed as freezes with idle links. A
+triplet held in the operand stage's output register at an abort during a
+freeze counts for the aborted event, where it had counted for none (a tile
+testbench run). Each read pointer copy of the leaf FIFO is a variable of its
+own, because synthesis packed the link merges' copies into one memory word
+and renamed them (rtl check of the T25s sign-off run).
