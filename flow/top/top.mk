@@ -84,10 +84,14 @@ top-eco: top-route tile-views
 	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=swap ECO_SOURCE=6_route ECO_NAME=6_eco \
 	  -- $(OPENROAD) flow/top/eco.tcl
 
+# TOP_ECO_2_MODE=swap gives the layout of the swap stages alone, without new
+# cells or a new route, for a sign-off run while the full stage runs
+TOP_ECO_2_MODE ?= full
+
 top-eco-2: top-eco
 	$(STAGE) $(TOP_DIR) 6_eco_2 --outputs 6_eco_2.odb 6_eco_2.spef \
 	  --inputs $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/restart.sh flow/top/band.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=full ECO_SOURCE=6_eco ECO_NAME=6_eco_2 \
+	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=$(TOP_ECO_2_MODE) ECO_SOURCE=6_eco ECO_NAME=6_eco_2 \
 	  -- bash flow/top/restart.sh $(OPENROAD) flow/top/eco.tcl
 
 top-eco-3: top-eco-2
