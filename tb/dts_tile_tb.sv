@@ -5,7 +5,7 @@ module dts_tile_tb;
   localparam int SEED_LIMIT = 8192;
   localparam int EVENT_LIMIT = 64;
   localparam int COUNTER_WORDS = 6;
-  localparam int LEAF_DEPTH = 4;
+  localparam int LEAF_DEPTH = 5;
   localparam int DRAIN_CYCLES = 2000;
   localparam int READ_HOLD_CYCLES = 3;
   localparam int FREEZE_HOLD_CYCLES = 100;
