@@ -208,7 +208,7 @@ def kept_fraction(events):
     return kept / triplets if triplets else 0.0
 
 
-def seed_backlog(tile):
+def seed_backlog(tile, drain_cycles=DRAIN_CYCLES):
     arrivals = []
     for event in tile.enumerated():
         start, end = event.start[0], event.end[0]
@@ -216,7 +216,7 @@ def seed_backlog(tile):
     arrivals.sort()
     departures = []
     for arrival in arrivals:
-        departures.append(max(arrival, departures[-1] + DRAIN_CYCLES if departures else arrival))
+        departures.append(max(arrival, departures[-1] + drain_cycles if departures else arrival))
     largest = 0
     for index, arrival in enumerate(arrivals):
         present = sum(1 for other in range(index + 1) if departures[other] >= arrival)
@@ -224,8 +224,8 @@ def seed_backlog(tile):
     return largest
 
 
-def check_timing(tile, name, no_freeze):
-    backlog = seed_backlog(tile)
+def check_timing(tile, name, no_freeze, drain_cycles=DRAIN_CYCLES):
+    backlog = seed_backlog(tile, drain_cycles)
     if backlog <= NO_FREEZE_BACKLOG:
         return backlog
     if no_freeze:
@@ -301,6 +301,7 @@ class TopCase:
     clear_cycle: int = None
     expect_min: int = 0
     no_freeze: bool = False
+    drain_cycles: int = DRAIN_CYCLES
 
 
 def run_top_case(case):
@@ -336,7 +337,7 @@ def write_top_case(case):
     write_lines(folder / "meta.hex", meta, 8)
 
     events = [event for tile in result.tiles for event in tile.enumerated()]
-    backlog = max(check_timing(tile, case.name, case.no_freeze) for tile in result.tiles)
+    backlog = max(check_timing(tile, case.name, case.no_freeze, case.drain_cycles) for tile in result.tiles)
     return Summary(case.name, len(case.lines), len(case.apb), len(seeds), case.events, kept_fraction(events),
                    backlog, saturated), result
 
@@ -531,6 +532,48 @@ def case_burst(depth):
     if min(runs) < 30:
         raise AssertionError("burst: the kept runs are too short")
     return case, [f"runs of at least {min(runs)} kept triplets in six tiles together"]
+
+
+# dense sector
+
+DENSE_RADII = {2: (22, 36), 3: (38, 54), 4: (56, 76)}
+DENSE_STUBS = 8
+
+
+def case_dense_sector(depth):
+    rng = random.Random(1010)
+    events, sector = 4, 4
+    axis = sector_centre(sector)
+    stream = TopStream()
+
+    # every window opens exactly one period after the last, its last link 15 cycles later
+    for event in range(events):
+        base = PERIOD * event
+        last = model.SKEW_WINDOW - 1
+        offsets = [0, last, rng.randint(0, last), rng.randint(0, last)]
+        rng.shuffle(offsets)
+        stream.start_event([base + offset for offset in offsets])
+
+    for event in range(events):
+        items = []
+        for layer, (low, high) in DENSE_RADII.items():
+            for _ in range(DENSE_STUBS):
+                stub = Stub(rng.randint(low, high), axis + rng.randint(-20, 20), rng.randint(-30, 30), rng.randint(-64, 63))
+                items.append((layer, stub))
+        rng.shuffle(items)
+        stream.scatter(rng, event, items)
+    closing_start(stream, PERIOD * events)
+
+    # one tile holds seeds, so it has its link to itself
+    case = TopCase("dense_sector", stream.lines(), [], events, depth, no_freeze=True, drain_cycles=1)
+    result = run_top_case(case)
+    for tile in result.tiles:
+        for event in tile.enumerated():
+            if tile.sector != sector and event.triplets:
+                raise AssertionError(f"dense_sector: tile {tile.sector} has triplets")
+            if tile.sector == sector and (len(event.kept) != model.BUDGET or not event.truncated):
+                raise AssertionError(f"dense_sector: event {event.index} keeps {len(event.kept)} triplets")
+    return case, [f"tile {sector} keeps {model.BUDGET} triplets in each event"]
 
 
 # router
@@ -1361,6 +1404,7 @@ def case_tile_extremes(depth):
 TOP_CASES = {
     "workload": case_workload,
     "burst": case_burst,
+    "dense_sector": case_dense_sector,
     "router": case_router,
     "alignment": case_alignment,
     "config": case_config,

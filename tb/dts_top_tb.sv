@@ -33,6 +33,7 @@ module dts_top_tb;
   localparam logic [15:0] ADDR_EVENTS = 16'h0040;
   localparam logic [15:0] ADDR_TILE = 16'h1000;
   localparam logic [15:0] TILE_DROP_L2 = 16'h0080;
+  localparam logic [15:0] TILE_ABORTED = 16'h0090;
   localparam logic [15:0] TILE_FREEZE_CYCLES = 16'h0094;
   localparam logic [15:0] TILE_TRIPLETS_MIN = 16'h0098;
   localparam logic [15:0] TILE_TRIPLETS_LAST = 16'h009C;
@@ -1304,6 +1305,28 @@ module dts_top_tb;
     end
   endtask
 
+  // One tile keeps all 448 triplets of every event and has its seed link to itself. Its seeds
+  // must leave one a cycle, so with seed_ready high no tile may freeze or abort.
+  task automatic run_dense_sector();
+    int freeze_total;
+    int aborted_total;
+    logic [31:0] data;
+    play_case();
+    finish_case();
+    read_freeze_total(freeze_total);
+    aborted_total = 0;
+    for (int t = 0; t < SECTORS; t++) begin
+      apb_read(ADDR_TILE + 16'(t) * 16'h0100 + TILE_ABORTED, data);
+      aborted_total += int'(data);
+    end
+    $display("FIGURE dense_sector_freeze_cycles %0d", freeze_total);
+    $display("FIGURE dense_sector_aborted %0d", aborted_total);
+    if (freeze_total != 0)
+      fail($sformatf("FREEZE_CYCLES adds up to %0d over the tiles with seed_ready high throughout", freeze_total));
+    if (aborted_total != 0)
+      fail($sformatf("ABORTED adds up to %0d over the tiles with seed_ready high throughout", aborted_total));
+  endtask
+
   // random ready on both links, then a long stall over the end of the last enumeration
   task automatic run_backpressure();
     int freeze_total;
@@ -1685,7 +1708,15 @@ module dts_top_tb;
 
     case (test_name)
       "workload": run_workload();
-      "burst": run_burst();
+      "burst": begin
+        run_burst();
+        reset_pulse(1'b1, 1'b0, 1'b0, 1'b0);
+        settle_after_reset();
+        load_case("dense_sector");
+        scan_events();
+        run_dense_sector();
+      end
+      "dense_sector": run_dense_sector();
       "backpressure": run_backpressure();
       "abort": run_abort();
       "latency": run_latency(int'(params[7:0]));
