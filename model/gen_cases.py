@@ -354,10 +354,11 @@ class TileCase:
     clear_cycle: int = None
     expect_min: int = 0
     no_freeze: bool = False
+    forced: tuple = ()
 
 
 def run_tile_case(case, report_empty=True):
-    return model.run_tile(case.lines, case.cfg, case.stub_depth, report_empty=report_empty)
+    return model.run_tile(case.lines, case.cfg, case.stub_depth, case.forced, report_empty=report_empty)
 
 
 def write_tile_case(case):
@@ -1160,6 +1161,34 @@ def case_tile_abort(depth):
     return case, [f"aborts {states}", f"cuts {cuts}"]
 
 
+def case_tile_abort_frozen(depth):
+    rng = random.Random(2008)
+    stream = TileStream()
+    radii = {2: (22, 25, 28), 3: (40, 45, 50), 4: (60, 66, 72)}
+    stream.open(0, 0, 0)
+    cycle = 1
+    for layer, values in radii.items():
+        for link, radius in enumerate(values):
+            stream.stub(cycle, link, layer - 2, 0, Stub(radius, rng.randint(-20, 20), rng.randint(-30, 30), rng.randint(-64, 63)))
+        cycle += 1
+    stream.close(8, 0)
+
+    # the testbench returns no credit until this open strobe, which aborts event 0
+    stream.open(68, 0, 1)
+    for layer, values in radii.items():
+        for link, radius in enumerate(values[:2]):
+            stream.stub(70 + layer, link, layer - 2, 0, Stub(radius, rng.randint(-20, 20), 0, 0))
+    stream.open(272, 1, 2)
+    stream.close(274, 0)
+
+    case = TileCase("tile_abort_frozen", stream.lines(), [], 2, depth, prefix_event=0, forced=(0,))
+    tile = run_tile_case(case)
+    first, second = tile.events[0], tile.events[1]
+    if len(first.kept) != 27 or first.aborted != "enumerating" or len(second.kept) != 8:
+        raise AssertionError("tile_abort_frozen: event 0 must keep 27 triplets and be aborted, event 1 keep 8")
+    return case, ["event 0 of 27 kept triplets aborted 60 cycles after its close"]
+
+
 def case_tile_drop(depth):
     rng = random.Random(2005)
     sector = 2
@@ -1418,6 +1447,7 @@ TILE_CASES = {
     "tile_empty_pairs": case_tile_empty_pairs,
     "tile_config": case_tile_config,
     "tile_abort": case_tile_abort,
+    "tile_abort_frozen": case_tile_abort_frozen,
     "tile_drop": case_tile_drop,
     "tile_cut_tail": case_tile_cut_tail,
     "tile_extremes": case_tile_extremes,

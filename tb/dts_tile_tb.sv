@@ -10,6 +10,7 @@ module dts_tile_tb;
   localparam int READ_HOLD_CYCLES = 3;
   localparam int FREEZE_HOLD_CYCLES = 100;
   localparam int RESET_CYCLES = 44;
+  localparam int ABORT_READ_CYCLES = 100;
 
   // word indices of the tile register block
   localparam logic [5:0] CFG_DROP_L2 = 6'd32;
@@ -197,6 +198,7 @@ module dts_tile_tb;
   int seed_got = 0;
   int seeds_taken = 0;
   int seeds_skipped = 0;
+  int prefix_seeds = 0;
   bit check_live = 1'b0;
   bit valid_low_required = 1'b0;
 
@@ -205,6 +207,8 @@ module dts_tile_tb;
   function automatic void take_seed(logic [157:0] seed);
     logic [157:0] expect_seed;
     seeds_taken++;
+    if (prefix_event >= 0 && seed[3:0] == prefix_event[3:0])
+      prefix_seeds++;
     forever begin
       if (seed_got >= seed_total) begin
         fail($sformatf("seed beyond the %0d expected at cycle %0d: %h", seed_total, cycle_now, seed));
@@ -842,6 +846,45 @@ module dts_tile_tb;
       fail($sformatf("%0d seeds from events without a valid geometry", seed_got));
   endtask
 
+  // Credits are held back until the open strobe that aborts event 0, so the tile is frozen at
+  // the abort with its pipeline full. A triplet held in the operand stage's output register
+  // still becomes a seed, so TRIPLETS_LAST, written at the abort, must equal the seeds of
+  // event 0 that leave the tile. It is read before the next event ends.
+  task automatic abort_while_frozen();
+    logic [31:0] freeze;
+    logic [31:0] last;
+    int abort_cycle;
+
+    abort_cycle = -1;
+    for (int c = close_cycle[0] + 1; c < line_count && abort_cycle < 0; c++)
+      if (input_lines[c][160])
+        abort_cycle = c;
+    if (abort_cycle < 0 || close_total < 2 || abort_cycle + ABORT_READ_CYCLES >= close_cycle[1])
+      $fatal(1, "BENCH FAIL case %s has no abort well before its second close", case_dir);
+    hold_from = 0;
+    hold_to = abort_cycle;
+    prefix_seeds = 0;
+    $display("credits held back until the abort at cycle %0d", abort_cycle);
+
+    start_case();
+    while (cycle_now < abort_cycle + ABORT_READ_CYCLES)
+      @(posedge clk);
+    cfg_read(CFG_TRIPLETS_LAST, last);
+    finish_case();
+    hold_from = -1;
+    hold_to = -1;
+
+    cfg_read(CFG_FREEZE_CYCLES, freeze);
+    $display("event %0d: %0d of %0d seeds left before the abort ended it, TRIPLETS_LAST %0d, FREEZE_CYCLES %0d",
+             prefix_event, prefix_seeds, event_seeds[prefix_event], last, freeze);
+    if (freeze == 0)
+      fail("the tile never froze with its credits held back");
+    if (prefix_seeds >= event_seeds[prefix_event])
+      fail($sformatf("all %0d seeds of event %0d left, so the abort met no triplet", prefix_seeds, prefix_event));
+    if (last !== 32'(prefix_seeds))
+      fail($sformatf("TRIPLETS_LAST reads %0d after the abort of event %0d, which gave %0d seeds", last, prefix_event, prefix_seeds));
+  endtask
+
   longint watchdog_cycles = 100000;
   longint clk_count = 0;
 
@@ -853,32 +896,11 @@ module dts_tile_tb;
     end
   end
 
-  initial begin
-    int seed_value;
+  task automatic run_case();
     int busiest;
     logic [31:0] freeze;
     logic [31:0] least;
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "tile_workload";
-    if ($value$plusargs("seed=%d", seed_value))
-      random_state = random_state ^ seed_value;
-    case_name = (test_name == "tile_freeze" || test_name == "tile_reset") ? "tile_config" : test_name;
-    if (test_name == "tile_windows")
-      build_window_events();
-    else if (test_name == "tile_bounds")
-      build_bounds_events();
-    else if (test_name == "tile_cut_walk")
-      build_cut_events();
-    else begin
-      load_case(case_name);
-      scan_case();
-    end
-    watchdog_cycles = 20000 + 3 * longint'(line_count);
-
-    // reset as long as the shortest one at the top, 4 pclk periods
-    rst_n = 1'b0;
-    reset_tile(RESET_CYCLES, 1'b1);
     start_case();
 
     // credits withheld over the enumeration of the event with the most seeds
@@ -924,9 +946,43 @@ module dts_tile_tb;
       if (least != meta[7])
         fail($sformatf("TRIPLETS_MIN reads %0d, expected %0d", least, meta[7]));
     end
+  endtask
 
-    if (test_name == "tile_abort")
+  initial begin
+    int seed_value;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "tile_workload";
+    if ($value$plusargs("seed=%d", seed_value))
+      random_state = random_state ^ seed_value;
+    case_name = (test_name == "tile_freeze" || test_name == "tile_reset") ? "tile_config" : test_name;
+    if (test_name == "tile_windows")
+      build_window_events();
+    else if (test_name == "tile_bounds")
+      build_bounds_events();
+    else if (test_name == "tile_cut_walk")
+      build_cut_events();
+    else begin
+      load_case(case_name);
+      scan_case();
+    end
+    watchdog_cycles = 20000 + 3 * longint'(line_count);
+
+    // reset as long as the shortest one at the top, 4 pclk periods
+    rst_n = 1'b0;
+    reset_tile(RESET_CYCLES, 1'b1);
+    if (test_name == "tile_abort_frozen")
+      abort_while_frozen();
+    else
+      run_case();
+
+    if (test_name == "tile_abort") begin
       abort_drain_sweep();
+      reset_tile(RESET_CYCLES, 1'b0);
+      load_case("tile_abort_frozen");
+      scan_case();
+      abort_while_frozen();
+    end
 
     check_registers();
     reset_tile(RESET_CYCLES, 1'b0);
