@@ -43,7 +43,8 @@ run of the top testbench is recorded in Runs.
        credit for each leaf entry over the five-cycle credit loop, depths
        checked against the model's seed stream for the sustained workload.
      - ``dts_top_tb +test=workload`` (``FIGURE freeze_cycles`` must be 0)
-       and ``+test=burst``.
+       and ``+test=burst``, which ends with ``dense_sector`` (one tile keeps
+       all 448 triplets of each event, no freeze and no abort).
    * - R3
      - A freeze holds the last triplet's indices in the operand stage while
        the next event rewrites the bank, so a seed of event N is built from
@@ -52,7 +53,9 @@ run of the top testbench is recorded in Runs.
      - The operand stage copies the stubs, a bank is released only after its
        last triplet has left that stage, and an abort drops triplets that
        still hold only indices.
-     - ``dts_top_tb +test=abort`` and ``dts_tile_tb +test=tile_abort``.
+     - ``dts_top_tb +test=abort`` and ``dts_tile_tb +test=tile_abort``,
+       which ends with ``tile_abort_frozen`` (an abort while frozen, whose
+       TRIPLETS_LAST must equal the event's seeds).
    * - R4
      - Sector edges on the raw phi bits put phi = 0 inside a sector and make
        the two nonant ends neighbours.
