@@ -124,9 +124,9 @@ North edge, M7, 0.896 um pitch, from west to east (pin centres x = 1.808 to
    * - 0
      - ``scan_en``
    * - 1 + 2n
-     - ``scan_in[n]``, n = 0 to 327
+     - ``scan_in[n]``, n = 0 to 331
    * - 2 + 2n
-     - ``scan_out[n]``, n = 0 to 327
+     - ``scan_out[n]``, n = 0 to 331
 
 Port budgets
 ------------
@@ -171,11 +171,11 @@ that is, with the insertion delay of the next section ahead of them.
      - ``pclk``
      - 4.5 ns, 0
      - 4.5 ns, 0
-   * - ``scan_in[0]`` to ``[326]``, ``scan_out[0]`` to ``[326]``
+   * - ``scan_in[0]`` to ``[330]``, ``scan_out[0]`` to ``[330]``
      - ``clk``
      - 4.5 ns, 0, paths cut
      - 4.5 ns, 0
-   * - ``scan_in[327]``, ``scan_out[327]``
+   * - ``scan_in[331]``, ``scan_out[331]``
      - ``pclk``
      - 4.5 ns, 0, paths cut
      - 4.5 ns, 0
@@ -261,9 +261,12 @@ is given in the interface description (Resets).
 Scan chains
 -----------
 
-Every flop is a scan flop on one of 328 chains. The final database of T25s
-(c2d95b1) holds 113,476 flops on chains of 91 to 364 flops, within the
-limit of 400, and every chain shifted in the scan shift check.
+Every flop is a scan flop on one of 332 chains. The five-entry leaf FIFOs
+of eacb330 give the top about 1,900 more flops than the 14,272 of T25s, so
+the top has 44 chains of its own, where 40 would need 414 flops a chain. The
+final database of T25s (c2d95b1), with 328 chains, held 113,476 flops on
+chains of 91 to 364 flops, within the limit of 400, and every chain shifted
+in the scan shift check.
 
 .. list-table::
    :header-rows: 1
@@ -275,10 +278,10 @@ limit of 400, and every chain shifted in the scan shift check.
      - tile chains, 24 a tile, tile t on chains 24t to 24t+23, passed from
        ``scan_in`` through the tile to ``scan_out`` without a top flop
      - ``clk``
-   * - 288 to 326
+   * - 288 to 330
      - the top's own flops
      - ``clk``
-   * - 327
+   * - 331
      - the flops of the bridge's ``pclk`` side
      - ``pclk``
 
@@ -286,7 +289,7 @@ In shift mode ``scan_en`` is held high, which selects the scan inputs and
 opens every clock gate, and both ``clk`` and ``pclk`` run at 10 ns. No chain
 crosses between the clocks, and the clocks stay asynchronous in shift. The
 scan ports have the 4.5 ns budgets of the table above in both modes, against
-``pclk`` for chain 327 and ``clk`` for the others. In the functional mode
+``pclk`` for chain 331 and ``clk`` for the others. In the functional mode
 ``scan_en`` must be held low. Note that the ASAP7 scan flop has only an
 inverting output, so a bit is inverted once for each flop and each inverter
 along its chain.
