@@ -113,8 +113,8 @@ West edge, M4, 0.336 um pitch, from south to north (pin centres y = 3.036 to
    * - 87, 88
      - ``apb_pready``, ``apb_pslverr``
 
-North edge, M7, 0.896 um pitch, from west to east (pin centres x = 1.808 to
-589.584 um):
+North edge, M7, 0.832 um pitch, from west to east (pin centres x = 19.472 to
+571.920 um, read from the T26 floorplan with 332 scan chains, 66dd6a9):
 
 .. list-table::
    :header-rows: 1
