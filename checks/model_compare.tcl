@@ -41,7 +41,8 @@ if {![link_design $::env(MODEL_TOP)]} {
 # the slew that the driver gives each model pin instead, because at the level
 # above the driver's delay is that level's own.
 set ignored {set_input_delay set_output_delay set_load}
-if {$side eq "flat"} {
+set pin_slews [expr {[info exists ::env(MODEL_PIN_SLEWS)] ? $::env(MODEL_PIN_SLEWS) : ""}]
+if {$side eq "flat" || $pin_slews ne ""} {
   lappend ignored set_driving_cell
 }
 foreach command $ignored {
@@ -90,14 +91,28 @@ foreach clock $clocks {
 set rows {}
 
 # input slews
-if {$side eq "model"} {
-  foreach port $data_inputs {
-    foreach edge {rise fall} {
-      lappend rows [list input_slew [get_full_name $port] {} $edge {} [get_property $port slew_max_$edge]]
-    }
+# MODEL_PIN_SLEWS names a file of the slews that the level above brings to
+# each input (port, edge, slew). The model then takes them instead of the
+# SDC's driver. Flat timing takes the slews of the model's pins.
+set slews {}
+if {$side eq "model" && $pin_slews ne ""} {
+  if {![file exists $pin_slews]} {
+    fail "no input slews $pin_slews"
   }
-} else {
-  set slews {}
+  set handle [open $pin_slews]
+  gets $handle header
+  if {$header ne "port,edge,slew,instance"} {
+    fail "$pin_slews does not begin with port,edge,slew,instance"
+  }
+  while {[gets $handle line] >= 0} {
+    lassign [split $line ,] port edge slew
+    if {[llength [split $line ,]] != 4 || $edge ni {rise fall} || ![string is double -strict $slew]} {
+      fail "$pin_slews: unread line '$line'"
+    }
+    dict set slews $port $edge $slew
+  }
+  close $handle
+} elseif {$side eq "flat"} {
   set handle [open $::env(MODEL_INPUT_SLEWS)]
   foreach line [split [read $handle] \n] {
     lassign [split $line ,] group port related edge load value
@@ -106,13 +121,29 @@ if {$side eq "model"} {
     }
   }
   close $handle
+}
+
+proc set_input_slews {inputs slews} {
+  foreach port $inputs {
+    foreach edge {rise fall} {
+      set_input_transition -$edge [dict get $slews [get_full_name $port] $edge] $port
+    }
+  }
+}
+
+if {[dict size $slews]} {
   foreach port $data_inputs {
     set name [get_full_name $port]
-    if {![dict exists $slews $name]} {
-      fail "the model has no input $name"
+    if {![dict exists $slews $name rise] || ![dict exists $slews $name fall]} {
+      fail "no input slew for $name"
     }
+  }
+  set_input_slews $data_inputs $slews
+}
+if {$side eq "model"} {
+  foreach port $data_inputs {
     foreach edge {rise fall} {
-      set_input_transition -$edge [dict get $slews $name $edge] $port
+      lappend rows [list input_slew [get_full_name $port] {} $edge {} [get_property $port slew_max_$edge]]
     }
   }
 }
@@ -162,34 +193,54 @@ if {$side eq "flat"} {
 # margin over every register that an input reaches. The data delay counts
 # from the level's pin, which is the port in flat timing and the model's own
 # pin, at the end of the path, in the model.
-set entry [expr {$side eq "model" ? "end" : 0}]
-foreach port $data_inputs {
-  set name [get_full_name $port]
-  foreach edge {rise fall} {
-    foreach {group min_max} {setup max hold min} {
-      set seen {}
-      foreach end [find_timing_paths -${edge}_from $port -path_delay $min_max \
-                     -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
-        if {![$end is_check]} {
-          continue
+proc input_checks {inputs entry point} {
+  set rows {}
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach {group min_max} {setup max hold min} {
+        set seen {}
+        foreach end [find_timing_paths -${edge}_from $port -path_delay $min_max \
+                       -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+          if {![$end is_check]} {
+            continue
+          }
+          set related [get_full_name [lindex [get_property [$end target_clk] sources] 0]]
+          if {$related in $seen} {
+            continue
+          }
+          lappend seen $related
+          set data [expr {[ps [$end data_arrival_time]] - [get_property [lindex [get_property $end points] $entry] arrival]}]
+          set clock [ps [$end target_clk_delay]]
+          set margin [ps [$end margin]]
+          if {$group eq "setup"} {
+            set value [expr {$data - $clock + $margin}]
+          } else {
+            set value [expr {$clock + $margin - $data}]
+          }
+          lappend rows [list $group $name $related $edge $point $value]
         }
-        set related [get_full_name [lindex [get_property [$end target_clk] sources] 0]]
-        if {$related in $seen} {
-          continue
-        }
-        lappend seen $related
-        set data [expr {[ps [$end data_arrival_time]] - [get_property [lindex [get_property $end points] $entry] arrival]}]
-        set clock [ps [$end target_clk_delay]]
-        set margin [ps [$end margin]]
-        if {$group eq "setup"} {
-          set value [expr {$data - $clock + $margin}]
-        } else {
-          set value [expr {$clock + $margin - $data}]
-        }
-        lappend rows [list $group $name $related $edge {} $value]
       }
     }
   }
+  return $rows
+}
+
+set entry [expr {$side eq "model" ? "end" : 0}]
+lappend rows {*}[input_checks $data_inputs $entry {}]
+
+# the same at each of MODEL_SWEEP_SLEWS on every input
+# These rows carry the input slew in the load column. The slews of the first
+# checks are set again afterwards.
+if {[info exists ::env(MODEL_SWEEP_SLEWS)] && $::env(MODEL_SWEEP_SLEWS) ne ""} {
+  if {![dict size $slews]} {
+    fail "the model keeps the SDC's driving cell, which overrides an input transition"
+  }
+  foreach slew $::env(MODEL_SWEEP_SLEWS) {
+    set_input_transition $slew $data_inputs
+    lappend rows {*}[input_checks $data_inputs $entry $slew]
+  }
+  set_input_slews $data_inputs $slews
 }
 
 # clock to output and input to output, at every load of the model's tables

@@ -49,6 +49,13 @@ TILE_GDS_LIBS := $(foreach tag,$(TILE_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_2
 # timing views and abstract, also from 4_place or 5_cts for an early start of the top
 TILE_VIEW_SOURCE ?= 6_final
 
+# Input slews of the check tables in the final views, besides the slew of the
+# SDC's BUFx4. The top's limit is 320 ps at SS, and the last point lies beyond
+# it, so that a pin over the limit is read between points. Empty values give
+# one check value an input, as the early views have.
+TILE_VIEW_INPUT_SLEWS_slow ?= 40 80 160 320 480
+TILE_VIEW_INPUT_SLEWS_fast ?= 40 80 160 320
+
 # The top's abstract obstructs M1 to M5 over the core grown by 0.1 um (and
 # down to the south edge, where the pins are), so that it does not depend on
 # the tile's routing. The routed tile's wires reach 11 nm past the core's east

@@ -7,6 +7,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import model_compare
 
 CHECKS = ("setup_rising", "hold_rising")
+SLEW_TEMPLATE = "check_input_slew"
 
 
 def measure(args, side, view, cell, ports, loads, clock_slew):
@@ -15,6 +16,8 @@ def measure(args, side, view, cell, ports, loads, clock_slew):
     wrapper = f"{stem}_wrapper.v"
     model_compare.write_wrapper(wrapper, cell, ports)
     common = {"MODEL_LOADS": " ".join(f"{load:g}" for load in loads), "MODEL_INPUT_SLEWS": f"{stem}_model.csv"}
+    if side == "flat" and args.input_slews:
+        common["MODEL_SWEEP_SLEWS"] = " ".join(f"{slew:g}" for slew in args.input_slews)
     if side == "model":
         environment = dict(common, MODEL_LIB=view, MODEL_TOP="model_wrapper", MODEL_NETLISTS=wrapper,
                            MODEL_SPEF="", MODEL_BLOCK_SPEF="")
@@ -55,7 +58,19 @@ def with_values(line, values):
     return re.sub(r'values\("[^"]+"\)', 'values("' + ",".join(f"{value:.5f}" for value in values) + '")', line)
 
 
-def rewrite(lines, flat, model):
+def slew_points(group, pin, edge, flat, model, input_slews):
+    # The slew of the SDC's driver at this pin and edge joins the swept slews,
+    # so that the table holds the value of a view without tables too.
+    driver = model[("input_slew", pin, edge, "")]
+    points = {driver: flat[(group, pin, edge, "")]}
+    for slew in input_slews:
+        if abs(slew - driver) >= 0.01:
+            points[slew] = flat[(group, pin, edge, f"{slew:g}")]
+    slews = sorted(points)
+    return slews, [points[slew] for slew in slews]
+
+
+def rewrite(lines, flat, model, input_slews):
     pin = None
     replaced = 0
     result = []
@@ -73,8 +88,17 @@ def rewrite(lines, flat, model):
             for line in block:
                 if match := re.match(r"\s*(\w+)_constraint\(", line):
                     table = match.group(1)
+                    if input_slews:
+                        line = re.sub(r"_constraint\(\w+\)", f"_constraint({SLEW_TEMPLATE})", line)
                 if "values(" in line:
-                    line = with_values(line, [flat[(kind.split("_")[0], pin, table, "")]])
+                    group = kind.split("_")[0]
+                    if input_slews:
+                        slews, values = slew_points(group, pin, table, flat, model, input_slews)
+                        indent = re.match(r"\s*", line).group(0)
+                        result.append(f'{indent}index_1("{", ".join(f"{slew:.3f}" for slew in slews)}");\n')
+                        line = with_values(line, values)
+                    else:
+                        line = with_values(line, [flat[(group, pin, table, "")]])
                     replaced += 1
                 result.append(line)
         elif kind == "rising_edge":
@@ -83,6 +107,18 @@ def rewrite(lines, flat, model):
         else:
             result.extend(block)
     return result, replaced
+
+
+def with_template(lines, input_slews):
+    # Every check table gives its own index, because the first point is the
+    # driver's slew at that pin and edge.
+    first = next(number for number, line in enumerate(lines) if re.match(r"\s*lu_table_template\(", line))
+    indent = re.match(r"\s*", lines[first]).group(0)
+    template = [f"{indent}lu_table_template({SLEW_TEMPLATE}) {{\n",
+                f"{indent}  variable_1 : constrained_pin_transition;\n",
+                f'{indent}  index_1("{", ".join(f"{slew:.3f}" for slew in input_slews)}");\n',
+                f"{indent}}}\n"]
+    return lines[:first] + template + lines[first:]
 
 
 def clock_to_output(block, pin, flat, model):
@@ -127,10 +163,14 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--clock-slew", dest="clock_slews", type=float, nargs="+", required=True, metavar="PS")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--input-slew", dest="input_slews", type=float, nargs="*", default=[], metavar="PS",
+                        help="input slews of the check tables, besides the SDC driver's own")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
     if len(args.clock_slews) > 2 or args.clock_slews != sorted(args.clock_slews):
         sys.exit(f"error: --clock-slew takes one slew or a low and a high end, not {args.clock_slews}")
+    if args.input_slews != sorted(set(args.input_slews)) or any(slew <= 0 for slew in args.input_slews):
+        sys.exit(f"error: --input-slew takes rising positive slews, not {args.input_slews}")
     args.clock_slews = sorted(set(args.clock_slews))
     os.makedirs(args.work, exist_ok=True)
     cell, ports, loads, _ = model_compare.read_model(args.raw)
@@ -159,15 +199,26 @@ def main():
         flat, ends = model_compare.worst_over_slews(runs)
     except KeyError as problem:
         sys.exit(f"error: {problem.args[0]}")
+
+    def count_ends(name, keys):
+        counts = ", ".join(f"{sum(1 for key in keys if ends[key] == slew)} at {slew:g} ps" for slew in args.clock_slews)
+        print(f"{name}: {len(keys)} arcs, {counts}, {sum(1 for key in keys if ends[key] is None)} equal")
+
     for group in ("setup", "hold", "clock_out_max", "clock_out_min"):
         keys = [key for key in ends if key[0] == group]
-        counts = ", ".join(f"{sum(1 for key in keys if ends[key] == slew)} at {slew:g} ps" for slew in args.clock_slews)
-        print(f"{group}: {len(keys)} arcs, {counts}, {sum(1 for key in keys if ends[key] is None)} equal")
+        if group in ("setup", "hold"):
+            count_ends(group, [key for key in keys if not key[4]])
+            if args.input_slews:
+                count_ends(f"{group} at the other input slews", [key for key in keys if key[4]])
+        else:
+            count_ends(group, keys)
     flat = by_pin(flat)
     try:
-        result, replaced = rewrite(prepared, flat, model)
+        result, replaced = rewrite(prepared, flat, model, args.input_slews)
     except KeyError as missing:
         sys.exit(f"error: no timed value for {missing}")
+    if args.input_slews:
+        result = with_template(result, args.input_slews)
 
     with open(args.out + ".part", "w") as handle:
         handle.write("".join(result))

@@ -53,9 +53,15 @@ if {![info exists ::env(VIEW_CLOCK_SLEWS)] || ![file exists $spef]} {
   # The checks are written again from derated flat timing of the same netlist
   # and parasitics at both ends of the slew range, each arc at its worse end,
   # and each output gets an early and a late table.
+  # VIEW_INPUT_SLEWS turns each check into a table over the input slew, from
+  # flat timing at the SDC driver's slew and at each of these.
+  set input_slews {}
+  if {[info exists ::env(VIEW_INPUT_SLEWS)] && $::env(VIEW_INPUT_SLEWS) ne ""} {
+    set input_slews [list --input-slew {*}$::env(VIEW_INPUT_SLEWS)]
+  }
   exec python3 flow/tile/view_arcs.py $work/raw.lib $view --corner $corner \
     --netlist [file rootname $source].v --spef $spef --sdc $::env(SDC_FILE) \
-    --clock-slew $low_slew $high_slew --work $work --threads $::env(THREADS) >@ stdout 2>@ stderr
+    --clock-slew $low_slew $high_slew {*}$input_slews --work $work --threads $::env(THREADS) >@ stdout 2>@ stderr
 }
 
 # timing arcs of the view
