@@ -214,10 +214,29 @@ VT_LIST="$(VT_LIST)" python3 checks/model_compare.py $1 --corner $2 --lib $3 --s
   --threads $(CHECK_THREADS) $5 || status=1;
 endef
 
+# The tile views are judged at the slews that the routed top brings to the
+# tile inputs, the largest of the twelve instances at each pin and edge, read
+# on the top's database and parasitics with the tile as its views.
+MODEL_SLEW_ODB ?= $(TOP_FINAL_ODB)
+MODEL_SLEW_SPEF ?= $(FLAT_TOP_SPEF)
+MODEL_SLEW_LIB_slow ?= $(TOP_TILE_LIB_SLOW)
+MODEL_SLEW_LIB_fast ?= $(TOP_TILE_LIB_FAST)
+model_slews = $(CHECKS_DIR)/models/dts_tile_$1_slews.csv
+
+define tile_slews
+rm -f $(call model_slews,$1); \
+SLEW_CORNER=$1 SLEW_ODB=$(MODEL_SLEW_ODB) SLEW_SPEF=$(call flat_spef,$(MODEL_SLEW_SPEF),$1) \
+  SLEW_TILE_LIB=$(MODEL_SLEW_LIB_$1) SLEW_SDC=$(TOP_SDC) SLEW_CSV=$(call model_slews,$1) SLEW_THREADS=$(CHECK_THREADS) \
+  VT_LIST="$(VT_LIST)" $(OPENROAD) checks/tile_slews.tcl > $(CHECKS_DIR)/models/dts_tile_$1_slews.log 2>&1; \
+grep -E '^(error|note)' $(CHECKS_DIR)/models/dts_tile_$1_slews.log;
+endef
+
 check-models-tile: | kit
-	@status=0; \
-	$(foreach corner,$(MODEL_CORNERS),$(call model_check,dts_tile,$(corner),$(MODEL_TILE_LIB_$(corner)),$(TILE_SDC), \
-	  --netlist $(FLAT_TILE_NETLIST) --spef $(call flat_spef,$(FLAT_TILE_SPEF),$(corner)))) \
+	@mkdir -p $(CHECKS_DIR)/models; status=0; \
+	$(foreach corner,$(MODEL_CORNERS),$(call tile_slews,$(corner)) \
+	  $(call model_check,dts_tile,$(corner),$(MODEL_TILE_LIB_$(corner)),$(TILE_SDC), \
+	  --netlist $(FLAT_TILE_NETLIST) --spef $(call flat_spef,$(FLAT_TILE_SPEF),$(corner)) \
+	  --pin-slews $(call model_slews,$(corner)))) \
 	exit $$status
 
 # The top's clock ports take the slew that the SDC's input driver (BUFx4) gives

@@ -243,6 +243,8 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--clock-slew", dest="clock_slews", type=float, nargs="+", required=True,
                         metavar="PS", help="one slew, or the low and high ends of a range")
+    parser.add_argument("--pin-slews", help="slews that the level above brings to each input (CSV), "
+                        "set on both sides instead of the SDC's driver")
     parser.add_argument("--bound", type=float, required=True)
     parser.add_argument("--loads", type=float, nargs="*")
     parser.add_argument("--work", required=True)
@@ -263,8 +265,8 @@ def main():
     clock_slews = sorted(set(args.clock_slews))
 
     # inputs
-    missing = [path for path in [args.lib, args.spef, args.sdc] + args.netlist + [spef for _, spef in args.block_spef]
-               if not os.path.exists(path)]
+    given = [args.lib, args.spef, args.sdc] + args.netlist + [spef for _, spef in args.block_spef]
+    missing = [path for path in given + ([args.pin_slews] if args.pin_slews else []) if not os.path.exists(path)]
     if missing:
         for path in missing:
             print(f"error: no file {path}")
@@ -284,7 +286,8 @@ def main():
     # once, and flat timing at each end of the range.
     wrapper = f"{stem}_wrapper.v"
     write_wrapper(wrapper, cell, ports)
-    common = {"MODEL_LOADS": " ".join(f"{load:g}" for load in loads), "MODEL_INPUT_SLEWS": f"{stem}_model.csv"}
+    common = {"MODEL_LOADS": " ".join(f"{load:g}" for load in loads), "MODEL_INPUT_SLEWS": f"{stem}_model.csv",
+              "MODEL_PIN_SLEWS": args.pin_slews or ""}
     model = run_timing(args, "model", dict(common, MODEL_LIB=args.lib, MODEL_TOP="model_wrapper",
                                             MODEL_NETLISTS=wrapper, MODEL_SPEF="", MODEL_BLOCK_SPEF="",
                                             MODEL_CSV=f"{stem}_model.csv"), f"{stem}_model.log",
@@ -311,7 +314,8 @@ def main():
     report = open(f"{stem}.rpt", "w")
     slews = [value for key, value in model.items() if key[0] == "input_slew"] or [0.0]
     clock = " to ".join(f"{slew:g}" for slew in clock_slews)
-    print(f"clock pin slew {clock} ps, input slews {min(slews):.1f} to {max(slews):.1f} ps, "
+    source = f" (from {args.pin_slews})" if args.pin_slews else " (the SDC's driver)"
+    print(f"clock pin slew {clock} ps, input slews {min(slews):.1f} to {max(slews):.1f} ps{source}, "
           f"loads {', '.join(f'{load:g}' for load in loads)} fF, bound {args.bound:g} ps; "
           f"a positive optimism is a model arc that is optimistic against flat timing")
     if len(clock_slews) > 1:
@@ -352,6 +356,9 @@ def main():
         over = [row for row in rows if row[0] > args.bound]
         if over:
             at = "" if ends[over[0][1]] is None else f" (clock pin at {ends[over[0][1]]:g} ps)"
+            _, port, _, edge, _ = over[0][1]
+            if args.pin_slews and ("input_slew", port, "", edge, "") in model:
+                at += f" (input at {model[('input_slew', port, '', edge, '')]:.1f} ps)"
             errors.append(f"{title}: {len(over)} arcs optimistic by more than {args.bound:g} ps, "
                           f"worst {over[0][0]:.1f} ps at {describe(over[0][1])}{at}")
 
