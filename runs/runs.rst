@@ -598,3 +598,15 @@ Commits name the state of the repository that the run was made from.
      - 56,028 in the size table, 71,088 in the finish report
      - not measured
      - top_backend.rst
+   * - T26
+     - dts_tile, dts_top
+     - eacb330 to 66dd6a9 (five credits and five-entry leaf FIFOs, the abort count, separate read pointer copies, 44 top scan chains; rebuilt from an empty build folder), tile views at 8810dc3
+     - tile to GDS and sign-off run; top to its detailed route, which was still running when the session's records were written
+     - tile +17.4 (routed); top +156.0 after placement, +13.0 after the tree, +22.7 on the kept guides (early tile views)
+     - 0
+     - tile +3.7 (FF); top -11.2 (SS), +2.3 (FF) on the kept guides (early tile views)
+     - 0
+     - 0 (tile router)
+     - tile 61,882; top 73,007 on the kept guides
+     - not measured
+     - tile_backend.rst, top_backend.rst

@@ -85,3 +85,19 @@ The tile is not frozen in the sign-off configuration yet. Nine cells in
 each tile drive no load: inverters on module outputs that the enclosing
 module does not read, which survive because synthesis keeps the
 hierarchy. They cost about 0.3 um2 a tile and are listed as open.
+
+T26: the tile with five credits and the abort count
+---------------------------------------------------
+
+T26 rebuilt the tile from an empty build folder with the RTL of eacb330
+(five seed credits, the abort count of a held triplet). The tile routed in
+187 minutes on 8 threads beside the top's stages, with 0 router violations,
+273,258 um of wire and 626,880 vias. After finish it has 61,882 cells and
+reads +17.4 ps setup at SS and +3.7 ps hold at FF (+24.3 ps at SS), against
++9.4 ps and +4.9 ps in T25. Its sign-off run (``signoff run
+signoff/dts_tile.toml -j 4``, at 8810dc3) had passed lock, placement, size,
+structure, design, grid, lvs, equiv, crossings, electrical, parasitics,
+corners, slack, power, bench, routing and coverage when this record was
+written; mutants, drc, ir, gatesim, rtl and the rest had not ended, so the
+T26 tile has no verdict yet. Its views with slew tables (8810dc3) were
+being written at the same time.

@@ -15,12 +15,12 @@ logic.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| compute clock, tile | 924 ps (1.082 GHz) at SS | +9.4 ps setup (SS), +4.9 ps hold (FF), routed and extracted | T25 rebuild from an empty build folder, 0b9f0d9; the same in T6 (3a31ee2) and T17 (d3a110c) |
+| compute clock, tile | 924 ps (1.082 GHz) at SS | +17.4 ps setup (SS), +3.7 ps hold (FF), routed and extracted, 61,882 cells, 0 router violations | T26 rebuild of the RTL of eacb330 (66dd6a9); before the repairs +9.4 ps and +4.9 ps (T25, c2d95b1) |
 | compute clock, top | 924 ps (1.082 GHz) at SS | T25s sign-off: setup met, +40.5 ps (SS) and +209.4 ps (FF); hold -6.6 ps (SS, 14 endpoints) and -5.3 ps (FF, 30), tile seed outputs into the feet's leaf FIFOs (open) | T25s sign-off run, c2d95b1 |
 | top clock tree | port registers within 46 ps of the mean | T25s sign-off: 4 of 496 port registers over, worst 50.8 ps at SS (`u_router/pin_valid[1]`), within 21.3 ps at FF, and one APB clock pin at 68.8 ps of slew at TT (open); the tiles 25.8 to 4.4 ps before the registers' mean at SS and 2.2 to 17.1 ps after it at FF after the swap stages | T25s sign-off run and finish report, c2d95b1 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T25 `make signoff`, c2d95b1; T17 (d3a110c) and T6 (70ed551) |
 | top sign-off | SIGNOFF PASS | not signed off. T25s sign-off run: slack (hold), electrical (54 slew pins at SS), clocks (port register spread, one APB clock pin's slew at TT) and rtl (48 renamed read pointer copies) open; drc (468 of 2,340 windows), levels, bench, coverage, mutants, design, structure, grid, lvs, macros, placement, power, crossings, ir, parasitics, corners, routing, exceptions, constrained and sdc pass; size, equiv and gatesim pass when run again (the scratch folder lacked the synthesis netlist at first); record fails on the T12 figures of `runs/signoff.csv` | T25s sign-off run, c2d95b1 |
-| triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`) | CI run, 7af10f7 |
+| triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`); one tile keeping every triplet sends 1,792 of 1,792 seeds in four events with 0 freeze cycles and no abort (`+test=burst`, its `dense_sector` part), where ee7df01 sent 1,591 with 371 freeze cycles and 3 aborts | CI preflight at 3ed4059; `dense_sector` on ee7df01 and eacb330 |
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
 | stub pin to tile buffer | at most 6 cycles | 5 (291 samples, `make check-latency`) | T25s checks, c2d95b1; T14, b52cde8 |
 | tile seed register to seed pin | at most 6 cycles | 5 (`make check-latency`) | T25s checks, c2d95b1; T14, b52cde8 |
@@ -28,7 +28,7 @@ logic.
 | coverage | 90% of lines and branches | tile 98.7% and 98.3% (T25); top passes (T25s); top 99.1% and 98.5% in the CI run of 30a1622 | T25 tile sign-off and T25s sign-off, c2d95b1; CI run, 30a1622 |
 | tile size | 24,000 cells planned | 53,278 cells, 7,096.7 um2 at STUB_DEPTH 8 (7,699.4 um2 with scan flops) | T1, 0edb036; the same at RTL freeze, ff33841 |
 | placed cells | 305,000 planned for all levels | 12 x 60,102 + 56,028 = 777,252, 2.55 times the plan (`make size-table`) | T25s, c2d95b1 |
-| tile timing views | not optimistic against flat timing | open: flat timing of T25s at SS (func) reads setup -29.0 ps and hold -7.0 ps against +40.5 ps and -6.6 ps on the views, about 70 ps of setup on a foot register into tile 2 through the tile's input hold buffer; the views are written over a clock pin slew range (15 to 40 ps at SS, 8 to 25 ps at FF) and `make check-models-tile` passed on them at bb66840 (not run on T25s) | T25s `make check-flat`, c2d95b1; bb66840 |
+| tile timing views | not optimistic against flat timing | open: the views' checks are now tables over the input pin's slew (40 to 480 ps at SS, 40 to 320 ps at FF, 8810dc3) and `make check-models-tile` compares at the largest slews that the routed top brings to each tile pin, neither yet run on a routed T26 top; before: flat timing of T25s at SS (func) reads setup -29.0 ps and hold -7.0 ps against +40.5 ps and -6.6 ps on the views, about 70 ps of setup on a foot register into tile 2 through the tile's input hold buffer; the views are written over a clock pin slew range (15 to 40 ps at SS, 8 to 25 ps at FF) and `make check-models-tile` passed on them at bb66840 (not run on T25s) | T25s `make check-flat`, c2d95b1; bb66840 |
 | top timing models | not optimistic against flat timing | rewritten from derated flat timing: `make check-models-top` passes at SS and FF on the tree stage with placement estimates (before: hold 91.9 ps optimistic at SS, 49.2 ps at FF); not yet written from a routed top | T17 tree stage (eba1f8b), models of 1275c5c |
 | tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1, 0edb036; the same at RTL freeze, ff33841 |
 | tile power | | 11.66 mW on the tile workload | T6 sign-off, 70ed551 |
@@ -41,6 +41,25 @@ logic.
 | M6 across the centre line | about half the tracks over the bottom row | 280 of 1,996 free tracks (14%), first global route of the rebuilt top | T15, 5d879a5 |
 
 ## Status
+
+T26 (eacb330 to 8810dc3) carries three repairs into both levels and is not
+yet signed off. A tile now starts with five credits and each foot's leaf
+FIFO has five entries, because the credit loop between them is five cycles
+long and four credits let a busy tile send only four seeds in five cycles. A
+triplet held in the operand stage's output register at an abort during a
+freeze counts for the aborted event. The tile views' setup and hold checks
+are tables over the input slew, and `make check-models-tile` compares them
+with flat timing at the slews measured on the routed top. The top needed 44
+scan chains of its own for the extra leaf entries (332 in all). The tile is
+routed (+17.4 ps setup at SS, +3.7 ps hold at FF) and its sign-off run was
+in progress when this was written; the top reached its kept guides at
++22.7 ps setup and its detailed route was still running. The top's ECO now
+starts its detailed route again from an unrouted checkpoint, with the
+reported nets unrouted, when the router stops on DRT-1231
+(`flow/top/restart.sh`), which has not yet met that error on a routed top.
+`make top-final TOP_ECO_2_MODE=swap` gives the swap stages' layout, as T25s
+used, beside the full stage. The figures below from T25 and T25s are of the
+RTL before these repairs (c2d95b1).
 
 The tile `dts_tile` is routed to GDS and signed off: its whole sign-off
 run ends in SIGNOFF PASS (T6, the T17 rebuild at d3a110c, and T25's
