@@ -172,11 +172,13 @@ input hold buffer, about 70 ps worse than the tile view gives), so the tile
 view is optimistic there; the top's timing models, whose SS model did not
 finish in the session; and one `make signoff` that ends with a final top.
 
-The RTL was frozen at ff33841. Two changes follow it, each with its reason
+The RTL was frozen at ff33841. The changes after it, each with its reason
 in the specification's RTL freeze section: the column merge ties the sector
 bits that every row of a column shares (959e8e4 and 38aaa80), which removes
-the `[[retimed]]` entry, and the leaf FIFO keeps its read pointer in four
-copies (8272722).
+the `[[retimed]]` entry; the leaf FIFO keeps its read pointer in four
+copies (8272722); five seed credits, five-entry leaf FIFOs, the abort count
+of a held triplet and separate read pointer copies (eacb330); and 44 top
+scan chains for the extra flops (66dd6a9).
 
 ## Running
 
