@@ -132,6 +132,25 @@ tile-views: $(tile_view_after_$(TILE_VIEW_SOURCE))
 	  -- $(PYTHON_EXE) flow/tile/abstract.py $(TILE_DIR)/dts_tile.lef $(TILE_DIR)/dts_tile_cover.lef \
 	  $(TILE_ABSTRACT) $(if $(TILE_VIEW_GDS),--gds $(TILE_VIEW_GDS))
 
+# single-slew views
+# The routed tile's views with each setup and hold check at the SDC driver's
+# slew alone, as the views were written before 8810dc3. They serve only as the
+# bad input on which make check-models-tile is seen to fail:
+#   make check-models-tile MODEL_TILE_LIB_slow=$(TILE_DIR)/single/dts_tile_slow.lib \
+#     MODEL_TILE_LIB_fast=$(TILE_DIR)/single/dts_tile_fast.lib
+TILE_SINGLE_DIR := $(TILE_DIR)/single
+TILE_SINGLE_COMMON := $(filter-out LEVEL_DIR=%,$(TILE_COMMON)) LEVEL_DIR=$(TILE_SINGLE_DIR)
+
+.PHONY: tile-views-single
+
+tile-views-single: tile-final
+	@mkdir -p $(TILE_SINGLE_DIR)/reports
+	$(foreach corner,slow fast,$(STAGE) $(TILE_SINGLE_DIR) views_$(corner) --outputs dts_tile_$(corner).lib \
+	  --inputs $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef $(TILE_DIR)/6_final.v $(TILE_SDC) flow/tile/views.tcl flow/tile/view_arcs.py \
+	  --set $(TILE_SINGLE_COMMON) VIEW_SOURCE=$(TILE_DIR)/6_final.odb VIEW_CORNER=$(corner) \
+	  VIEW_CLOCK_SLEWS="$(MODEL_CLOCK_SLEWS_$(corner))" VIEW_INPUT_SLEWS= \
+	  -- $(OPENROAD) flow/tile/views.tcl &&) true
+
 # early views
 # The top is placed and its tree built on views of the tile's tree stage, with
 # parasitics estimated from placement, so that it need not wait for the tile's

@@ -94,10 +94,21 @@ T26 rebuilt the tile from an empty build folder with the RTL of eacb330
 187 minutes on 8 threads beside the top's stages, with 0 router violations,
 273,258 um of wire and 626,880 vias. After finish it has 61,882 cells and
 reads +17.4 ps setup at SS and +3.7 ps hold at FF (+24.3 ps at SS), against
-+9.4 ps and +4.9 ps in T25. Its sign-off run (``signoff run
-signoff/dts_tile.toml -j 4``, at 8810dc3) had passed lock, placement, size,
-structure, design, grid, lvs, equiv, crossings, electrical, parasitics,
-corners, slack, power, bench, routing and coverage when this record was
-written; mutants, drc, ir, gatesim, rtl and the rest had not ended, so the
-T26 tile has no verdict yet. Its views with slew tables (8810dc3) were
-being written at the same time.
++9.4 ps and +4.9 ps in T25.
+
+A first sign-off run at 8810dc3 was stopped with the session after 17
+checks had passed. The run again at 3c1ff16 (``signoff run
+signoff/dts_tile.toml --record -j 2``, 62 minutes beside the top's detailed
+route, excerpt in ``runs/signoff_dts_tile.txt``) ends SIGNOFF PASS: 28
+checks pass, setup +17.4 ps and hold +3.7 ps, 11.50 mW, 30 of 30 mutants
+(19 of 20 in control logic, the survivor being the reset term of the
+calculator's valid gate), 448 triplets an event and 32 freeze cycles on the
+bench workload.
+
+The final views (``make tile-views``, 8810dc3) carry each setup and hold
+check as a table over the input slew, 40 to 480 ps at SS and 40 to 320 ps
+at FF. The slow view took 33 minutes and the fast one 24; their reports
+read setup +21.7 ps and hold +24.3 ps at SS, setup +323.1 ps and hold
++3.7 ps at FF. The tile abstract equals the early one byte for byte. The
+early views, written again because their script changed, came out byte
+for byte as before, so no top stage ran again.

@@ -18,14 +18,14 @@ logic.
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +17.4 ps setup (SS), +3.7 ps hold (FF), routed and extracted, 61,882 cells, 0 router violations | T26 rebuild of the RTL of eacb330 (66dd6a9); before the repairs +9.4 ps and +4.9 ps (T25, c2d95b1) |
 | compute clock, top | 924 ps (1.082 GHz) at SS | T25s sign-off: setup met, +40.5 ps (SS) and +209.4 ps (FF); hold -6.6 ps (SS, 14 endpoints) and -5.3 ps (FF, 30), tile seed outputs into the feet's leaf FIFOs (open) | T25s sign-off run, c2d95b1 |
 | top clock tree | port registers within 46 ps of the mean | T25s sign-off: 4 of 496 port registers over, worst 50.8 ps at SS (`u_router/pin_valid[1]`), within 21.3 ps at FF, and one APB clock pin at 68.8 ps of slew at TT (open); the tiles 25.8 to 4.4 ps before the registers' mean at SS and 2.2 to 17.1 ps after it at FF after the swap stages | T25s sign-off run and finish report, c2d95b1 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T25 `make signoff`, c2d95b1; T17 (d3a110c) and T6 (70ed551) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T26 tile sign-off run, 3c1ff16 (`runs/signoff_dts_tile.txt`); T25 (c2d95b1), T17 (d3a110c) and T6 (70ed551) |
 | top sign-off | SIGNOFF PASS | not signed off. T25s sign-off run: slack (hold), electrical (54 slew pins at SS), clocks (port register spread, one APB clock pin's slew at TT) and rtl (48 renamed read pointer copies) open; drc (468 of 2,340 windows), levels, bench, coverage, mutants, design, structure, grid, lvs, macros, placement, power, crossings, ir, parasitics, corners, routing, exceptions, constrained and sdc pass; size, equiv and gatesim pass when run again (the scratch folder lacked the synthesis netlist at first); record fails on the T12 figures of `runs/signoff.csv` | T25s sign-off run, c2d95b1 |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`); one tile keeping every triplet sends 1,792 of 1,792 seeds in four events with 0 freeze cycles and no abort (`+test=burst`, its `dense_sector` part), where ee7df01 sent 1,591 with 371 freeze cycles and 3 aborts | CI preflight at 3ed4059; `dense_sector` on ee7df01 and eacb330 |
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
 | stub pin to tile buffer | at most 6 cycles | 5 (291 samples, `make check-latency`) | T25s checks, c2d95b1; T14, b52cde8 |
 | tile seed register to seed pin | at most 6 cycles | 5 (`make check-latency`) | T25s checks, c2d95b1; T14, b52cde8 |
-| mutants | 26 of 30 and 14 of 20 | tile 100% and 95% of the two sets (T25); top passes (T25s); top 28 and 19, tile 30 and 19 in the CI run of 30a1622 | T25 tile sign-off and T25s sign-off, c2d95b1; CI run, 30a1622 |
-| coverage | 90% of lines and branches | tile 98.7% and 98.3% (T25); top passes (T25s); top 99.1% and 98.5% in the CI run of 30a1622 | T25 tile sign-off and T25s sign-off, c2d95b1; CI run, 30a1622 |
+| mutants | 26 of 30 and 14 of 20 | tile 100% and 95% of the two sets (T26); top passes (T25s); top 28 and 19, tile 30 and 19 in the CI run of 30a1622 | T26 tile sign-off, 3c1ff16; T25s sign-off, c2d95b1; CI run, 30a1622 |
+| coverage | 90% of lines and branches | tile 99.5% and 99.0% (T26); top passes (T25s); top 99.1% and 98.5% in the CI run of 30a1622 | T26 tile sign-off, 3c1ff16; T25s sign-off, c2d95b1; CI run, 30a1622 |
 | tile size | 24,000 cells planned | 53,278 cells, 7,096.7 um2 at STUB_DEPTH 8 (7,699.4 um2 with scan flops) | T1, 0edb036; the same at RTL freeze, ff33841 |
 | placed cells | 305,000 planned for all levels | 12 x 60,102 + 56,028 = 777,252, 2.55 times the plan (`make size-table`) | T25s, c2d95b1 |
 | tile timing views | not optimistic against flat timing | open: the views' checks are now tables over the input pin's slew (40 to 480 ps at SS, 40 to 320 ps at FF, 8810dc3) and `make check-models-tile` compares at the largest slews that the routed top brings to each tile pin, neither yet run on a routed T26 top; before: flat timing of T25s at SS (func) reads setup -29.0 ps and hold -7.0 ps against +40.5 ps and -6.6 ps on the views, about 70 ps of setup on a foot register into tile 2 through the tile's input hold buffer; the views are written over a clock pin slew range (15 to 40 ps at SS, 8 to 25 ps at FF) and `make check-models-tile` passed on them at bb66840 (not run on T25s) | T25s `make check-flat`, c2d95b1; bb66840 |
@@ -51,8 +51,8 @@ freeze counts for the aborted event. The tile views' setup and hold checks
 are tables over the input slew, and `make check-models-tile` compares them
 with flat timing at the slews measured on the routed top. The top needed 44
 scan chains of its own for the extra leaf entries (332 in all). The tile is
-routed (+17.4 ps setup at SS, +3.7 ps hold at FF) and its sign-off run was
-in progress when this was written; the top reached its kept guides at
+routed (+17.4 ps setup at SS, +3.7 ps hold at FF) and signed off (SIGNOFF
+PASS at 3c1ff16); the top reached its kept guides at
 +22.7 ps setup and its detailed route was still running. The top's ECO now
 starts its detailed route again from an unrouted checkpoint, with the
 reported nets unrouted, when the router stops on DRT-1231
@@ -62,7 +62,7 @@ used, beside the full stage. The figures below from T25 and T25s are of the
 RTL before these repairs (c2d95b1).
 
 The tile `dts_tile` is routed to GDS and signed off: its whole sign-off
-run ends in SIGNOFF PASS (T6, the T17 rebuild at d3a110c, and T25's
+run ends in SIGNOFF PASS (T26 at 3c1ff16, T6, the T17 rebuild at d3a110c, and T25's
 `make signoff` from an empty build folder at c2d95b1). The top `dts_top`
 is not signed off. Its last whole sign-off run (T25s, c2d95b1) fails on
 clocks, rtl and record and leaves slack (hold) and electrical (slew) open
@@ -192,6 +192,7 @@ Python 3 with pytest. `.ci/run` installs what is missing.
 | `make tile-place` | the tile from RTL to detailed placement in `build/dts_tile/` |
 | `make top-place` | the top from RTL to detailed placement in `build/dts_top/` |
 | `make tile-views` | the tile to GDS, with its abstract and its SS, TT and FF views |
+| `make tile-views-single` | the routed tile's SS and FF views with each check at one input slew, the bad input on which `make check-models-tile` is seen to fail |
 | `make layouts` | both levels to GDS with two jobs, the top's stages up to its detailed route on the tile's early views beside the tile's route |
 | `make signoff` | both levels to GDS, then `signoff run` on each level, the project's own checks (`checks/README.rst`) and the hand-off views |
 | `make handoff` | the hand-off views of the final databases into `build/handoff/` (`flow/handoff/README.rst`) |
