@@ -115,7 +115,7 @@ tile-views: $(tile_view_after_$(TILE_VIEW_SOURCE))
 	  --inputs $(TILE_VIEW_ODB) $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).spef) $(TILE_SDC) flow/tile/views.tcl $(COMMON_TCL) \
 	  $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).v) flow/tile/view_arcs.py checks/model_compare.py checks/model_compare.tcl \
 	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=slow VIEW_CLOCK_SLEWS="$(MODEL_CLOCK_SLEWS_slow)" \
-	  VIEW_INPUT_SLEWS="$(TILE_VIEW_INPUT_SLEWS_slow)" \
+	  VIEW_INPUT_SLEWS="$(TILE_VIEW_INPUT_SLEWS_slow)" VIEW_INPUT_MAX_TRANSITION=$(TILE_VIEW_INPUT_MAX_TRANSITION) \
 	  -- $(OPENROAD) flow/tile/views.tcl
 	$(STAGE) $(TILE_DIR) views_typical --outputs dts_tile_typical.lib \
 	  --inputs $(TILE_VIEW_ODB) $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).spef) $(TILE_SDC) flow/tile/views.tcl $(COMMON_TCL) \
@@ -125,7 +125,7 @@ tile-views: $(tile_view_after_$(TILE_VIEW_SOURCE))
 	  --inputs $(TILE_VIEW_ODB) $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).spef) $(TILE_SDC) flow/tile/views.tcl $(COMMON_TCL) \
 	  $(wildcard $(TILE_DIR)/$(TILE_VIEW_SOURCE).v) flow/tile/view_arcs.py checks/model_compare.py checks/model_compare.tcl \
 	  --set $(TILE_COMMON) VIEW_SOURCE=$(TILE_VIEW_ODB) VIEW_CORNER=fast VIEW_CLOCK_SLEWS="$(MODEL_CLOCK_SLEWS_fast)" \
-	  VIEW_INPUT_SLEWS="$(TILE_VIEW_INPUT_SLEWS_fast)" \
+	  VIEW_INPUT_SLEWS="$(TILE_VIEW_INPUT_SLEWS_fast)" VIEW_INPUT_MAX_TRANSITION=$(TILE_VIEW_INPUT_MAX_TRANSITION) \
 	  -- $(OPENROAD) flow/tile/views.tcl
 	$(STAGE) $(TILE_DIR) abstract --outputs dts_tile_cover.lef \
 	  --inputs $(TILE_DIR)/dts_tile.lef $(TILE_VIEW_GDS) flow/tile/abstract.py \

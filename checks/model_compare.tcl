@@ -131,14 +131,22 @@ proc set_input_slews {inputs slews} {
   }
 }
 
+# The supply pins that write_timing_model lists as inputs of the view have no
+# arc and no slew at the level above, so they are the only inputs left out.
+set supply_ports {VDD VSS}
 if {[dict size $slews]} {
+  set slewed_inputs {}
   foreach port $data_inputs {
     set name [get_full_name $port]
     if {![dict exists $slews $name rise] || ![dict exists $slews $name fall]} {
+      if {$side eq "model" && $name in $supply_ports} {
+        continue
+      }
       fail "no input slew for $name"
     }
+    lappend slewed_inputs $port
   }
-  set_input_slews $data_inputs $slews
+  set_input_slews $slewed_inputs $slews
 }
 if {$side eq "model"} {
   foreach port $data_inputs {

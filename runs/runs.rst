@@ -601,12 +601,24 @@ Commits name the state of the repository that the run was made from.
    * - T26
      - dts_tile, dts_top
      - eacb330 to 66dd6a9 (five credits and five-entry leaf FIFOs, the abort count, separate read pointer copies, 44 top scan chains; rebuilt from an empty build folder), tile views at 8810dc3
-     - tile to GDS and sign-off run; top to its detailed route, which was still running when the session's records were written
-     - tile +17.4 (routed); top +156.0 after placement, +13.0 after the tree, +22.7 on the kept guides (early tile views)
+     - tile to GDS, views with slew tables and sign-off run (SIGNOFF PASS at 3c1ff16); top to its detailed route (3 h 46 min on 12 threads, run again alone after the first was stopped with a session) and its first swap stage
+     - tile +17.4 (routed, and in its sign-off run); top +156.0 after placement, +13.0 after the tree, +22.7 on the kept guides (early tile views), +33.7 after the route (early views), +15.0 after the first swap stage (routed tile views)
      - 0
-     - tile +3.7 (FF); top -11.2 (SS), +2.3 (FF) on the kept guides (early tile views)
+     - tile +3.7 (FF); top -11.2 (SS), +2.3 (FF) on the kept guides, -30.7 (SS) after the route (early views), -27.7 (SS) and -10.4 (FF) after the first swap stage
      - 0
-     - 0 (tile router)
-     - tile 61,882; top 73,007 on the kept guides
+     - 0 (tile and top routers)
+     - tile 61,882; top 73,007
      - not measured
      - tile_backend.rst, top_backend.rst
+   * - T26s
+     - dts_top
+     - c34a187 (T26's route through the three swap stages; ``make top-final TOP_ECO_2_MODE=swap``)
+     - swap stages, finish, GDS; sign-off run of rtl, slack, electrical and clocks; ``make check-models-tile`` on the real and on single-value tile views
+     - +15.0 (finish report)
+     - 0
+     - -27.7 (SS), -10.4 (FF) in the finish report, tile seed outputs into the leaf FIFOs
+     - 0
+     - 0 (router)
+     - 73,007 in the finish report
+     - not measured
+     - top_backend.rst, checks/README.rst

@@ -56,6 +56,14 @@ TILE_VIEW_SOURCE ?= 6_final
 TILE_VIEW_INPUT_SLEWS_slow ?= 40 80 160 320 480
 TILE_VIEW_INPUT_SLEWS_fast ?= 40 80 160 320
 
+# max_transition of each data input of the final views, the 320 ps that the
+# cells' Liberty sets and the sign-off's electrical check applies. Without it
+# the top's repair saw no limit at the tile pins: on the routed T26 top (swap
+# stages, OpenROAD's extraction) 235 pin edges took over 320 ps, stub_data
+# up to 840 ps and scan_in up to 2.16 ns at SS, beyond the tables. The early
+# views have none, so the top's stages before its ECO do not see it.
+TILE_VIEW_INPUT_MAX_TRANSITION ?= 320
+
 # The top's abstract obstructs M1 to M5 over the core grown by 0.1 um (and
 # down to the south edge, where the pins are), so that it does not depend on
 # the tile's routing. The routed tile's wires reach 11 nm past the core's east

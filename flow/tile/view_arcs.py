@@ -153,6 +153,21 @@ def clock_to_output(block, pin, flat, model):
     return early + late
 
 
+def with_max_transition(lines, limit, clocks):
+    """Give each data input of the view a max_transition of limit ps."""
+    result = []
+    group = None
+    added = 0
+    for line in lines:
+        if match := re.match(r'\s*(?:pin|bus)\("?([^")]+)"?\)\s*\{', line):
+            group = match.group(1)
+        result.append(line)
+        if (match := re.match(r"(\s*)direction : input;", line)) and group not in clocks:
+            result.append(f"{match.group(1)}max_transition : {limit:g};\n")
+            added += 1
+    return result, added
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("raw")
@@ -165,6 +180,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--input-slew", dest="input_slews", type=float, nargs="*", default=[], metavar="PS",
                         help="input slews of the check tables, besides the SDC driver's own")
+    parser.add_argument("--input-max-transition", dest="input_max_transition", type=float, metavar="PS",
+                        help="max_transition of each data input, so that the level above bounds their slews")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
     if len(args.clock_slews) > 2 or args.clock_slews != sorted(args.clock_slews):
@@ -219,6 +236,12 @@ def main():
         sys.exit(f"error: no timed value for {missing}")
     if args.input_slews:
         result = with_template(result, args.input_slews)
+    if args.input_max_transition:
+        if args.input_slews and args.input_max_transition > args.input_slews[-1]:
+            sys.exit(f"error: the inputs' max_transition {args.input_max_transition:g} ps lies beyond the "
+                     f"check tables, which end at {args.input_slews[-1]:g} ps")
+        result, limited = with_max_transition(result, args.input_max_transition, ("clk", "VDD", "VSS"))
+        print(f"{args.out}: max_transition {args.input_max_transition:g} ps on {limited} input pins and buses")
 
     with open(args.out + ".part", "w") as handle:
         handle.write("".join(result))

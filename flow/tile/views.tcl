@@ -59,9 +59,16 @@ if {![info exists ::env(VIEW_CLOCK_SLEWS)] || ![file exists $spef]} {
   if {[info exists ::env(VIEW_INPUT_SLEWS)] && $::env(VIEW_INPUT_SLEWS) ne ""} {
     set input_slews [list --input-slew {*}$::env(VIEW_INPUT_SLEWS)]
   }
+  # VIEW_INPUT_MAX_TRANSITION gives each data input a max_transition, so
+  # that the top's repair keeps the slew at the tile pins within the tables.
+  set max_transition {}
+  if {[info exists ::env(VIEW_INPUT_MAX_TRANSITION)] && $::env(VIEW_INPUT_MAX_TRANSITION) ne ""} {
+    set max_transition [list --input-max-transition $::env(VIEW_INPUT_MAX_TRANSITION)]
+  }
   exec python3 flow/tile/view_arcs.py $work/raw.lib $view --corner $corner \
     --netlist [file rootname $source].v --spef $spef --sdc $::env(SDC_FILE) \
-    --clock-slew $low_slew $high_slew {*}$input_slews --work $work --threads $::env(THREADS) >@ stdout 2>@ stderr
+    --clock-slew $low_slew $high_slew {*}$input_slews {*}$max_transition \
+    --work $work --threads $::env(THREADS) >@ stdout 2>@ stderr
 }
 
 # timing arcs of the view

@@ -11,7 +11,7 @@ block is built in ASAP7 at 1.082 GHz as two levels: the tile partition
 with the stub router, the merge network, the APB bridge and the reset
 logic.
 
-![dts_top routed and filled, T25s (not signed off)](runs/dts_top_final.png)
+![dts_top routed and filled, T26s (not signed off)](runs/dts_top_final.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,11 +28,11 @@ logic.
 | coverage | 90% of lines and branches | tile 99.5% and 99.0% (T26); top passes (T25s); top 99.1% and 98.5% in the CI run of 30a1622 | T26 tile sign-off, 3c1ff16; T25s sign-off, c2d95b1; CI run, 30a1622 |
 | tile size | 24,000 cells planned | 53,278 cells, 7,096.7 um2 at STUB_DEPTH 8 (7,699.4 um2 with scan flops) | T1, 0edb036; the same at RTL freeze, ff33841 |
 | placed cells | 305,000 planned for all levels | 12 x 60,102 + 56,028 = 777,252, 2.55 times the plan (`make size-table`) | T25s, c2d95b1 |
-| tile timing views | not optimistic against flat timing | open: the views' checks are now tables over the input pin's slew (40 to 480 ps at SS, 40 to 320 ps at FF, 8810dc3) and `make check-models-tile` compares at the largest slews that the routed top brings to each tile pin, neither yet run on a routed T26 top; before: flat timing of T25s at SS (func) reads setup -29.0 ps and hold -7.0 ps against +40.5 ps and -6.6 ps on the views, about 70 ps of setup on a foot register into tile 2 through the tile's input hold buffer; the views are written over a clock pin slew range (15 to 40 ps at SS, 8 to 25 ps at FF) and `make check-models-tile` passed on them at bb66840 (not run on T25s) | T25s `make check-flat`, c2d95b1; bb66840 |
+| tile timing views | not optimistic against flat timing | open: on the routed T26 top after its swap stages (T26s), `make check-models-tile` at the slews that top brings to each tile pin fails on the views with slew tables (8810dc3) by 4.7 ps of hold at SS (16 arcs) and 2.4 ps at FF (9), all at `scan_in` pins whose slews (up to 2.16 ns) lie beyond the tables, every other arc within 1 ps; on views with one value a check (`make tile-views-single`) it fails by 302.4 ps of setup at SS (466 arcs). The top left 235 tile pin edges over 320 ps at SS, since the views set no slew limit at the tile pins: the final views now give each data input a 320 ps `max_transition`, not yet used by a top run. Before: T25s flat timing read setup -29.0 ps against +40.5 ps on the views | T26s check run with OpenROAD's top extraction (`checks/README.rst`, Input slews from the top); T25s `make check-flat`, c2d95b1 |
 | top timing models | not optimistic against flat timing | rewritten from derated flat timing: `make check-models-top` passes at SS and FF on the tree stage with placement estimates (before: hold 91.9 ps optimistic at SS, 49.2 ps at FF); not yet written from a routed top | T17 tree stage (eba1f8b), models of 1275c5c |
 | tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1, 0edb036; the same at RTL freeze, ff33841 |
-| tile power | | 11.66 mW on the tile workload | T6 sign-off, 70ed551 |
-| tile static drop | 1% | 0.46% | T6 sign-off, 70ed551 |
+| tile power | | 11.50 mW on the tile workload | T26 tile sign-off, 3c1ff16; 11.66 mW in T6 (70ed551) |
+| tile static drop | 1% | 0.59% (4.15 mV) | T26 tile sign-off, 3c1ff16; 0.46% in T6 (70ed551) |
 | top static drop | 2% | VDD 1.30% (9.12 mV) and VSS 1.29% (9.05 mV), with the tiles' power (149 mW) | T25s sign-off run, c2d95b1; the same in T24 (21fb0c8) |
 | top power | | 149 mW on the workload with the tiles' power (the drop analysis's total) | T25s ir check, c2d95b1 |
 | top die | channels at most 12 um | 591.4 x 382.6 um, channels 11.66 to 11.88 um | T25s final layout, c2d95b1 |
