@@ -16,7 +16,7 @@ logic.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +17.4 ps setup (SS), +3.7 ps hold (FF), routed and extracted, 61,882 cells, 0 router violations | T26 rebuild of the RTL of eacb330 (66dd6a9); before the repairs +9.4 ps and +4.9 ps (T25, c2d95b1) |
-| compute clock, top | 924 ps (1.082 GHz) at SS | T25s sign-off: setup met, +40.5 ps (SS) and +209.4 ps (FF); hold -6.6 ps (SS, 14 endpoints) and -5.3 ps (FF, 30), tile seed outputs into the feet's leaf FIFOs (open) | T25s sign-off run, c2d95b1 |
+| compute clock, top | 924 ps (1.082 GHz) at SS | T26s: setup met, +15.0 ps (SS) and +209.3 ps (FF); hold -27.7 ps (SS, 260 endpoints) and -10.4 ps (FF, 196), tile seed outputs into the feet's five-entry leaf FIFOs (open, for the ECO's full stage); T25s: +40.5 ps setup, hold -6.6 ps (SS) and -5.3 ps (FF) | T26s sign-off run of rtl, slack, electrical and clocks, c34a187; T25s sign-off run, c2d95b1 |
 | top clock tree | port registers within 46 ps of the mean | T25s sign-off: 4 of 496 port registers over, worst 50.8 ps at SS (`u_router/pin_valid[1]`), within 21.3 ps at FF, and one APB clock pin at 68.8 ps of slew at TT (open); the tiles 25.8 to 4.4 ps before the registers' mean at SS and 2.2 to 17.1 ps after it at FF after the swap stages | T25s sign-off run and finish report, c2d95b1 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T26 tile sign-off run, 3c1ff16 (`runs/signoff_dts_tile.txt`); T25 (c2d95b1), T17 (d3a110c) and T6 (70ed551) |
 | top sign-off | SIGNOFF PASS | not signed off. T25s sign-off run: slack (hold), electrical (54 slew pins at SS), clocks (port register spread, one APB clock pin's slew at TT) and rtl (48 renamed read pointer copies) open; drc (468 of 2,340 windows), levels, bench, coverage, mutants, design, structure, grid, lvs, macros, placement, power, crossings, ir, parasitics, corners, routing, exceptions, constrained and sdc pass; size, equiv and gatesim pass when run again (the scratch folder lacked the synthesis netlist at first); record fails on the T12 figures of `runs/signoff.csv` | T25s sign-off run, c2d95b1 |
@@ -50,23 +50,34 @@ triplet held in the operand stage's output register at an abort during a
 freeze counts for the aborted event. The tile views' setup and hold checks
 are tables over the input slew, and `make check-models-tile` compares them
 with flat timing at the slews measured on the routed top. The top needed 44
-scan chains of its own for the extra leaf entries (332 in all). The tile is
-routed (+17.4 ps setup at SS, +3.7 ps hold at FF) and signed off (SIGNOFF
-PASS at 3c1ff16); the top reached its kept guides at
-+22.7 ps setup and its detailed route was still running. The top's ECO now
-starts its detailed route again from an unrouted checkpoint, with the
-reported nets unrouted, when the router stops on DRT-1231
-(`flow/top/restart.sh`), which has not yet met that error on a routed top.
-`make top-final TOP_ECO_2_MODE=swap` gives the swap stages' layout, as T25s
-used, beside the full stage. The figures below from T25 and T25s are of the
+scan chains of its own for the extra leaf entries (332 in all).
+
+The T26 tile is routed (+17.4 ps setup at SS, +3.7 ps hold at FF) and
+signed off (SIGNOFF PASS at 3c1ff16). The T26 top routed clean in 3 h 46
+min. Through the swap stages alone (T26s, `make top-final
+TOP_ECO_2_MODE=swap`) a sign-off run of rtl, slack, electrical and clocks
+reads setup +15.0 ps at SS, hold -27.7 ps at SS and -10.4 ps at FF (the
+tile seed outputs into the leaf FIFOs, now five entries each) and 61 slew
+pins at SS; rtl now passes (the separate read pointer copies). The ECO's
+full stage, which adds hold buffers and slew repair and routes again
+(restarted from an unrouted checkpoint on DRT-1231, `flow/top/restart.sh`),
+ran in a copy of the build folder and had not ended when this was written,
+so there is no T26 sign-off run of the whole top. `make
+check-models-tile` on T26s fails on the views with slew tables at `scan_in`
+pins whose slews (up to 2.16 ns) lie beyond the tables, and by 302 ps on
+views with one value a check: the top left 235 tile pin edges over 320 ps,
+because the views set no slew limit there. The final views now give each
+data input a 320 ps `max_transition`, which the ECO's repair will see; no
+top run has used them yet. The figures below from T25 and T25s are of the
 RTL before these repairs (c2d95b1).
 
 The tile `dts_tile` is routed to GDS and signed off: its whole sign-off
 run ends in SIGNOFF PASS (T26 at 3c1ff16, T6, the T17 rebuild at d3a110c, and T25's
 `make signoff` from an empty build folder at c2d95b1). The top `dts_top`
 is not signed off. Its last whole sign-off run (T25s, c2d95b1) fails on
-clocks, rtl and record and leaves slack (hold) and electrical (slew) open
-(`signoff/pending`).
+clocks, rtl and record and leaves slack (hold) and electrical (slew) open;
+the T26s run of four checks passes rtl and leaves slack, electrical and
+clocks open (`signoff/pending`).
 Before that, T12's whole run ended in SIGNOFF FAIL on slack, electrical,
 clocks, ir and rtl.
 Since then the top has a new grid (T13), a clock balance on route
