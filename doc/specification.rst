@@ -451,9 +451,9 @@ Sizes
 ==========================  =============  =================  =================  =================  ==================
 Level                       Planned cells  ``cells`` setting  Synthesis limit    Synthesized cells  Placed cells
 ==========================  =============  =================  =================  =================  ==================
-``dts_tile``                24,000         48,000             72,000             53,278             60,102
-``dts_top`` (own logic)     17,000         34,000             51,000             37,909             not counted (T24c)
-all levels                  305,000                                              677,245            not counted (T24c)
+``dts_tile``                24,000         48,000             72,000             53,283             60,212
+``dts_top`` (own logic)     17,000         34,000             51,000             39,038             57,744
+all levels                  305,000                                              678,434            780,288
 ==========================  =============  =================  =================  =================  ==================
 
 The ``cells`` setting of the sign-off configuration is twice the estimate,
@@ -463,10 +463,14 @@ The tile outline follows from the synthesized area at RTL freeze.
 Synthesized cells count the netlist at STUB_DEPTH 8, the lowest depth at
 which a full event gives 448 triplets. Placed cells count the final layout
 without taps and fillers (``make size-table``, which reads both levels'
-synthesis reports and final databases). The tile's placed count holds 41,010
-logic cells, 8,267 flops, 1,357 clock buffers and gates, 9,464 repair and
-hold buffers and 4 tie cells (T6 layout). The twelve tiles alone hold
-721,224 placed cells.
+synthesis reports and final databases). Synthesized and placed counts are of the
+T26 layouts (the RTL of eacb330 and 66dd6a9; the top through its swap
+stages, before the hold buffers of its ECO's full stage). The tile's placed
+count holds 41,013 logic cells, 8,267 flops, 1,367 clock buffers and gates,
+9,561 repair and hold buffers and 4 tie cells; the top's 22,628 logic
+cells, 16,228 flops, 4,083 clock buffers and gates, 14,104 repair and hold
+buffers and 701 tie cells. The twelve tiles alone hold 722,544 placed
+cells.
 
 The tile's synthesized cells by unit, at STUB_DEPTH 8:
 
@@ -479,9 +483,9 @@ Unit                   Instances  Cells   Flops  Share
 ``dts_projector``      1          5,831   506    10.9%
 ``dts_tile_config``    1          4,868   1,215  9.1%
 ``dts_seed_fifo``      1          2,642   1,441  5.0%
-``dts_operand_stage``  1          1,528   189    2.9%
-tile's own logic       1          1,539   454    2.9%
-total                             53,278  8,267  100.0%
+``dts_operand_stage``  1          1,526   189    2.9%
+tile's own logic       1          1,546   454    2.9%
+total                             53,283  8,267  100.0%
 =====================  =========  ======  =====  ======
 
 The top's synthesized cells by unit, with the leaf FIFO's read pointer in
@@ -490,22 +494,22 @@ four copies (RTL freeze section):
 =====================  =========  ======  ======  ======
 Unit                   Instances  Cells   Flops   Share
 =====================  =========  ======  ======  ======
-``dts_column_foot``    4          21,891  9,546   57.7%
-``dts_link_merge``     2          7,252   3,020   19.1%
-``dts_stub_router``    1          5,525   617     14.6%
-``dts_seed_skid``      2          1,724   656     4.5%
-``dts_config_hub``     1          1,231   340     3.2%
+``dts_column_foot``    4          22,815  11,502  58.4%
+``dts_link_merge``     2          7,440   3,020   19.1%
+``dts_stub_router``    1          5,527   617     14.2%
+``dts_seed_skid``      2          1,724   656     4.4%
+``dts_config_hub``     1          1,242   340     3.2%
 ``dts_apb_bridge``     1          237     89      0.6%
 ``dts_sync``           2          8       4       0.0%
-top's own logic        1          41      0       0.1%
-total                             37,909  14,272  100.0%
+top's own logic        1          45      0       0.1%
+total                             39,038  16,228  100.0%
 =====================  =========  ======  ======  ======
 
 The tile's calculator and enumerator, which form and judge the triplets,
 take over half of it, and every unit is built at the lowest STUB_DEPTH that
 the throughput allows, so the count above the plan cannot be reduced by the
 depth. The top's feet hold the leaf FIFOs and column merges of the seed
-network, 9,546 of its 14,272 flops.
+network, 11,502 of its 16,228 flops.
 
 RTL freeze
 ----------

@@ -19,15 +19,15 @@ logic.
 | compute clock, top | 924 ps (1.082 GHz) at SS | T26s: setup met, +15.0 ps (SS) and +209.3 ps (FF); hold -27.7 ps (SS, 260 endpoints) and -10.4 ps (FF, 196), tile seed outputs into the feet's five-entry leaf FIFOs (open, for the ECO's full stage); T25s: +40.5 ps setup, hold -6.6 ps (SS) and -5.3 ps (FF) | T26s sign-off run of rtl, slack, electrical and clocks, c34a187; T25s sign-off run, c2d95b1 |
 | top clock tree | port registers within 46 ps of the mean | T25s sign-off: 4 of 496 port registers over, worst 50.8 ps at SS (`u_router/pin_valid[1]`), within 21.3 ps at FF, and one APB clock pin at 68.8 ps of slew at TT (open); the tiles 25.8 to 4.4 ps before the registers' mean at SS and 2.2 to 17.1 ps after it at FF after the swap stages | T25s sign-off run and finish report, c2d95b1 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T26 tile sign-off run, 3c1ff16 (`runs/signoff_dts_tile.txt`); T25 (c2d95b1), T17 (d3a110c) and T6 (70ed551) |
-| top sign-off | SIGNOFF PASS | not signed off. T25s sign-off run: slack (hold), electrical (54 slew pins at SS), clocks (port register spread, one APB clock pin's slew at TT) and rtl (48 renamed read pointer copies) open; drc (468 of 2,340 windows), levels, bench, coverage, mutants, design, structure, grid, lvs, macros, placement, power, crossings, ir, parasitics, corners, routing, exceptions, constrained and sdc pass; size, equiv and gatesim pass when run again (the scratch folder lacked the synthesis netlist at first); record fails on the T12 figures of `runs/signoff.csv` | T25s sign-off run, c2d95b1 |
+| top sign-off | SIGNOFF PASS | not signed off. T26s (c34a187), four checks: rtl passes, slack (hold) and electrical (61 slew pins at SS) open, clocks see `runs/signoff_dts_top_T26s.txt`; no whole T26 run. T25s sign-off run: slack (hold), electrical (54 slew pins at SS), clocks (port register spread, one APB clock pin's slew at TT) and rtl (48 renamed read pointer copies) open; drc (468 of 2,340 windows), levels, bench, coverage, mutants, design, structure, grid, lvs, macros, placement, power, crossings, ir, parasitics, corners, routing, exceptions, constrained and sdc pass; size, equiv and gatesim pass when run again (the scratch folder lacked the synthesis netlist at first); record fails on the T12 figures of `runs/signoff.csv` | T26s run of four checks, c34a187; T25s sign-off run, c2d95b1 |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`); one tile keeping every triplet sends 1,792 of 1,792 seeds in four events with 0 freeze cycles and no abort (`+test=burst`, its `dense_sector` part), where ee7df01 sent 1,591 with 371 freeze cycles and 3 aborts | CI preflight at 3ed4059; `dense_sector` on ee7df01 and eacb330 |
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
 | stub pin to tile buffer | at most 6 cycles | 5 (291 samples, `make check-latency`) | T25s checks, c2d95b1; T14, b52cde8 |
 | tile seed register to seed pin | at most 6 cycles | 5 (`make check-latency`) | T25s checks, c2d95b1; T14, b52cde8 |
 | mutants | 26 of 30 and 14 of 20 | tile 100% and 95% of the two sets (T26); top passes (T25s); top 28 and 19, tile 30 and 19 in the CI run of 30a1622 | T26 tile sign-off, 3c1ff16; T25s sign-off, c2d95b1; CI run, 30a1622 |
 | coverage | 90% of lines and branches | tile 99.5% and 99.0% (T26); top passes (T25s); top 99.1% and 98.5% in the CI run of 30a1622 | T26 tile sign-off, 3c1ff16; T25s sign-off, c2d95b1; CI run, 30a1622 |
-| tile size | 24,000 cells planned | 53,278 cells, 7,096.7 um2 at STUB_DEPTH 8 (7,699.4 um2 with scan flops) | T1, 0edb036; the same at RTL freeze, ff33841 |
-| placed cells | 305,000 planned for all levels | 12 x 60,102 + 56,028 = 777,252, 2.55 times the plan (`make size-table`) | T25s, c2d95b1 |
+| tile size | 24,000 cells planned | 53,283 cells at STUB_DEPTH 8 (T26, eacb330); 53,278 cells, 7,096.7 um2 at RTL freeze (7,699.4 um2 with scan flops) | `make size-table` on T26; T1, 0edb036; ff33841 |
+| placed cells | 305,000 planned for all levels | 12 x 60,212 + 57,744 = 780,288, 2.56 times the plan (`make size-table`; the top through its swap stages) | T26s, c34a187; T25s 777,252 (c2d95b1) |
 | tile timing views | not optimistic against flat timing | open: on the routed T26 top after its swap stages (T26s), `make check-models-tile` at the slews that top brings to each tile pin fails on the views with slew tables (8810dc3) by 4.7 ps of hold at SS (16 arcs) and 2.4 ps at FF (9), all at `scan_in` pins whose slews (up to 2.16 ns) lie beyond the tables, every other arc within 1 ps; on views with one value a check (`make tile-views-single`) it fails by 302.4 ps of setup at SS (466 arcs). The top left 235 tile pin edges over 320 ps at SS, since the views set no slew limit at the tile pins: the final views now give each data input a 320 ps `max_transition`, not yet used by a top run. Before: T25s flat timing read setup -29.0 ps against +40.5 ps on the views | T26s check run with OpenROAD's top extraction (`checks/README.rst`, Input slews from the top); T25s `make check-flat`, c2d95b1 |
 | top timing models | not optimistic against flat timing | rewritten from derated flat timing: `make check-models-top` passes at SS and FF on the tree stage with placement estimates (before: hold 91.9 ps optimistic at SS, 49.2 ps at FF); not yet written from a routed top | T17 tree stage (eba1f8b), models of 1275c5c |
 | tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1, 0edb036; the same at RTL freeze, ff33841 |
