@@ -17,9 +17,9 @@ logic.
 |---|---|---|---|
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +17.4 ps setup (SS), +3.7 ps hold (FF), routed and extracted, 61,882 cells, 0 router violations | T26 rebuild of the RTL of eacb330 (66dd6a9); before the repairs +9.4 ps and +4.9 ps (T25, c2d95b1) |
 | compute clock, top | 924 ps (1.082 GHz) at SS | T26s: setup met, +15.0 ps (SS) and +209.3 ps (FF); hold -27.7 ps (SS, 260 endpoints) and -10.4 ps (FF, 196), tile seed outputs into the feet's five-entry leaf FIFOs (open, for the ECO's full stage); T25s: +40.5 ps setup, hold -6.6 ps (SS) and -5.3 ps (FF) | T26s sign-off run of rtl, slack, electrical and clocks, c34a187; T25s sign-off run, c2d95b1 |
-| top clock tree | port registers within 46 ps of the mean | T25s sign-off: 4 of 496 port registers over, worst 50.8 ps at SS (`u_router/pin_valid[1]`), within 21.3 ps at FF, and one APB clock pin at 68.8 ps of slew at TT (open); the tiles 25.8 to 4.4 ps before the registers' mean at SS and 2.2 to 17.1 ps after it at FF after the swap stages | T25s sign-off run and finish report, c2d95b1 |
+| top clock tree | port registers within 46 ps of the mean | T26s: clocks passes, port registers within 19.5 ps of the mean at SS (15.5 ps at FF), clock slew at most 34.3 ps at TT; the tiles -8.6 to -4.0 ps from the registers' mean at SS and 11.1 to 22.1 ps after it at FF after the swap stages | T26s sign-off run of four checks and ECO log, c34a187; T25s 4 of 496 over (c2d95b1) |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T26 tile sign-off run, 3c1ff16 (`runs/signoff_dts_tile.txt`); T25 (c2d95b1), T17 (d3a110c) and T6 (70ed551) |
-| top sign-off | SIGNOFF PASS | not signed off. T26s (c34a187), four checks: rtl passes, slack (hold) and electrical (61 slew pins at SS) open, clocks see `runs/signoff_dts_top_T26s.txt`; no whole T26 run. T25s sign-off run: slack (hold), electrical (54 slew pins at SS), clocks (port register spread, one APB clock pin's slew at TT) and rtl (48 renamed read pointer copies) open; drc (468 of 2,340 windows), levels, bench, coverage, mutants, design, structure, grid, lvs, macros, placement, power, crossings, ir, parasitics, corners, routing, exceptions, constrained and sdc pass; size, equiv and gatesim pass when run again (the scratch folder lacked the synthesis netlist at first); record fails on the T12 figures of `runs/signoff.csv` | T26s run of four checks, c34a187; T25s sign-off run, c2d95b1 |
+| top sign-off | SIGNOFF PASS | not signed off. T26s (c34a187), four checks: rtl and clocks pass, slack (hold) and electrical (61 slew pins at SS) open (`runs/signoff_dts_top_T26s.txt`); no whole T26 run. T25s sign-off run: slack (hold), electrical (54 slew pins at SS), clocks (port register spread, one APB clock pin's slew at TT) and rtl (48 renamed read pointer copies) open; drc (468 of 2,340 windows), levels, bench, coverage, mutants, design, structure, grid, lvs, macros, placement, power, crossings, ir, parasitics, corners, routing, exceptions, constrained and sdc pass; size, equiv and gatesim pass when run again (the scratch folder lacked the synthesis netlist at first); record fails on the T12 figures of `runs/signoff.csv` | T26s run of four checks, c34a187; T25s sign-off run, c2d95b1 |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`); one tile keeping every triplet sends 1,792 of 1,792 seeds in four events with 0 freeze cycles and no abort (`+test=burst`, its `dense_sector` part), where ee7df01 sent 1,591 with 371 freeze cycles and 3 aborts | CI preflight at 3ed4059; `dense_sector` on ee7df01 and eacb330 |
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
 | stub pin to tile buffer | at most 6 cycles | 5 (291 samples, `make check-latency`) | T25s checks, c2d95b1; T14, b52cde8 |
@@ -58,7 +58,8 @@ min. Through the swap stages alone (T26s, `make top-final
 TOP_ECO_2_MODE=swap`) a sign-off run of rtl, slack, electrical and clocks
 reads setup +15.0 ps at SS, hold -27.7 ps at SS and -10.4 ps at FF (the
 tile seed outputs into the leaf FIFOs, now five entries each) and 61 slew
-pins at SS; rtl now passes (the separate read pointer copies). The ECO's
+pins at SS; rtl now passes (the separate read pointer copies), and so does
+clocks (port registers within 19.5 ps of the mean at SS). The ECO's
 full stage, which adds hold buffers and slew repair and routes again
 (restarted from an unrouted checkpoint on DRT-1231, `flow/top/restart.sh`),
 ran in a copy of the build folder and had not ended when this was written,
@@ -76,8 +77,8 @@ run ends in SIGNOFF PASS (T26 at 3c1ff16, T6, the T17 rebuild at d3a110c, and T2
 `make signoff` from an empty build folder at c2d95b1). The top `dts_top`
 is not signed off. Its last whole sign-off run (T25s, c2d95b1) fails on
 clocks, rtl and record and leaves slack (hold) and electrical (slew) open;
-the T26s run of four checks passes rtl and leaves slack, electrical and
-clocks open (`signoff/pending`).
+the T26s run of four checks passes rtl and clocks and leaves slack and
+electrical open (`signoff/pending`).
 Before that, T12's whole run ended in SIGNOFF FAIL on slack, electrical,
 clocks, ir and rtl.
 Since then the top has a new grid (T13), a clock balance on route
