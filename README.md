@@ -173,16 +173,16 @@ flavour checks, scan shift on both levels, the path latencies and the size
 table pass on T25s.
 
 Open, with the figures in `signoff/pending` and `runs/top_backend.rst`: the
-hold from the tiles into the feet and the slew misses on the stub broadcast
-nets into the feet, for which the ECO's full stage needs its router to go
-past DRT-1231 (destroying the wires of the reported pin's net and routing
-again); the names of the link merges' read pointer copies (an RTL change, so
-that synthesis does not read the copies as one memory); the port register
-spread and the APB clock pin's slew at TT (clocks); flat timing, which reads
-setup -29.0 ps at SS on T25s (a foot register into tile 2 through the tile's
-input hold buffer, about 70 ps worse than the tile view gives), so the tile
-view is optimistic there; the top's timing models, whose SS model did not
-finish in the session; and one `make signoff` that ends with a final top.
+hold from the tiles into the feet's leaf FIFOs (-27.7 ps at SS on T26s) and
+the slew misses on the nets into the feet, which the ECO's full stage
+repairs with hold buffers and a new detailed route (restarted on DRT-1231 by
+`flow/top/restart.sh`); the slews at the tile pins (235 pin edges over
+320 ps on T26s), which the views' new `max_transition` brings to the ECO's
+repair; `make check-models-tile` on a top repaired so; flat timing of a
+T26 top (`make check-flat`); the top's timing models, whose SS model did
+not finish in an earlier session; and one `make signoff` that ends with a
+final top. The link merges' read pointer copies (rtl) and the port
+register spread and APB clock pin slew (clocks) pass on T26s.
 
 The RTL was frozen at ff33841. The changes after it, each with its reason
 in the specification's RTL freeze section: the column merge ties the sector
