@@ -114,7 +114,7 @@ early views, written again because their script changed, came out byte
 for byte as before, so no top stage ran again.
 
 The final views were written again at 7844d67 with a ``max_transition`` of
-320 ps on each data input (240 pins and buses in each view): 31 minutes for
+320 ps on each data input (240 pins and buses in each view): 30 minutes for
 the slow view and 27 for the fast one, beside the top's ECO. Their reports
 read the same slacks as before (setup +21.7 ps and hold +24.3 ps at SS,
 setup +323.1 ps and hold +3.7 ps at FF). No top stage has used them yet.
