@@ -28,7 +28,7 @@ logic.
 | coverage | 90% of lines and branches | tile 99.5% and 99.0% (T26); top passes (T25s); top 99.1% and 98.5% in the CI run of 30a1622 | T26 tile sign-off, 3c1ff16; T25s sign-off, c2d95b1; CI run, 30a1622 |
 | tile size | 24,000 cells planned | 53,283 cells at STUB_DEPTH 8 (T26, eacb330); 53,278 cells, 7,096.7 um2 at RTL freeze (7,699.4 um2 with scan flops) | `make size-table` on T26; T1, 0edb036; ff33841 |
 | placed cells | 305,000 planned for all levels | 12 x 60,212 + 57,744 = 780,288, 2.56 times the plan (`make size-table`; the top through its swap stages) | T26s, c34a187; T25s 777,252 (c2d95b1) |
-| tile timing views | not optimistic against flat timing | open: on the routed T26 top after its swap stages (T26s), `make check-models-tile` at the slews that top brings to each tile pin fails on the views with slew tables (8810dc3) by 4.7 ps of hold at SS (16 arcs) and 2.4 ps at FF (9), all at `scan_in` pins whose slews (up to 2.16 ns) lie beyond the tables, every other arc within 1 ps; on views with one value a check (`make tile-views-single`) it fails by 302.4 ps of setup at SS (466 arcs). The top left 235 tile pin edges over 320 ps at SS, since the views set no slew limit at the tile pins: the final views now give each data input a 320 ps `max_transition`, not yet used by a top run. Before: T25s flat timing read setup -29.0 ps against +40.5 ps on the views | T26s check run with OpenROAD's top extraction (`checks/README.rst`, Input slews from the top); T25s `make check-flat`, c2d95b1 |
+| tile timing views | not optimistic against flat timing | open: on the routed T26 top after its swap stages (T26s), `make check-models-tile` at the slews that top brings to each tile pin fails on the views with slew tables (8810dc3) by 4.7 ps of hold at SS (16 arcs) and 2.4 ps at FF (9), all at `scan_in` pins whose slews (up to 2.16 ns) lie beyond the tables, every other arc within 1 ps; on views with one value a check (`make tile-views-single`) it fails by 302.4 ps of setup at SS (466 arcs). The top left 235 tile pin edges over 320 ps at SS, since the views set no slew limit at the tile pins: the final views now give each data input a 320 ps `max_transition`, not yet used by a top run. Flat timing of T26s at SS (func) reads setup +18.8 ps and hold -27.6 ps against +15.0 ps and -27.7 ps on the views (FF and shift not finished). Before: T25s flat timing read setup -29.0 ps against +40.5 ps on the views | T26s check run with OpenROAD's top extraction (`checks/README.rst`, Input slews from the top) and T26s `make check-flat` at SS, c34a187 to c0d7c48; T25s `make check-flat`, c2d95b1 |
 | top timing models | not optimistic against flat timing | rewritten from derated flat timing: `make check-models-top` passes at SS and FF on the tree stage with placement estimates (before: hold 91.9 ps optimistic at SS, 49.2 ps at FF); not yet written from a routed top | T17 tree stage (eba1f8b), models of 1275c5c |
 | tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1, 0edb036; the same at RTL freeze, ff33841 |
 | tile power | | 11.50 mW on the tile workload | T26 tile sign-off, 3c1ff16; 11.66 mW in T6 (70ed551) |
@@ -179,7 +179,8 @@ repairs with hold buffers and a new detailed route (restarted on DRT-1231 by
 `flow/top/restart.sh`); the slews at the tile pins (235 pin edges over
 320 ps on T26s), which the views' new `max_transition` brings to the ECO's
 repair; `make check-models-tile` on a top repaired so; flat timing of a
-T26 top (`make check-flat`); the top's timing models, whose SS model did
+T26 top at FF and in shift mode (`make check-flat`; SS func reads +18.8 ps
+setup and -27.6 ps hold on T26s); the top's timing models, whose SS model did
 not finish in an earlier session; and one `make signoff` that ends with a
 final top. The link merges' read pointer copies (rtl) and the port
 register spread and APB clock pin slew (clocks) pass on T26s.
