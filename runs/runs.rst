@@ -601,7 +601,7 @@ Commits name the state of the repository that the run was made from.
    * - T26
      - dts_tile, dts_top
      - eacb330 to 66dd6a9 (five credits and five-entry leaf FIFOs, the abort count, separate read pointer copies, 44 top scan chains; rebuilt from an empty build folder), tile views at 8810dc3
-     - tile to GDS, views with slew tables and sign-off run (SIGNOFF PASS at 3c1ff16); top to its detailed route (3 h 46 min on 12 threads, run again alone after the first was stopped with a session) and its first swap stage
+     - tile to GDS, views with slew tables and sign-off run (SIGNOFF PASS at 3c1ff16), views written again with a 320 ps max_transition on each data input (7844d67); top to its detailed route (3 h 46 min on 12 threads, run again alone after the first was stopped with a session) and its first swap stage
      - tile +17.4 (routed, and in its sign-off run); top +156.0 after placement, +13.0 after the tree, +22.7 on the kept guides (early tile views), +33.7 after the route (early views), +15.0 after the first swap stage (routed tile views)
      - 0
      - tile +3.7 (FF); top -11.2 (SS), +2.3 (FF) on the kept guides, -30.7 (SS) after the route (early views), -27.7 (SS) and -10.4 (FF) after the first swap stage
@@ -622,3 +622,15 @@ Commits name the state of the repository that the run was made from.
      - 73,007 in the finish report
      - not measured
      - top_backend.rst, checks/README.rst
+   * - T26f
+     - dts_top
+     - c34a187 (copy of the build folder from T26's first swap stage)
+     - the ECO's full stage: 588 hold cells and 17 slew buffers, 3,091 nets unrouted, detailed route; stopped in the router's second pass at the end of the session (13,965 violations after the first pass, about 90 min)
+     - not measured (no routed database)
+     - not measured
+     - -27.7 (SS), -10.4 (FF) before its repair
+     - not measured
+     - 13,965 after the router's first pass; stopped
+     - 73,007 plus 605 added cells, not finished
+     - not measured
+     - top_backend.rst

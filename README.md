@@ -62,7 +62,9 @@ pins at SS; rtl now passes (the separate read pointer copies), and so does
 clocks (port registers within 19.5 ps of the mean at SS). The ECO's
 full stage, which adds hold buffers and slew repair and routes again
 (restarted from an unrouted checkpoint on DRT-1231, `flow/top/restart.sh`),
-ran in a copy of the build folder and had not ended when this was written,
+ran in a copy of the build folder (T26f): it added 588 hold cells and 17
+slew buffers, its router's first pass took about 90 minutes and left 13,965
+violations, and it was stopped in the second pass when the session ended,
 so there is no T26 sign-off run of the whole top. `make
 check-models-tile` on T26s fails on the views with slew tables at `scan_in`
 pins whose slews (up to 2.16 ns) lie beyond the tables, and by 302 ps on
