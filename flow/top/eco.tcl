@@ -72,6 +72,23 @@ constrain_scan_hold
 if {$attempt > 1} {
   # restart of the full stage at its detailed route
   puts "eco $mode, attempt $attempt, from ${name}_unrouted"
+  # A restart changes the router's input only through listed nets that
+  # still have wires in the unrouted checkpoint. Where every listed net was
+  # already unrouted (T26e: the D pin of a foot flop whose net the stage had
+  # routed again), the attempt would repeat the one that failed.
+  set fh [open $level_dir/${name}_restart_nets.txt]
+  set listed [lsort -unique [split [string trim [read $fh]] \n]]
+  close $fh
+  set wired 0
+  foreach net_name $listed {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      incr wired
+    }
+  }
+  if {$wired == 0} {
+    error "restart: none of the [llength $listed] listed nets has wires in ${name}_unrouted, so attempt $attempt would repeat the route that stopped"
+  }
   unroute_listed $name
   route_and_check $name 1
 } else {
