@@ -613,7 +613,7 @@ Commits name the state of the repository that the run was made from.
    * - T26s
      - dts_top
      - c34a187 (T26's route through the three swap stages; ``make top-final TOP_ECO_2_MODE=swap``)
-     - swap stages, finish, GDS; sign-off run of rtl, slack, electrical and clocks; ``make check-models-tile`` on the real and on single-value tile views
+     - swap stages, finish, GDS; sign-off run of rtl, slack, electrical and clocks; ``make check-models-tile`` on the real and on single-value tile views; at 09d4a27 the whole sign-off run on the views of 7844d67 (SIGNOFF OPEN: 27 pass, slack and electrical open, 490 slew pins at SS) and ``make check-flat`` in both modes at SS and FF
      - +15.0 (finish report)
      - 0
      - -27.7 (SS), -10.4 (FF) in the finish report, tile seed outputs into the leaf FIFOs
@@ -632,5 +632,17 @@ Commits name the state of the repository that the run was made from.
      - not measured
      - 13,965 after the router's first pass; stopped
      - 73,007 plus 605 added cells, not finished
+     - not measured
+     - top_backend.rst
+   * - T26e
+     - dts_top
+     - 7844d67 views on T26's route (``make top-final``, 09d4a27 in the build folder of T26)
+     - first swap stage again on the views with a 320 ps max_transition on each tile data input, then the ECO's full stage: 588 hold cells, 687 slew buffers in 323 nets and 11 resized cells, 4,145 nets routed again; the router stopped with DRT-1231 on the D pin of ``g_column[1].u_foot/stub_data[45]`` at the start of its third pass, after 22,934 violations in the first (79 min) and 2,349 in the second (86 min); the restart from the unrouted checkpoint was stopped, since that net had no wires there and the attempt would have repeated the first
+     - -52.1 (SS) before the swaps on the new views, +15.0 after them
+     - 0
+     - -27.7 (SS), -10.4 (FF) before the full stage
+     - 0
+     - 2,349 after the router's second pass; stopped
+     - 73,007 plus 1,275 added cells, not finished
      - not measured
      - top_backend.rst
