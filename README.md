@@ -20,7 +20,7 @@ logic.
 | top clock tree | port registers within 46 ps of the mean | T26s: clocks passes, port registers within 19.5 ps of the mean at SS (15.5 ps at FF), clock slew at most 34.3 ps at TT; the tiles -8.6 to -4.0 ps from the registers' mean at SS and 11.1 to 22.1 ps after it at FF after the swap stages | T26s whole sign-off run, 09d4a27; ECO log |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T26 tile sign-off run, 3c1ff16 (`runs/signoff_dts_tile.txt`); T25 (c2d95b1), T17 (d3a110c) and T6 (70ed551) |
 | top sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 checks pass (drc, lvs, ir, clocks, rtl, equiv, gatesim, mutants, coverage and the rest), slack (hold) and electrical (490 slew pins at SS, mostly tile pins now that the views limit their slew) open (`runs/signoff_dts_top_T26s_whole.txt`) | T26s whole sign-off run, 09d4a27 |
-| triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`); one tile keeping every triplet sends 1,792 of 1,792 seeds in four events with 0 freeze cycles and no abort (`+test=burst`, its `dense_sector` part), where ee7df01 sent 1,591 with 371 freeze cycles and 3 aborts | CI preflight at 3ed4059; `dense_sector` on ee7df01 and eacb330 |
+| triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`); one tile keeping every triplet sends 1,792 of 1,792 seeds in four events with 0 freeze cycles and no abort (`+test=burst`, its `dense_sector` part) | bench check of the T26s whole sign-off run, 09d4a27 |
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
 | stub pin to tile buffer | at most 6 cycles | 5 (291 samples, `make check-latency`) | RTL of eacb330, run at 09d4a27 |
 | tile seed register to seed pin | at most 6 cycles | 5 (`make check-latency`) | RTL of eacb330, run at 09d4a27 |
