@@ -20,10 +20,15 @@ source flow/top/hold_chains.tcl
 #   moves that keep every other cell's pins and nets as they are (sizing,
 #   Vt swap and new buffers) are allowed: buffer removal, pin swaps and gate
 #   cloning would leave routed wires on pins that changed net. New and
-#   resized cells are legalized with all others locked, the wires of every
-#   net on their pins are destroyed, and those nets get new guides and are
-#   routed again. That is a whole new detailed route: in T21b the first pass
-#   of the router had 41,294 violations and took 37 minutes.
+#   resized cells are legalized with all others locked, and the nets on
+#   their pins and on their row neighbours' pins get new guides. Then every
+#   signal wire of the top is destroyed and the whole top is routed again
+#   from its guides, as in the route stage. The router's incremental mode,
+#   which routes only the nets without wires around the kept ones, stopped
+#   twice with DRT-1231 (T25 and T26e), the second time on a pin whose net
+#   it had routed itself, so that no restart could change its input; a route
+#   from the guides takes about as long (3 h 46 min in T26, against 2 h 45
+#   min for the first two of the incremental router's passes in T26e).
 # - swap again (6_eco_3, from 6_eco_2), for what the full stage leaves.
 # Each stage also repairs the scan inputs' hold in shift mode
 # (constrain_scan_hold in flow/top/hold_chains.tcl).
@@ -145,6 +150,17 @@ if {$attempt > 1} {
     puts "eco: $changed nets routed again"
     global_route -end_incremental
     if {$changed > 0} {
+      set destroyed 0
+      foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+      puts "eco: the wires of $destroyed more nets destroyed, the whole top is routed again from its guides"
       route_and_check $name 1
     } else {
       keep_route $source $name

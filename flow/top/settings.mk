@@ -106,9 +106,11 @@ TOP_GRT += $(TOP_BALANCE)
 # The repair after routing reads the route stage's own extraction, not the
 # sign-off one, so it keeps 5 ps of setup margin. Hold keeps 10 ps, because
 # the buffers that the clock balance puts ahead of a tile clock pin are timed
-# without the wire from the column buffer until they are routed. The router
-# runs on the route stage's pinned thread count.
+# without the wire from the column buffer until they are routed. The swap
+# stages run on the route stage's pinned thread count; the full stage, which
+# routes the whole top again, on 14 of the machine's 15 cores.
 TOP_ECO := $(TOP_EXCEPTED) $(TOP_LEGALIZE) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 THREADS=12 $(TOP_BALANCE)
+TOP_ECO_2_THREADS := 14
 
 # finish
 TOP_FINISH := $(TOP_EXCEPTED) FILL_CELLS="FILLER FILLERxp5"

@@ -91,7 +91,7 @@ TOP_ECO_2_MODE ?= full
 top-eco-2: top-eco
 	$(STAGE) $(TOP_DIR) 6_eco_2 --outputs 6_eco_2.odb 6_eco_2.spef \
 	  --inputs $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/restart.sh flow/top/band.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=$(TOP_ECO_2_MODE) ECO_SOURCE=6_eco ECO_NAME=6_eco_2 \
+	  --set $(TOP_COMMON) $(TOP_ECO) THREADS=$(TOP_ECO_2_THREADS) ECO_MODE=$(TOP_ECO_2_MODE) ECO_SOURCE=6_eco ECO_NAME=6_eco_2 \
 	  -- bash flow/top/restart.sh $(OPENROAD) flow/top/eco.tcl
 
 top-eco-3: top-eco-2
