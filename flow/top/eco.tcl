@@ -13,8 +13,8 @@ source flow/top/hold_chains.tcl
 #   swap_setup and swap_hold in flow/top/hold_chains.tcl). The flavours share their
 #   layout but for the threshold layers, so the route and its extraction
 #   stay, and the stage takes minutes.
-# - full (6_eco_2): only where setup or hold is still negative at SS or FF,
-#   or a pin breaks its slew or capacitance limit.
+# - full (6_eco_2_edit): only where setup or hold is still negative at SS
+#   or FF, or a pin breaks its slew or capacitance limit.
 #   It balances the clock as in flow/top/clock_balance.tcl, adds hold delay
 #   chains and repairs slew, capacitance, fanout and setup. Only timing
 #   moves that keep every other cell's pins and nets as they are (sizing,
@@ -22,13 +22,19 @@ source flow/top/hold_chains.tcl
 #   cloning would leave routed wires on pins that changed net. New and
 #   resized cells are legalized with all others locked, and the nets on
 #   their pins and on their row neighbours' pins get new guides. Then every
-#   signal wire of the top is destroyed and the whole top is routed again
-#   from its guides, as in the route stage. The router's incremental mode,
-#   which routes only the nets without wires around the kept ones, stopped
-#   twice with DRT-1231 (T25 and T26e), the second time on a pin whose net
-#   it had routed itself, so that no restart could change its input; a route
-#   from the guides takes about as long (3 h 46 min in T26, against 2 h 45
-#   min for the first two of the incremental router's passes in T26e).
+#   signal wire of the top is destroyed, and the stage writes the database
+#   with its guides and no signal wires, and in reports/<name>_route.txt
+#   whether the next stage routes it ("route") or keeps the route ("keep").
+#   The router's incremental mode, which routes only the nets without wires
+#   around the kept ones, stopped with DRT-1231 in T21c, T25 and T26e, the
+#   last time on a pin whose net it had routed itself, so that no restart
+#   could change its input; a route from the guides takes about as long
+#   (3 h 46 min in T26, against 2 h 45 min for the first two of the
+#   incremental router's passes in T26e).
+# - route (6_eco_2, from 6_eco_2_edit): the whole top routed again from the
+#   guides, as in the route stage, or the route and extraction kept where
+#   the edit stage changed no wire. It is a stage of its own, so that a
+#   route stopped with a session starts again from the edits.
 # - swap again (6_eco_3, from 6_eco_2), for what the full stage leaves.
 # Each stage also repairs the scan inputs' hold in shift mode
 # (constrain_scan_hold in flow/top/hold_chains.tcl).
@@ -46,7 +52,20 @@ if {$attempt > 1} {
 }
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-if {$attempt == 1} {
+# the route stage reads whether its source kept its wires
+set decision_file $level_dir/reports/${source}_route.txt
+if {$mode eq "route"} {
+  set fh [open $decision_file]
+  set decision [string trim [read $fh]]
+  close $fh
+  if {$decision ni {route keep}} {
+    error "$decision_file says '$decision', neither route nor keep"
+  }
+} else {
+  set decision none
+  file delete $level_dir/reports/${name}_route.txt
+}
+if {$attempt == 1 && $decision ne "route"} {
   dict for {corner tag} $kit_corners {
     read_spef -corner $corner $level_dir/$source.spef
   }
@@ -57,6 +76,13 @@ proc keep_route {source name} {
   write_checkpoint $name
   file copy -force $level_dir/$source.spef $level_dir/$name.spef
   report_stage $name
+  write_decision $name keep
+}
+
+proc write_decision {name decision} {
+  set fh [open $::level_dir/reports/${name}_route.txt w]
+  puts $fh $decision
+  close $fh
 }
 
 # signal nets of two or more pins without wires
@@ -73,9 +99,35 @@ proc unrouted_count {} {
   return $count
 }
 
+# signal nets of two or more pins with neither wires nor guides
+proc unguided_count {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] >= 2 && [$net getWire] eq "NULL"
+        && [llength [$net getGuides]] == 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
 constrain_scan_hold
-if {$attempt > 1} {
-  # restart of the full stage at its detailed route
+if {$mode eq "route" && $decision eq "keep"} {
+  puts "eco route: $source kept the wires, its route and extraction stay"
+  file delete $level_dir/${name}_unrouted.odb
+  keep_route $source $name
+} elseif {$mode eq "route" && $attempt == 1} {
+  set without [unguided_count]
+  if {$without > 0} {
+    error "$without signal nets of $source have neither wires nor guides"
+  }
+  puts "eco route: the whole top routed again from the guides of $source"
+  route_and_check $name 1
+} elseif {$mode eq "route"} {
+  # restart of the route stage
   puts "eco $mode, attempt $attempt, from ${name}_unrouted"
   # A restart changes the router's input only through listed nets that
   # still have wires in the unrouted checkpoint. Where every listed net was
@@ -96,6 +148,8 @@ if {$attempt > 1} {
   }
   unroute_listed $name
   route_and_check $name 1
+} elseif {$attempt > 1} {
+  error "only the route stage restarts, not the $mode stage"
 } else {
   set masters [instance_masters]
   set unrouted [unrouted_count]
@@ -147,7 +201,7 @@ if {$attempt > 1} {
     # New and resized cells, the clock step's among them, are legalized and
     # their nets routed again, with the clock nets that lost loads to a split.
     set changed [unroute_changed $masters $split_sources]
-    puts "eco: $changed nets routed again"
+    puts "eco: $changed nets unrouted and given new guides"
     global_route -end_incremental
     if {$changed > 0} {
       set destroyed 0
@@ -160,15 +214,26 @@ if {$attempt > 1} {
           incr destroyed
         }
       }
-      puts "eco: the wires of $destroyed more nets destroyed, the whole top is routed again from its guides"
-      route_and_check $name 1
+      puts "eco: the wires of $destroyed more nets destroyed, the route stage routes the whole top again from its guides"
+      write_checkpoint $name
+      file delete $level_dir/$name.spef
+      write_decision $name route
     } else {
       keep_route $source $name
     }
   }
 }
 
-# the clock as routed
+# the clock as routed; the edit stage that leaves the route to the next has
+# no parasitics of its new wires
+if {[file exists $level_dir/reports/${name}_route.txt] && $mode eq "full"} {
+  set fh [open $level_dir/reports/${name}_route.txt]
+  set left [string trim [read $fh]]
+  close $fh
+  if {$left eq "route"} {
+    exit 0
+  }
+}
 set offsets [tile_offsets slow $::env(TILE_LIB_SLOW)]
 set clock_lines [list [offset_line "after $name, slow" $offsets] \
   [offset_line "after $name, fast" [tile_offsets fast $::env(TILE_LIB_FAST)]]]

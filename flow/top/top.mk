@@ -1,7 +1,7 @@
 TOP_TCL := flow/top/setup.tcl $(COMMON_TCL)
 
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-congestion top-pins top-clean
-.PHONY: top-cts-tree top-cts-balance top-cts top-grt-repair top-grt top-route top-eco top-eco-2 top-eco-3 top-final top-view-swap
+.PHONY: top-cts-tree top-cts-balance top-cts top-grt-repair top-grt top-route top-eco top-eco-2-edit top-eco-2 top-eco-3 top-final top-view-swap
 
 top-synth: kit
 	$(STAGE) $(TOP_DIR) 1_synth --outputs 1_synth.v \
@@ -88,10 +88,19 @@ top-eco: top-route tile-views
 # cells or a new route, for a sign-off run while the full stage runs
 TOP_ECO_2_MODE ?= full
 
-top-eco-2: top-eco
+# the full stage's edits, leaving the database with its guides and without
+# signal wires where it changed a cell (reports/6_eco_2_edit_route.txt)
+top-eco-2-edit: top-eco
+	$(STAGE) $(TOP_DIR) 6_eco_2_edit --outputs 6_eco_2_edit.odb reports/6_eco_2_edit_route.txt \
+	  --inputs $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=$(TOP_ECO_2_MODE) ECO_SOURCE=6_eco ECO_NAME=6_eco_2_edit \
+	  -- $(OPENROAD) flow/top/eco.tcl
+
+# the whole top routed again from the edit stage's guides, or its route kept
+top-eco-2: top-eco-2-edit
 	$(STAGE) $(TOP_DIR) 6_eco_2 --outputs 6_eco_2.odb 6_eco_2.spef \
-	  --inputs $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/restart.sh flow/top/band.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_ECO) THREADS=$(TOP_ECO_2_THREADS) ECO_MODE=$(TOP_ECO_2_MODE) ECO_SOURCE=6_eco ECO_NAME=6_eco_2 \
+	  --inputs $(TOP_DIR)/6_eco_2_edit.odb $(TOP_DIR)/reports/6_eco_2_edit_route.txt $(wildcard $(TOP_DIR)/6_eco_2_edit.spef) $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/restart.sh flow/top/band.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_ECO) THREADS=$(TOP_ECO_2_THREADS) ECO_MODE=route ECO_SOURCE=6_eco_2_edit ECO_NAME=6_eco_2 \
 	  -- bash flow/top/restart.sh $(OPENROAD) flow/top/eco.tcl
 
 top-eco-3: top-eco-2
