@@ -646,3 +646,27 @@ Commits name the state of the repository that the run was made from.
      - 73,007 plus 1,275 added cells, not finished
      - not measured
      - top_backend.rst
+   * - T26g
+     - dts_top
+     - 3f8cf31 on T26's route (``make top-final``, the full stage on 14 threads)
+     - first swap stage again, then the full stage with the edits of T26e (588 hold cells, 687 slew buffers in 323 nets, 11 resized cells, 4,145 nets changed), the wires of 57,910 more nets destroyed and the whole top routed from its guides; 28,702 violations after the router's first pass (73 min); ended with its session in the second pass, and its build folder did not survive into the next session
+     - +15.0 after the first swap stage
+     - 0
+     - -27.7 (SS), -10.4 (FF) before the full stage
+     - 0
+     - 28,702 after the router's first pass; stopped
+     - 73,007 plus 1,275 added cells, not finished
+     - not measured
+     - top_backend.rst
+   * - T26n
+     - dts_tile, dts_top
+     - 1d7e575 (T26's inputs; the full stage split into an edit stage and a route stage), rebuilt from an empty build folder on a new machine
+     - tile to GDS and views, sign-off run (SIGNOFF PASS, the same figures as T26); top to its kept guides, then its detailed route (12 threads)
+     - tile +17.4; top +22.7 on the kept guides (early tile views)
+     - 0
+     - tile +3.7 (FF); top -11.2 (SS), +2.3 (FF) on the kept guides
+     - 0
+     - 0 (tile router)
+     - tile 61,882; top 73,007 on the kept guides
+     - not measured
+     - tile_backend.rst, top_backend.rst

@@ -118,3 +118,12 @@ The final views were written again at 7844d67 with a ``max_transition`` of
 the slow view and 27 for the fast one, beside the top's ECO. Their reports
 read the same slacks as before (setup +21.7 ps and hold +24.3 ps at SS,
 setup +323.1 ps and hold +3.7 ps at FF). No top stage has used them yet.
+
+T26n rebuilt the tile at 1d7e575 on a new machine from an empty build
+folder (``make -j2 tile-views top-grt``, ``runs/top_backend.rst``). The
+route (91.1 minutes on 8 threads), the finish report, the views' reports
+and their 240 limited pins came out as in T26. Its sign-off run
+(``signoff run signoff/dts_tile.toml --record -j 3``, 03:55 to 04:19,
+beside the top's detailed route) ends SIGNOFF PASS with 28 checks passed
+and the same figures, so ``runs/signoff.csv`` did not change; the mutant
+survivor is the same.
