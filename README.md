@@ -18,7 +18,7 @@ logic.
 | compute clock, tile | 924 ps (1.082 GHz) at SS | +17.4 ps setup (SS), +3.7 ps hold (FF), routed and extracted, 61,882 cells, 0 router violations | T26 rebuild of the RTL of eacb330 (66dd6a9); before the repairs +9.4 ps and +4.9 ps (T25, c2d95b1) |
 | compute clock, top | 924 ps (1.082 GHz) at SS | T26s: setup met, +15.0 ps (SS) and +209.3 ps (FF); hold -27.7 ps (SS, 260 endpoints) and -10.4 ps (FF, 196), tile seed outputs into the feet's five-entry leaf FIFOs (open, for the ECO's full stage); flat timing of the same layout: +18.8 and -27.6 ps (SS), +214.1 and -10.5 ps (FF) | T26s whole sign-off run and `make check-flat` (four sessions), 09d4a27 |
 | top clock tree | port registers within 46 ps of the mean | T26s: clocks passes, port registers within 19.5 ps of the mean at SS (15.5 ps at FF), clock slew at most 34.3 ps at TT; the tiles -8.6 to -4.0 ps from the registers' mean at SS and 11.1 to 22.1 ps after it at FF after the swap stages | T26s whole sign-off run, 09d4a27; ECO log |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T26 tile sign-off run, 3c1ff16 (`runs/signoff_dts_tile.txt`); T25 (c2d95b1), T17 (d3a110c) and T6 (70ed551) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | T26 tile sign-off run, 3c1ff16 (`runs/signoff_dts_tile.txt`), and again with the same figures on T26n, 1d7e575; T25 (c2d95b1), T17 (d3a110c) and T6 (70ed551) |
 | top sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 checks pass (drc, lvs, ir, clocks, rtl, equiv, gatesim, mutants, coverage and the rest), slack (hold) and electrical (490 slew pins at SS, mostly tile pins now that the views limit their slew) open (`runs/signoff_dts_top_T26s_whole.txt`) | T26s whole sign-off run, 09d4a27 |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`); one tile keeping every triplet sends 1,792 of 1,792 seeds in four events with 0 freeze cycles and no abort (`+test=burst`, its `dense_sector` part) | bench check of the T26s whole sign-off run, 09d4a27 |
 | seeds against the model | bit-exact | every seed of the 12 top and 10 tile runs matched | CI run, 7af10f7 |
@@ -55,8 +55,8 @@ written one corner a session, and give each data input a 320 ps
 `max_transition` (7844d67), so that the top's repair and its sign-off see a
 slow edge at a tile pin.
 
-The top is not signed off. Its present final layout is T26s: T26's clean
-route through the three swap stages, without the ECO's full stage, and
+The top is not signed off. Its last finished layout, and the source of
+the top's figures above, is T26s (c34a187): T26's clean route through the three swap stages, without the ECO's full stage, and
 routed and repaired on views that had no slew limit at the tile pins. The
 whole sign-off run of T26s on the present views (09d4a27,
 `runs/signoff_dts_top_T26s_whole.txt`) ends in SIGNOFF OPEN: 27 checks
@@ -67,19 +67,22 @@ SS, most of them tile pins, which these views now limit. Flat timing of
 T26s agrees with it within 4.8 ps of setup and 0.1 ps of hold. Scan shift on both levels, pin order,
 bump sources, the floorplan and flavour checks, the four-state reset
 simulation and the path latencies pass (09d4a27). The
-ECO's full stage, which adds the hold cells and the slew buffers, has not
-ended: T26f was stopped at the end of a session in its router's second pass,
-and T26e (588 hold cells, 687 slew buffers in 323 nets, 4,145 nets routed
-again) stopped in its router's third pass with DRT-1231 on the D pin of a
-foot flop (`g_column[1].u_foot/stub_data[45]`) whose net the stage had
-already unrouted, so a restart from the unrouted checkpoint would repeat
-the same route; its remedy is not known yet.
+ECO's full stage, which adds the hold cells and the slew buffers, is now
+two stages: `6_eco_2_edit` makes the edits and destroys every signal wire,
+and `6_eco_2` routes the whole top again from the guides (3f8cf31,
+1d7e575), since the router's incremental mode stopped with DRT-1231 three
+times (T21c, T25, T26e). On T26n, T26 rebuilt from an empty build folder
+at 1d7e575 with the same tile, views, tile sign-off (SIGNOFF PASS) and
+top route as T26, the edit stage made T26e's edits (588 hold cells, 687
+buffers in 323 nets with slew violations); the route from the guides has
+not yet ended (`runs/top_backend.rst`, T26n).
 
 Open (figures in `signoff/pending`, `runs/runs.rst` and
 `runs/top_backend.rst`):
 - top slack: hold from the tile seed outputs into the feet's leaf FIFOs;
 - top electrical: slews on the long nets into the feet and at the tile pins;
-- the ECO's full stage on T26 routed to the end (DRT-1231 in T26e);
+- the route of the ECO's full stage (`6_eco_2`) on T26n, and the swap
+  stage and finish after it, run to their end;
 - `make check-models-tile` passes only on a top whose tile pin slews lie
   within the views' tables, which needs that stage (on T26s it fails at the
   `scan_in` pins, up to 2.16 ns);
