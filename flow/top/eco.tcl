@@ -35,6 +35,11 @@ source flow/top/hold_chains.tcl
 #   guides, as in the route stage, or the route and extraction kept where
 #   the edit stage changed no wire. It is a stage of its own, so that a
 #   route stopped with a session starts again from the edits.
+# - patch (6_eco_2_edit, from 6_1_global_route): a finished edit stage's
+#   changes, written by make top-eco-patch, applied to the kept guides
+#   (flow/top/eco_patch.tcl), so that the route stage starts without the
+#   first route. The stage stops unless the database is the one that the
+#   patch was written against and the result the edit stage's.
 # - swap again (6_eco_3, from 6_eco_2), for what the full stage leaves.
 # Each stage also repairs the scan inputs' hold in shift mode
 # (constrain_scan_hold in flow/top/hold_chains.tcl).
@@ -65,7 +70,7 @@ if {$mode eq "route"} {
   set decision none
   file delete $level_dir/reports/${name}_route.txt
 }
-if {$attempt == 1 && $decision ne "route"} {
+if {$attempt == 1 && $decision ne "route" && $mode ne "patch"} {
   dict for {corner tag} $kit_corners {
     read_spef -corner $corner $level_dir/$source.spef
   }
@@ -150,6 +155,24 @@ if {$mode eq "route" && $decision eq "keep"} {
   route_and_check $name 1
 } elseif {$attempt > 1} {
   error "only the route stage restarts, not the $mode stage"
+} elseif {$mode eq "patch"} {
+  source flow/top/eco_patch.tcl
+  global_route -start_incremental
+  set counts [apply_patch $::env(ECO_PATCH) $level_dir/reports]
+  global_route -end_incremental
+  puts "eco patch: [join [lmap {kind count} $counts {expr {"$kind $count"}}] {, }]"
+  # as in the edit stage, the route stage routes every signal net from its
+  # guides
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco patch: the wires of $destroyed nets destroyed"
+  write_checkpoint $name
+  write_decision $name route
 } else {
   set masters [instance_masters]
   set unrouted [unrouted_count]
@@ -226,7 +249,7 @@ if {$mode eq "route" && $decision eq "keep"} {
 
 # the clock as routed; the edit stage that leaves the route to the next has
 # no parasitics of its new wires
-if {[file exists $level_dir/reports/${name}_route.txt] && $mode eq "full"} {
+if {[file exists $level_dir/reports/${name}_route.txt] && $mode in {full patch}} {
   set fh [open $level_dir/reports/${name}_route.txt]
   set left [string trim [read $fh]]
   close $fh

@@ -88,6 +88,30 @@ top-eco: top-route tile-views
 # cells or a new route, for a sign-off run while the full stage runs
 TOP_ECO_2_MODE ?= full
 
+# Where the edit stage comes from: "route" makes it on the first route and
+# its swap stage, as above; "patch" applies the committed patch of an
+# earlier edit stage (TOP_ECO_PATCH, written by make top-eco-patch) to the
+# kept guides, and then needs neither the first route nor, up to the route
+# stage's end, the routed tile's views, so that the route stage starts
+# beside the tile's route. The patch stage stops unless the kept guides are
+# the ones that the patch was written against and its result has the edit
+# stage's cells, places and connections.
+TOP_ECO_2_EDIT_FROM ?= route
+TOP_ECO_PATCH ?= flow/top/eco_2_edit.patch
+
+ifeq ($(TOP_ECO_2_EDIT_FROM),patch)
+TOP_ECO_2_LIBS := $(TOP_EARLY_LIBS)
+TOP_ECO_2_VIEWS := $(TOP_EARLY)
+
+top-eco-2-edit: top-grt
+	$(STAGE) $(TOP_DIR) 6_eco_2_edit --outputs 6_eco_2_edit.odb reports/6_eco_2_edit_route.txt \
+	  --inputs $(TOP_DIR)/6_1_global_route.odb $(TOP_ECO_PATCH) $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/eco.tcl flow/top/eco_patch.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_ECO) $(TOP_EARLY) ECO_MODE=patch ECO_SOURCE=6_1_global_route ECO_NAME=6_eco_2_edit ECO_PATCH=$(TOP_ECO_PATCH) \
+	  -- $(OPENROAD) flow/top/eco.tcl
+else ifeq ($(TOP_ECO_2_EDIT_FROM),route)
+TOP_ECO_2_LIBS := $(TOP_TILE_LIBS)
+TOP_ECO_2_VIEWS :=
+
 # the full stage's edits, leaving the database with its guides and without
 # signal wires where it changed a cell (reports/6_eco_2_edit_route.txt)
 top-eco-2-edit: top-eco
@@ -95,15 +119,40 @@ top-eco-2-edit: top-eco
 	  --inputs $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=$(TOP_ECO_2_MODE) ECO_SOURCE=6_eco ECO_NAME=6_eco_2_edit \
 	  -- $(OPENROAD) flow/top/eco.tcl
+else
+$(error TOP_ECO_2_EDIT_FROM is '$(TOP_ECO_2_EDIT_FROM)', neither route nor patch)
+endif
 
-# the whole top routed again from the edit stage's guides, or its route kept
+# the whole top routed again from the edit stage's guides, or its route
+# kept; timed on the early views where the edits came from the patch
 top-eco-2: top-eco-2-edit
 	$(STAGE) $(TOP_DIR) 6_eco_2 --outputs 6_eco_2.odb 6_eco_2.spef \
-	  --inputs $(TOP_DIR)/6_eco_2_edit.odb $(TOP_DIR)/reports/6_eco_2_edit_route.txt $(wildcard $(TOP_DIR)/6_eco_2_edit.spef) $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/restart.sh flow/top/band.tcl $(TOP_TCL) \
-	  --set $(TOP_COMMON) $(TOP_ECO) THREADS=$(TOP_ECO_2_THREADS) ECO_MODE=route ECO_SOURCE=6_eco_2_edit ECO_NAME=6_eco_2 \
+	  --inputs $(TOP_DIR)/6_eco_2_edit.odb $(TOP_DIR)/reports/6_eco_2_edit_route.txt $(wildcard $(TOP_DIR)/6_eco_2_edit.spef) $(TOP_SDC) $(TOP_ECO_2_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/restart.sh flow/top/band.tcl $(TOP_TCL) \
+	  --set $(TOP_COMMON) $(TOP_ECO) $(TOP_ECO_2_VIEWS) THREADS=$(TOP_ECO_2_THREADS) ECO_MODE=route ECO_SOURCE=6_eco_2_edit ECO_NAME=6_eco_2 \
 	  -- bash flow/top/restart.sh $(OPENROAD) flow/top/eco.tcl
 
-top-eco-3: top-eco-2
+# the patch of a finished edit stage against the kept guides
+# (flow/top/eco_patch.tcl); it reads the two databases as they stand and
+# never starts a stage
+.PHONY: top-eco-patch
+top-eco-patch:
+	@test -f $(TOP_DIR)/6_eco_2_edit.stamp -a -f $(TOP_DIR)/6_1_global_route.stamp || { echo "error: no finished stages 6_1_global_route and 6_eco_2_edit in $(TOP_DIR)"; exit 1; }
+	@test "$$(cat $(TOP_DIR)/reports/6_eco_2_edit_route.txt)" = route || { echo "error: the edit stage kept its route, there is no patch to write"; exit 1; }
+	DUMP_ODB=$(TOP_DIR)/6_1_global_route.odb DUMP_FILE=$(TOP_DIR)/reports/dump_6_1_global_route.txt $(OPENROAD) flow/top/eco_patch_dump.tcl
+	DUMP_ODB=$(TOP_DIR)/6_eco_2_edit.odb DUMP_FILE=$(TOP_DIR)/reports/dump_6_eco_2_edit.txt $(OPENROAD) flow/top/eco_patch_dump.tcl
+	python3 flow/top/eco_patch.py --before $(TOP_DIR)/reports/dump_6_1_global_route.txt \
+	  --after $(TOP_DIR)/reports/dump_6_eco_2_edit.txt --out $(TOP_ECO_PATCH)
+
+# the patch's own round trip and its two digest stops, on the tile's tree
+# stage and global route (flow/top/eco_patch_check.sh)
+.PHONY: check-eco-patch
+check-eco-patch:
+	bash flow/top/eco_patch_check.sh $(TILE_DIR) build/checks/eco_patch
+
+# the first stage on the routed tile's views where the edits came from the
+# patch
+top-eco-3: top-eco-2 tile-views
+	@cmp -s $(TOP_EARLY_LEF) $(TOP_TILE_LEF) || { echo "error: the tile abstract of the top's floorplan ($(TOP_EARLY_LEF)) differs from the routed tile's ($(TOP_TILE_LEF))"; exit 1; }
 	$(STAGE) $(TOP_DIR) 6_eco_3 --outputs 6_eco_3.odb 6_eco_3.spef \
 	  --inputs $(TOP_DIR)/6_eco_2.odb $(TOP_DIR)/6_eco_2.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=swap ECO_SOURCE=6_eco_2 ECO_NAME=6_eco_3 \
