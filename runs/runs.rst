@@ -661,12 +661,12 @@ Commits name the state of the repository that the run was made from.
    * - T26n
      - dts_tile, dts_top
      - 1d7e575 (T26's inputs; the full stage split into an edit stage and a route stage), rebuilt from an empty build folder on a new machine
-     - tile to GDS and views, sign-off run (SIGNOFF PASS, the same figures as T26); top to its kept guides, then its detailed route (12 threads)
-     - tile +17.4; top +22.7 on the kept guides (early tile views)
+     - tile to GDS and views, sign-off run (SIGNOFF PASS, the same figures as T26); top to its kept guides, its detailed route (12 threads, 112.7 min, 0 violations, as T26), the first swap stage and the edit stage (T26e's edits); the route stage from the guides (14 threads) had 28,702 violations after the router's first pass and 4,380 after its second when the session ended, and the build folder did not survive into the next session
+     - tile +17.4; top +22.7 on the kept guides (early tile views), +33.7 after the route (early views), +15.0 after the first swap stage
      - 0
-     - tile +3.7 (FF); top -11.2 (SS), +2.3 (FF) on the kept guides
+     - tile +3.7 (FF); top -11.2 (SS), +2.3 (FF) on the kept guides, -27.7 (SS) and -10.4 (FF) after the first swap stage
      - 0
-     - 0 (tile router)
-     - tile 61,882; top 73,007 on the kept guides
+     - tile and top routers 0; 4,380 after the second pass of the route stage; stopped
+     - tile 61,882; top 73,007 plus 1,275 added cells, not finished
      - not measured
      - tile_backend.rst, top_backend.rst
