@@ -89,14 +89,16 @@ top-eco: top-route tile-views
 TOP_ECO_2_MODE ?= full
 
 # Where the edit stage comes from: "route" makes it on the first route and
-# its swap stage, as above; "patch" applies the committed patch of an
-# earlier edit stage (TOP_ECO_PATCH, written by make top-eco-patch) to the
+# its swap stage, as above; "patch" (the default) applies the committed
+# patch of an earlier edit stage (TOP_ECO_PATCH, written by make
+# top-eco-patch after make top-eco-2-edit TOP_ECO_2_EDIT_FROM=route) to the
 # kept guides, and then needs neither the first route nor, up to the route
 # stage's end, the routed tile's views, so that the route stage starts
 # beside the tile's route. The patch stage stops unless the kept guides are
 # the ones that the patch was written against and its result has the edit
-# stage's cells, places and connections.
-TOP_ECO_2_EDIT_FROM ?= route
+# stage's cells, places and connections; where the stages before the kept
+# guides change, the patch is written again by the route path.
+TOP_ECO_2_EDIT_FROM ?= patch
 TOP_ECO_PATCH ?= flow/top/eco_2_edit.patch
 
 ifeq ($(TOP_ECO_2_EDIT_FROM),patch)
