@@ -452,8 +452,8 @@ Sizes
 Level                       Planned cells  ``cells`` setting  Synthesis limit    Synthesized cells  Placed cells
 ==========================  =============  =================  =================  =================  ==================
 ``dts_tile``                24,000         48,000             72,000             53,283             60,212
-``dts_top`` (own logic)     17,000         34,000             51,000             39,038             57,744
-all levels                  305,000                                              678,434            780,288
+``dts_top`` (own logic)     17,000         34,000             51,000             39,038             59,019
+all levels                  305,000                                              678,434            781,563
 ==========================  =============  =================  =================  =================  ==================
 
 The ``cells`` setting of the sign-off configuration is twice the estimate,
@@ -464,12 +464,15 @@ Synthesized cells count the netlist at STUB_DEPTH 8, the lowest depth at
 which a full event gives 448 triplets. Placed cells count the final layout
 without taps and fillers (``make size-table``, which reads both levels'
 synthesis reports and final databases). Synthesized and placed counts are of the
-T26 layouts (the RTL of eacb330 and 66dd6a9; the top through its swap
-stages, before the hold buffers of its ECO's full stage). The tile's placed
+T26p layouts (the RTL of eacb330 and 66dd6a9; the top through the ECO's
+full stage and its last swap stage). The tile's placed
 count holds 41,013 logic cells, 8,267 flops, 1,367 clock buffers and gates,
-9,561 repair and hold buffers and 4 tie cells; the top's 22,628 logic
+9,561 repair and hold buffers and 4 tie cells; the top's 23,903 logic
 cells, 16,228 flops, 4,083 clock buffers and gates, 14,104 repair and hold
-buffers and 701 tie cells. The twelve tiles alone hold 722,544 placed
+buffers and 701 tie cells; the full stage's 588 hold cells and 687 slew
+buffers count as logic there, since the hold chains' cells carry no
+``TIMING`` source type and T26p's patch did not carry that of the slew
+buffers. The twelve tiles alone hold 722,544 placed
 cells.
 
 The tile's synthesized cells by unit, at STUB_DEPTH 8:

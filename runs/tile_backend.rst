@@ -127,3 +127,9 @@ and their 240 limited pins came out as in T26. Its sign-off run
 beside the top's detailed route) ends SIGNOFF PASS with 28 checks passed
 and the same figures, so ``runs/signoff.csv`` did not change; the mutant
 survivor is the same.
+
+T26p rebuilt it once more from an empty build folder at 69ba4ef: the route
+(83.6 minutes on 8 threads, beside the top's stages up to its kept guides
+and then its route), the finish report and the views came out as in T26,
+and its sign-off run (08:20 to 08:52, ``-j 3``) ends SIGNOFF PASS with 28
+checks passed and the same figures.

@@ -3,8 +3,8 @@
 
 The patch lists, against the dump of the kept guides (--before), every change
 that the swap and edit stages of the ECO made (--after): new nets, new cells,
-flavour swaps, pins that changed net, moved cells, group changes and
-dont_touch flags. It
+flavour swaps, pins that changed net, moved cells, group changes,
+dont_touch flags and source types. It
 refuses changes that a patch does not carry: removed cells, port changes and
 changed net types."""
 
@@ -23,7 +23,7 @@ def read_dump(path):
                 continue
             fields = line.split("\t")
             kind = fields[0]
-            if kind == "inst" and len(fields) == 9:
+            if kind == "inst" and len(fields) == 10:
                 insts[fields[1]] = fields[2:]
             elif kind == "pin" and len(fields) == 4:
                 pins[(fields[1], fields[2])] = fields[3]
@@ -81,7 +81,7 @@ def main():
     for name in sorted(set(a_insts) - set(b_insts)):
         records.append(("inst", name, *a_insts[name]))
     for name in sorted(set(a_insts) & set(b_insts)):
-        master, x, y, orient, status, group, dont_touch = a_insts[name]
+        master, x, y, orient, status, group, dont_touch, source = a_insts[name]
         old = b_insts[name]
         if master != old[0]:
             records.append(("swap", name, master))
@@ -91,6 +91,8 @@ def main():
             records.append(("group", name, group))
         if dont_touch != old[6]:
             records.append(("dont_touch", name, dont_touch))
+        if source != old[7]:
+            records.append(("source", name, source))
     for key in sorted(set(b_pins) - set(a_pins)):
         records.append(("disconnect", *key))
     for key in sorted(a_pins):

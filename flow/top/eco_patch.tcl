@@ -5,7 +5,8 @@
 # patch written from a finished edit stage (make top-eco-patch) lists every
 # change that the swap and edit stages made against the kept guides
 # (6_1_global_route): flavour swaps, new cells and nets, moved pins, and the
-# placement of new and resized cells. Applied to the same kept guides, it
+# placement of new and resized cells, with the source type that marks a
+# cell as the repair's (TIMING). Applied to the same kept guides, it
 # gives a database with the same cells, places and connections as the edit
 # stage's, and the route stage can start without the first route.
 #
@@ -23,7 +24,7 @@ proc dump_design {file} {
     set origin [$inst getOrigin]
     lappend lines [join [list inst [$inst getName] [[$inst getMaster] getName] \
       [lindex $origin 0] [lindex $origin 1] [$inst getOrient] [$inst getPlacementStatus] \
-      $group_name [$inst isDoNotTouch]] \t]
+      $group_name [$inst isDoNotTouch] [$inst getSourceType]] \t]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL"} {
@@ -79,7 +80,7 @@ proc patch_iterm {block inst_name pin} {
 
 # Reads the patch, checks the database against its 'before' digest, applies
 # it in the order nets, cells, swaps, pins, places, groups, dont_touch
-# flags and removed nets, and checks the
+# flags, source types and removed nets, and checks the
 # result against its 'after' digest. Returns a dict of counts.
 proc apply_patch {patch dump_dir} {
   set block [ord::get_db_block]
@@ -94,7 +95,7 @@ proc apply_patch {patch dump_dir} {
     set kind [lindex $fields 0]
     if {$kind in {before after}} {
       dict set digests $kind [lindex $fields 1]
-    } elseif {$kind in {net inst swap connect disconnect place group dont_touch delnet}} {
+    } elseif {$kind in {net inst swap connect disconnect place group dont_touch source delnet}} {
       dict lappend records $kind [lrange $fields 1 end]
     } else {
       error "patch: unknown record '$kind' in $patch"
@@ -112,7 +113,7 @@ proc apply_patch {patch dump_dir} {
   }
 
   set counts {}
-  foreach kind {net inst swap connect disconnect place group dont_touch delnet} {
+  foreach kind {net inst swap connect disconnect place group dont_touch source delnet} {
     dict set counts $kind [expr {[dict exists $records $kind] ? [llength [dict get $records $kind]] : 0}]
   }
   if {[dict exists $records net]} {
@@ -127,7 +128,7 @@ proc apply_patch {patch dump_dir} {
   }
   if {[dict exists $records inst]} {
     foreach record [dict get $records inst] {
-      lassign $record name master x y orient status group dont_touch
+      lassign $record name master x y orient status group dont_touch source
       if {[$block findInst $name] ne "NULL"} {
         error "patch: instance $name exists already"
       }
@@ -143,6 +144,7 @@ proc apply_patch {patch dump_dir} {
         $db_group addInst $inst
       }
       $inst setDoNotTouch $dont_touch
+      $inst setSourceType $source
     }
   }
   if {[dict exists $records swap]} {
@@ -201,6 +203,12 @@ proc apply_patch {patch dump_dir} {
     foreach record [dict get $records dont_touch] {
       lassign $record name flag
       [patch_inst $block $name] setDoNotTouch $flag
+    }
+  }
+  if {[dict exists $records source]} {
+    foreach record [dict get $records source] {
+      lassign $record name source
+      [patch_inst $block $name] setSourceType $source
     }
   }
   if {[dict exists $records delnet]} {
