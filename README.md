@@ -84,8 +84,10 @@ Open (figures in `signoff/pending`, `runs/runs.rst` and
 `runs/top_backend.rst`):
 - top slack: hold at SS from the tile seed outputs into the feet's leaf
   FIFOs (-8.4 ps on T26p), left by the full stage's route;
-- top electrical: slews at tile pins (`scan_en`, `stub_data`, `cfg_wdata`)
-  and at the full stage's slew buffers on T26p;
+- top electrical: slews at tile pins (`stub_data`, `cfg_wdata`) and at the
+  full stage's slew buffers, which came with T26p's second route, and at
+  the tiles' `scan_en` pins, whose net the repair left on both routes
+  (likely because the SDC holds `scan_en` by case analysis; not yet tested);
 - `make check-models-tile` passes only on a top whose tile pin slews lie
   within the views' tables (on T26p the `scan_en` pins reach 1.36 ns);
 - the whole sign-off run, flat timing (`make check-flat`), scan shift and
