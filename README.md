@@ -28,7 +28,7 @@ logic.
 | coverage | 90% of lines and branches | top 99.1% and 98.5% (T26s); tile 99.5% and 99.0% (T26) | T26s whole sign-off run, 09d4a27; T26 tile sign-off, 3c1ff16 |
 | tile size | 24,000 cells planned | 53,283 cells at STUB_DEPTH 8 (T26, eacb330); 53,278 cells, 7,096.7 um2 at RTL freeze (7,699.4 um2 with scan flops) | `make size-table` on T26; T1, 0edb036; ff33841 |
 | placed cells | 305,000 planned for all levels | 12 x 60,212 + 59,019 = 781,563, 2.56 times the plan (`make size-table`; the top through the ECO's full stage) | T26p, e055b6d; T26s 780,288 (c34a187) |
-| tile timing views | not optimistic against flat timing | open: the views hold each check as a table over the input slew (8810dc3) and give each data input a 320 ps `max_transition` (7844d67). On T26s, whose top was repaired on views without that limit, `make check-models-tile` at the slews that the top brings to each tile pin fails by 4.7 ps of hold at SS (16 arcs) and 2.4 ps at FF (9), all at `scan_in` pins whose slews (up to 2.16 ns) lie beyond the tables, every other arc within 1 ps; on views with one value a check (`make tile-views-single`) it fails by 302.4 ps of setup at SS. Flat timing of T26s agrees with the views within 4.8 ps of setup and 0.1 ps of hold at SS and FF (+18.8/-27.6 ps flat against +15.0/-27.7 ps at SS, +214.1/-10.5 against +209.3/-10.4 at FF) | T26s checks, c34a187 to c0d7c48 (models) and 09d4a27 (flat timing) |
+| tile timing views | not optimistic against flat timing | passes on T26p: `make check-models-tile` at the slews that the routed top brings to each tile pin (largest 1.361 ns at SS and 1.453 ns at FF, at `u_tile_10/scan_en`, which has no arc in the views) finds the views at most 0.1 ps optimistic at SS and 0.0 ps at FF (bound 1 ps). The views hold each check as a table over the input slew (8810dc3) and give each data input a 320 ps `max_transition` (7844d67). On T26s, repaired without that limit, the check failed by 4.7 ps of hold at SS at `scan_in` pins with slews up to 2.16 ns; on views with one value a check (`make tile-views-single`) it fails by 302.4 ps of setup at SS. Flat timing of T26s agrees with the views within 4.8 ps of setup and 0.1 ps of hold | T26p `make check-models-tile` on its slack and electrical run's parasitics, a53bbcc; T26s checks, c34a187 to c0d7c48 (models) and 09d4a27 (flat timing) |
 | top timing models | not optimistic against flat timing | rewritten from derated flat timing: `make check-models-top` passes at SS and FF on the tree stage with placement estimates (before: hold 91.9 ps optimistic at SS, 49.2 ps at FF); not yet written from a routed top | T17 tree stage (eba1f8b), models of 1275c5c |
 | tile outline | 4:3 at 58% utilization | 136.08 x 102.06 um | T1, 0edb036; the same at RTL freeze, ff33841 |
 | tile power | | 11.50 mW on the tile workload | T26 tile sign-off, 3c1ff16; 11.66 mW in T6 (70ed551) |
@@ -70,8 +70,8 @@ met (+5.7 ps at SS), hold met at FF and missed by 8.4 ps at SS on 3
 endpoints (a tile seed output into a foot's leaf FIFO), and 208 pins over
 the slew limit at SS, 140 of them tile pins, worst the `scan_en` inputs of
 six tiles (up to 1.361 ns), and 42 at the inputs of the full stage's own
-slew buffers. `make check-models-tile` on T26p is recorded in
-`runs/top_backend.rst`. No whole sign-off run and no flat timing have been
+slew buffers. `make check-models-tile` passes on T26p at SS and FF (the
+views at most 0.1 ps optimistic). No whole sign-off run and no flat timing have been
 made on T26p; the sign-off figures above that name T26s come from T26s
 (c34a187), T26's route through the swap stages without the full stage,
 whose whole sign-off run at 09d4a27 ends SIGNOFF OPEN with 27 checks
@@ -88,8 +88,6 @@ Open (figures in `signoff/pending`, `runs/runs.rst` and
   full stage's slew buffers, which came with T26p's second route, and at
   the tiles' `scan_en` pins, whose net the repair left on both routes
   (likely because the SDC holds `scan_en` by case analysis; not yet tested);
-- `make check-models-tile` passes only on a top whose tile pin slews lie
-  within the views' tables (on T26p the `scan_en` pins reach 1.36 ns);
 - the whole sign-off run, flat timing (`make check-flat`), scan shift and
   the hand-off of T26p or its successor;
 - the top's timing models (`make check-models-top`) are not written from a
