@@ -49,7 +49,8 @@ scan chains of 66dd6a9. The testbench runs `dense_sector` (end of `burst`)
 and `tile_abort_frozen` (end of `tile_abort`) fail on the RTL before
 eacb330 and pass on it (`runs/top_backend.rst`, T26).
 
-The tile is routed and signed off: SIGNOFF PASS, T26 at 3c1ff16. Its views
+The tile is routed and signed off: SIGNOFF PASS, T26 at 3c1ff16, and
+again with the same figures on its rebuilds T26n and T26p. Its views
 carry each setup and hold check as a table over the input slew (8810dc3),
 written one corner a session, and give each data input a 320 ps
 `max_transition` (7844d67), so that the top's repair and its sign-off see a
@@ -75,9 +76,9 @@ views at most 0.1 ps optimistic). No whole sign-off run and no flat timing have 
 made on T26p; the sign-off figures above that name T26s come from T26s
 (c34a187), T26's route through the swap stages without the full stage,
 whose whole sign-off run at 09d4a27 ends SIGNOFF OPEN with 27 checks
-passing and slack and electrical open. Scan shift on both levels, pin
-order, bump sources, the four-state reset simulation and the path
-latencies pass on T26s (09d4a27); the floorplan and flavour checks pass on
+passing and slack and electrical open. Scan shift on both levels, bump
+sources, the four-state reset simulation and the path latencies pass on
+T26s (09d4a27); pin order and the floorplan and flavour checks pass on
 T26p.
 
 Open (figures in `signoff/pending`, `runs/runs.rst` and
