@@ -673,7 +673,7 @@ Commits name the state of the repository that the run was made from.
    * - T26p
      - dts_tile, dts_top
      - 69ba4ef (T26's inputs) rebuilt from an empty build folder; the edits written as ``flow/top/eco_2_edit.patch`` and the top finished on the patch path (e055b6d, ``make top-final``)
-     - tile to GDS and views, sign-off run (SIGNOFF PASS, T26's figures); top first route (112.6 min, 0 violations), first swap and edit stages as in T26n, the patch written and applied to the kept guides (equal dumps), the whole top routed once from the patched guides (96.7 min on 14 threads, 0 violations), last swap stage, finish and GDS; sign-off run of slack and electrical only (both open: hold -8.4 ps at SS on 3 endpoints, 208 slew pins at SS, worst u_tile_10/scan_en 1.361 ns); ``make check-models-tile`` passes at SS and FF (at most 0.1 ps optimistic), ``check-final`` and ``check-pins-final`` pass
+     - tile to GDS and views, sign-off run (SIGNOFF PASS, T26's figures); top first route (112.6 min, 0 violations), first swap and edit stages as in T26n, the patch written and applied to the kept guides (equal dumps), the whole top routed once from the patched guides (96.7 min on 14 threads, 0 violations), last swap stage, finish and GDS; sign-off run of slack and electrical only (both open: hold -8.4 ps at SS on 3 endpoints, 208 slew pins at SS, worst u_tile_10/scan_en 1.361 ns); ``make check-models-tile`` passes at SS and FF (at most 0.1 ps optimistic), ``check-final``, ``check-pins-final`` and ``check-scan-top`` pass
      - tile +17.4; top -88.4 before the last swap stage, +5.7 after it (finish report and sign-off run)
      - 0
      - tile +3.7 (FF); top -17.6 (SS) before the last swap stage, -8.4 (SS, TNS -19.2) and +5.0 (FF) after it, a tile seed output into a leaf FIFO

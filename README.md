@@ -76,10 +76,10 @@ views at most 0.1 ps optimistic). No whole sign-off run and no flat timing have 
 made on T26p; the sign-off figures above that name T26s come from T26s
 (c34a187), T26's route through the swap stages without the full stage,
 whose whole sign-off run at 09d4a27 ends SIGNOFF OPEN with 27 checks
-passing and slack and electrical open. Scan shift on both levels, bump
-sources, the four-state reset simulation and the path latencies pass on
-T26s (09d4a27); pin order and the floorplan and flavour checks pass on
-T26p.
+passing and slack and electrical open. Bump sources, the four-state
+reset simulation, the path latencies and the tile's scan shift pass on T26s
+(09d4a27); the top's scan shift (332 chains, 115,432 flops through the
+tiles), pin order and the floorplan and flavour checks pass on T26p.
 
 Open (figures in `signoff/pending`, `runs/runs.rst` and
 `runs/top_backend.rst`):
@@ -89,8 +89,8 @@ Open (figures in `signoff/pending`, `runs/runs.rst` and
   full stage's slew buffers, which came with T26p's second route, and at
   the tiles' `scan_en` pins, whose net the repair left on both routes
   (likely because the SDC holds `scan_en` by case analysis; not yet tested);
-- the whole sign-off run, flat timing (`make check-flat`), scan shift and
-  the hand-off of T26p or its successor;
+- the whole sign-off run, flat timing (`make check-flat`) and the hand-off
+  of T26p or its successor;
 - the top's timing models (`make check-models-top`) are not written from a
   routed top;
 - one `make signoff` that ends with a final top.
