@@ -19,10 +19,10 @@ FLAT_SDC ?=
 
 .PHONY: checks check-floorplan-tile check-floorplan-top check-placed-top check-final \
   check-scan-tile check-scan-top check-reset check-flat check-flat-placed check-pins-final check-pins-handoff \
-  check-bumps size-table check-latency
+  check-bumps size-table check-latency check-bunched check-backlog-tile
 
 checks: check-final check-pins-final check-bumps check-scan-tile check-scan-top check-reset check-latency check-flat \
-  check-models-tile size-table
+  check-models-tile size-table check-bunched check-backlog-tile
 
 # floorplan, flavours and scan chains
 check-floorplan-tile:
@@ -123,6 +123,115 @@ check-latency:
 	  || ! grep -q "^FIGURE seed_to_pin_cycles" $(LATENCY_DIR)/latency.log; then \
 	  echo "latency: FAIL"; exit 1; fi; \
 	echo "latency: PASS"
+
+# the tile's seed_backlog against the seed FIFO's fill, from a build that
+# reads the FIFO's push by hierarchical name (tb/README.rst), in the three
+# runs that withhold credits, on the RTL in BACKLOG_RTL
+BACKLOG_RTL ?= rtl
+BACKLOG_DIR := $(CHECKS_DIR)/backlog/$(subst /,_,$(patsubst %/,%,$(BACKLOG_RTL)))
+BACKLOG_RUNS := tile_freeze tile_reset tile_abort
+
+check-backlog-tile:
+	@mkdir -p $(BACKLOG_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  -DBACKLOG_PROBE --top-module dts_tile_tb --Mdir $(BACKLOG_DIR)/obj -o dts_tile_tb \
+	  $(BACKLOG_RTL)/dts_pkg.sv $(BACKLOG_RTL)/common/*.sv $(BACKLOG_RTL)/tile/*.sv checks/reset/icg_model.v tb/dts_tile_tb.sv \
+	  > $(BACKLOG_DIR)/build.log 2>&1 || { tail -20 $(BACKLOG_DIR)/build.log; echo "backlog: FAIL (build)"; exit 1; }
+	@status=0; \
+	for run in $(BACKLOG_RUNS); do \
+	  $(BACKLOG_DIR)/obj/dts_tile_tb +test=$$run +period_ns=0.924 > $(BACKLOG_DIR)/$$run.log 2>&1; rc=$$?; \
+	  cycles=$$(sed -n 's/^FIGURE seed_backlog_cycles //p' $(BACKLOG_DIR)/$$run.log); \
+	  if [ $$rc -ne 0 ] || ! grep -q "^BENCH PASS" $(BACKLOG_DIR)/$$run.log || [ -z "$$cycles" ] || [ "$$cycles" = 0 ]; then \
+	    grep -m 5 "BENCH FAIL" $(BACKLOG_DIR)/$$run.log; echo "$$run FAIL"; status=1; \
+	  else echo "$$run PASS  seed_backlog_cycles $$cycles"; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "backlog: FAIL"; exit 1; fi; \
+	echo "backlog: PASS"
+
+# bunched triplets on the top testbench at STUB_DEPTH 8 and 12
+# The committed case and further generator starts of both kinds run on the
+# RTL in BUNCHED_RTL, which may also be a snapshot of an older one. The bench
+# is compiled at -O0, which builds in a third of the time of the default and
+# runs a case in about 16 s.
+BUNCHED_RTL ?= rtl
+BUNCHED_COUNT ?= 6
+# Starts at which the merge network of 6116824 aborted an event. Start 3
+# aborted two tiles, and the others are two of the first 100 listed
+# fixed-skew starts and two of the first 50 random-skew ones. Start 0x1f is
+# the one start of the first 100 listed fixed-skew ones at which the network
+# with twelve-entry link FIFOs still freezes a tile.
+BUNCHED_STARTS ?= 0x00000003 0x0000001f 0x2384a722 0x8e1e5bce
+BUNCHED_RANDOM_STARTS ?= 0xbd14a4f8 0xcb58d730
+BUNCHED_DEEP_COUNT ?= 1
+BUNCHED_JOBS ?= 4
+BUNCHED_DIR := $(CHECKS_DIR)/bunched/$(subst /,_,$(patsubst %/,%,$(BUNCHED_RTL)))
+BUNCHED_SOURCES := $(wildcard $(BUNCHED_RTL)/*.sv $(BUNCHED_RTL)/*/*.sv) tb/dts_top_tb.sv checks/reset/icg_model.v
+bunched_cases = $(CHECKS_DIR)/bunched/cases/depth_$1
+bunched_bench = $(BUNCHED_DIR)/depth_$1/obj/dts_top_tb
+
+$(BUNCHED_DIR)/depth_%/obj/dts_top_tb: $(BUNCHED_SOURCES)
+	rm -rf $(BUNCHED_DIR)/depth_$*
+	mkdir -p $(BUNCHED_DIR)/depth_$*
+	cp -r $(BUNCHED_RTL) $(BUNCHED_DIR)/depth_$*/rtl
+	sed -i 's/localparam int STUB_DEPTH = [0-9]*;/localparam int STUB_DEPTH = $*;/' $(BUNCHED_DIR)/depth_$*/rtl/dts_pkg.sv
+	@grep -q "localparam int STUB_DEPTH = $*;" $(BUNCHED_DIR)/depth_$*/rtl/dts_pkg.sv \
+	  || { echo "bunched: FAIL (STUB_DEPTH not set in dts_pkg.sv)"; exit 1; }
+	cd $(BUNCHED_DIR)/depth_$* && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module dts_top_tb --Mdir obj -o dts_top_tb \
+	  -Irtl rtl/dts_pkg.sv rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv \
+	  $(CURDIR)/checks/reset/icg_model.v $(CURDIR)/tb/dts_top_tb.sv > build.log 2>&1 \
+	  || { tail -20 build.log; echo "bunched: FAIL (build at STUB_DEPTH $*)"; exit 1; }
+
+# The committed case is run at STUB_DEPTH 8 and written again for 12. The
+# generator's arguments are kept beside the cases, so that the cases are
+# written again when the arguments change.
+BUNCHED_GENERATE_8 := --stub-depth 8 --bunched-family $(BUNCHED_COUNT) $(addprefix --bunched-start ,$(BUNCHED_STARTS)) \
+  $(addprefix --bunched-random ,$(BUNCHED_RANDOM_STARTS))
+BUNCHED_GENERATE_12 := --stub-depth 12 bunched --bunched-family $(BUNCHED_DEEP_COUNT)
+
+.PHONY: bunched-arguments
+.PRECIOUS: $(CHECKS_DIR)/bunched/cases/depth_%.args
+
+$(CHECKS_DIR)/bunched/cases/depth_%.args: bunched-arguments
+	@mkdir -p $(@D)
+	@echo '$(BUNCHED_GENERATE_$*)' | cmp -s - $@ || echo '$(BUNCHED_GENERATE_$*)' > $@
+
+$(CHECKS_DIR)/bunched/cases/depth_%/done: $(CHECKS_DIR)/bunched/cases/depth_%.args model/gen_cases.py model/dts_model.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	python3 model/gen_cases.py $(BUNCHED_GENERATE_$*) --out $(@D) > $(@D)/gen_cases.log 2>&1 \
+	  || { tail -20 $(@D)/gen_cases.log; echo "bunched: FAIL (case generation at STUB_DEPTH $*)"; exit 1; }
+	touch $@
+
+# One line per case. A case fails on a non-zero exit, a missing BENCH PASS or
+# a missing figure.
+define bunched_runs
+logs=$(BUNCHED_DIR)/depth_$1/logs; rm -rf $$logs; mkdir -p $$logs; \
+cases="$2 $$(find $3 -mindepth 1 -maxdepth 1 -type d | sort)"; \
+printf '%s\n' $$cases | xargs -P $(BUNCHED_JOBS) -I CASE sh -c \
+  'log='$$logs'/$$(basename CASE); $(call bunched_bench,$1) +test=bunched +case=CASE/ > $$log.log 2>&1; echo $$? > $$log.rc'; \
+for case in $$cases; do \
+  log=$$logs/$$(basename $$case); \
+  rc=$$(cat $$log.rc 2>/dev/null); \
+  freeze=$$(sed -n 's/^FIGURE bunched_freeze_cycles //p' $$log.log); \
+  aborted=$$(sed -n 's/^FIGURE bunched_aborted //p' $$log.log); \
+  faults=$$(grep -c '^BENCH FAIL' $$log.log); \
+  tiles=$$(awk '$$1 == "tile" && $$3 == "ABORTED" && ($$4 != 0 || $$6 != 448) { printf " (tile %s ABORTED %s TRIPLETS_MIN %s)", $$2, $$4, $$6 }' $$log.log); \
+  result=PASS; \
+  if [ "$$rc" != 0 ] || ! grep -q '^BENCH PASS' $$log.log || [ -z "$$freeze" ] || [ -z "$$aborted" ]; then result=FAIL; status=1; fi; \
+  printf 'STUB_DEPTH %-2s %-24s %s  freeze_cycles %s  aborted %s  faults %s%s\n' $1 $$(basename $$case) $$result \
+    "$${freeze:-none}" "$${aborted:-none}" "$$faults" "$$tiles"; \
+done;
+endef
+
+check-bunched: $(call bunched_bench,8) $(call bunched_bench,12) $(call bunched_cases,8)/done \
+  $(call bunched_cases,12)/done
+	@test -f $(BUNCHED_RTL)/dts_pkg.sv || { echo "bunched: FAIL (no RTL in $(BUNCHED_RTL))"; exit 1; }
+	@status=0; \
+	$(call bunched_runs,8,tests/cases/bunched,$(call bunched_cases,8)) \
+	$(call bunched_runs,12,,$(call bunched_cases,12)) \
+	if [ $$status -ne 0 ]; then echo "bunched: FAIL"; exit 1; fi; \
+	echo "bunched: PASS"
 
 # flat timing, one corner and mode a session
 FLAT_RUNS := slow-func slow-shift fast-func fast-shift
@@ -275,5 +384,5 @@ signoff-tile signoff-top: signoff-%:
 # beside the top's sign-off run, whose netlist and parasitics the last step
 # reads.
 SIGNOFF_STEPS := tile-early-views tile-views,top-route signoff-tile,top-final,check-scan-tile \
-  signoff-top,check-pins-final,check-bumps,check-reset,check-final,check-scan-top,check-latency,size-table,handoff \
+  signoff-top,check-pins-final,check-bumps,check-reset,check-final,check-scan-top,check-latency,check-bunched,check-backlog-tile,size-table,handoff \
   check-flat,check-models-tile,check-pins-handoff,check-models-top

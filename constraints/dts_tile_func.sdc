@@ -39,8 +39,8 @@ set_input_delay {*}$outside -min 0 $router_inputs
 # seed link
 set_input_delay {*}$outside -max $wire [get_ports seed_credit]
 set_input_delay {*}$outside -min 0 [get_ports seed_credit]
-set_output_delay {*}$outside -max $wire [get_ports {seed_valid seed_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {seed_valid seed_data*}]
+set_output_delay {*}$outside -max $wire [get_ports {seed_valid seed_data* seed_backlog}]
+set_output_delay {*}$outside -min 0 [get_ports {seed_valid seed_data* seed_backlog}]
 
 # configuration port
 set_input_delay {*}$outside -max $wire [get_ports {cfg_write cfg_addr* cfg_wdata*}]

@@ -33,7 +33,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # functional ports
 set functional_inputs [get_ports {rst_n stub_valid* stub_data* event_open* event_close* seed_credit cfg_write cfg_addr* cfg_wdata*}]
-set functional_outputs [get_ports {seed_valid seed_data* cfg_rdata*}]
+set functional_outputs [get_ports {seed_valid seed_data* seed_backlog cfg_rdata*}]
 set_input_delay {*}$outside -max $wire $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
 set_output_delay {*}$outside -max $wire $functional_outputs

@@ -42,9 +42,15 @@ run of the top testbench is recorded in Runs.
      - Eight-entry tile FIFO plus a five-entry leaf FIFO per tile, with one
        credit for each leaf entry over the five-cycle credit loop, depths
        checked against the model's seed stream for the sustained workload.
-     - ``dts_top_tb +test=workload`` (``FIGURE freeze_cycles`` must be 0)
-       and ``+test=burst``, which ends with ``dense_sector`` (one tile keeps
-       all 448 triplets of each event, no freeze and no abort).
+       A tile with two or more seeds in its FIFO raises ``seed_backlog``,
+       both merges serve such tiles first, and each column's link FIFO has
+       twelve entries for the bursts of its three tiles.
+     - ``dts_top_tb +test=workload`` (``FIGURE freeze_cycles`` must be 0),
+       which ends with ``bunched`` (bunched kept triplets, 448 triplets in
+       every event and no abort), ``make check-bunched`` (further generator
+       starts, random skews, STUB_DEPTH 12) and ``+test=burst``, which ends
+       with ``dense_sector`` (one tile keeps all 448 triplets of each
+       event, no freeze and no abort).
    * - R3
      - A freeze holds the last triplet's indices in the operand stage while
        the next event rewrites the bank, so a seed of event N is built from

@@ -214,6 +214,7 @@ event_close            in         1      close strobe
 event_close_bank       in         1      bank of the closed event
 seed_valid             out        1      a tile seed is sent this cycle
 seed_data              out        158    tile seed: seed bits 161:8 and 3:0
+seed_backlog           out        1      the seed FIFO holds two or more seeds
 seed_credit            in         1      one leaf FIFO entry was freed
 cfg_write              in         1      configuration write this cycle
 cfg_addr               in         6      word index in the tile register block

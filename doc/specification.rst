@@ -254,7 +254,10 @@ seven or more entries after a cycle, a registered freeze signal is asserted
 for the next cycle. It enters the enable of every pipeline stage clock gate,
 so the enumerator, the operand stage, the calculator, the cut stage and the
 projector all hold. Stub writes, the strobes and the bank states are not
-frozen. Each frozen cycle counts in the FREEZE_CYCLES counter.
+frozen. Each frozen cycle counts in the FREEZE_CYCLES counter. When the FIFO
+holds two or more entries after a cycle, the registered ``seed_backlog``
+output is high in the next cycle, which asks the merge network to serve the
+tile first.
 
 Merge network
 -------------
@@ -263,13 +266,28 @@ Each tile's seeds enter a five-entry leaf FIFO at its column foot. The column
 merge takes one seed per cycle from the three leaf FIFOs of its column,
 round-robin, into a column register. Columns 0 and 1 (sectors 0 to 5) feed
 seed link 0 and columns 2 and 3 (sectors 6 to 11) feed seed link 1, through a
-round-robin link merge and an output skid buffer of two entries. The link
-merges lie by the seed pins, up to 450 um from the column feet, so each
-column sends on credits into a four-entry link FIFO at its link merge, whose
-credit loop is four cycles long, and only registers drive the long wires in
-either direction. The sector is
-inserted at the column merge. Seed link transfers are as in Riverbank-DTS
-interface, Seed link.
+round-robin link merge and an output skid buffer of two entries.
+
+The link merges lie by the seed pins, up to 450 um from the column feet, so
+each column sends on credits into a twelve-entry link FIFO at its link merge,
+whose credit loop is four cycles long, and only registers drive the long
+wires in either direction. The sector is inserted at the column merge. Seed
+link transfers are as in Riverbank-DTS interface, Seed link.
+
+Both merges serve backlogged tiles first. The foot registers each tile's
+``seed_backlog``, and while any tile of the column has a backlog and seeds in
+its leaf FIFO, the column merge takes turns among those tiles alone. The
+column merge also sends a registered flag, high while any tile of its column
+has a backlog, to its link merge, which registers it again and takes the
+flagged column when the other column is not flagged. Two flagged or two
+unflagged columns take turns. A tile with a burst of kept triplets therefore
+gets up to the whole link while its neighbours keep their seeds in their own
+FIFOs. When tiles of both columns of a link burst together, each column
+still moves one seed per cycle into its link FIFO until that FIFO is full,
+so the eight entries beyond the four that the credit loop needs add to the
+room of the bursting tiles of the column. Room there serves all three tiles
+of a column, and the tile outline, fixed at RTL freeze, has no area for a
+deeper tile FIFO.
 
 Throughput and budget
 ---------------------
@@ -310,12 +328,20 @@ workload is the ``workload`` case:
   CUT_CURVATURE the least value that then keeps at least 11% of the
   enumerated triplets.
 
-Kept triplets that are bunched more tightly freeze tiles for tens of cycles,
-and no seed is lost. A curvature cut alone, with every sector given 8 stubs
-in each layer within 30 phi LSB of its centre, keeps neighbouring triplets
-together: at CUT_CURVATURE 34 it keeps about 12% of the enumerated triplets
-but up to half of 60 consecutive ones of a tile, more than the two FIFOs
-hold above the tile's share of its link.
+Each frozen cycle delays the end of a tile's enumeration by one cycle, so
+the budget above leaves an event 9 frozen cycles at STUB_DEPTH 8 and 5 at 12
+when every inner stub costs its cycle. Kept triplets that are bunched more
+tightly than in the workload are carried by the merges' priority for
+backlogged tiles and the link FIFOs (Merge network). A curvature cut alone,
+with every sector given 8 stubs in each layer within 30 phi LSB of its
+centre, keeps neighbouring triplets together: at CUT_CURVATURE 34 it keeps
+12.5% of the enumerated triplets but up to 21 of 60 consecutive ones of a
+tile, more than the two FIFOs hold above a share of one seed in six cycles.
+On that input, with the links' event starts 15 cycles apart (the
+``bunched`` case), no tile freezes. Over 150 further generator starts of
+that input and 50 draws with the links' skews drawn from 0 to 15 in each
+event, one start freezes a tile for 4 cycles, no event is aborted and no
+seed is lost.
 
 Latency
 -------
@@ -526,7 +552,7 @@ the placement grid, gives as 136.08 x 102.06 um (13,378.6 um2 of core). An
 RTL change after the freeze needs a reason from a report, a review or a
 failing test, named in its commit.
 
-Four commits change the RTL after the freeze. The first two change the
+Five commits change the RTL after the freeze. The first two change the
 column merge. It ties the sector bits that every row of its column
 shares (bits 7:6 in column 0, bit 7 in column 1, bits 7:6 in column 3)
 instead of registering them. The rtl check of the T12 sign-off run found
@@ -561,3 +587,11 @@ freeze counts for the aborted event, where it had counted for none (a tile
 testbench run). Each read pointer copy of the leaf FIFO is a variable of its
 own, because synthesis packed the link merges' copies into one memory word
 and renamed them (rtl check of the T25s sign-off run).
+
+The fifth commit changes both levels. The tile sends ``seed_backlog``, and
+the column and link merges serve backlogged tiles first (Merge network).
+With round-robin alone a tile got one seed in six cycles while its
+neighbours also held seeds, so a burst of kept triplets froze it for longer
+than the budget allows and the open strobe of event N+2 aborted event N: on
+the ``bunched`` case tile 3 froze for 39 cycles, aborted event 1 after 427
+triplets and lost three seeds (top testbench run ``+test=bunched``).

@@ -224,9 +224,9 @@ def seed_backlog(tile, drain_cycles=DRAIN_CYCLES):
     return largest
 
 
-def check_timing(tile, name, no_freeze, drain_cycles=DRAIN_CYCLES):
+def check_timing(tile, name, no_freeze, drain_cycles=DRAIN_CYCLES, abort_bound=True):
     backlog = seed_backlog(tile, drain_cycles)
-    if backlog <= NO_FREEZE_BACKLOG:
+    if backlog <= NO_FREEZE_BACKLOG or not abort_bound:
         return backlog
     if no_freeze:
         raise AssertionError(f"{name}: tile {tile.sector} backlog {backlog} would freeze the pipeline")
@@ -302,6 +302,7 @@ class TopCase:
     expect_min: int = 0
     no_freeze: bool = False
     drain_cycles: int = DRAIN_CYCLES
+    abort_bound: bool = True
 
 
 def run_top_case(case):
@@ -337,7 +338,8 @@ def write_top_case(case):
     write_lines(folder / "meta.hex", meta, 8)
 
     events = [event for tile in result.tiles for event in tile.enumerated()]
-    backlog = max(check_timing(tile, case.name, case.no_freeze, case.drain_cycles) for tile in result.tiles)
+    backlog = max(check_timing(tile, case.name, case.no_freeze, case.drain_cycles, case.abort_bound)
+                  for tile in result.tiles)
     return Summary(case.name, len(case.lines), len(case.apb), len(seeds), case.events, kept_fraction(events),
                    backlog, saturated), result
 
@@ -575,6 +577,122 @@ def case_dense_sector(depth):
             if tile.sector == sector and (len(event.kept) != model.BUDGET or not event.truncated):
                 raise AssertionError(f"dense_sector: event {event.index} keeps {len(event.kept)} triplets")
     return case, [f"tile {sector} keeps {model.BUDGET} triplets in each event"]
+
+
+# bunched triplets
+
+BUNCHED_START = 0x9B193CB5
+BUNCHED_EVENTS = 4
+BUNCHED_CURVATURE = 34
+BUNCHED_PHI_SPREAD = 30
+BUNCHED_PERCENTILE = 0.12
+
+# Further start values step by the 32-bit golden ratio, upwards for the
+# fixed-skew cases and downwards for the random-skew ones, so that a longer
+# list keeps the shorter one as its start.
+BUNCHED_STEP = 0x9E3779B9
+
+
+class Congruential:
+    def __init__(self, start):
+        self.state = start
+
+    def draw(self):
+        self.state = (1664525 * self.state + 1013904223) & 0xFFFFFFFF
+        return self.state >> 16
+
+
+def bunched_stubs(start):
+    generator = Congruential(start)
+    events = []
+    for _ in range(BUNCHED_EVENTS):
+        sectors = []
+        for sector in range(model.TILES):
+            centre = sector_centre(sector)
+            items = []
+            for layer, (low, high) in DENSE_RADII.items():
+                for _ in range(DENSE_STUBS):
+                    r = low + generator.draw() % (high - low + 1)
+                    phi = centre + generator.draw() % (2 * BUNCHED_PHI_SPREAD + 1) - BUNCHED_PHI_SPREAD
+                    z = generator.draw() % 256 - 128
+                    bend = generator.draw() % 128 - 64
+                    items.append((layer, Stub(r, phi, z, bend)))
+            sectors.append(items)
+        events.append(sectors)
+    return events
+
+
+def bunched_starts(count, direction=1):
+    return [(BUNCHED_START + direction * BUNCHED_STEP * n) & 0xFFFFFFFF for n in range(1, count + 1)]
+
+
+def check_bunched(name, result):
+    for tile in result.tiles:
+        for event in tile.enumerated():
+            if len(event.triplets) != model.BUDGET or not event.truncated:
+                raise AssertionError(f"{name}: tile {tile.sector} issues {len(event.triplets)} triplets "
+                                     f"in event {event.index}")
+    kept, sector, index = max((len(event.kept), tile.sector, event.index)
+                              for tile in result.tiles for event in tile.enumerated())
+    return f"most kept {kept} of {model.BUDGET} in tile {sector}, event {index}"
+
+
+def case_bunched(depth, start=BUNCHED_START, name="bunched"):
+    stubs = bunched_stubs(start)
+    stream = TopStream()
+    late = model.SKEW_WINDOW - 1
+    for event in range(BUNCHED_EVENTS):
+        stream.start_event([PERIOD * event] + [PERIOD * event + late] * (model.LINKS - 1))
+    closing_start(stream, PERIOD * BUNCHED_EVENTS)
+
+    # each sector's stubs in one block on its link
+    for event, sectors in enumerate(stubs):
+        for sector, items in enumerate(sectors):
+            link = sector % model.LINKS
+            first = stream.starts[event][link] + 20 + 30 * (sector // model.LINKS)
+            for position, (layer, stub) in enumerate(items):
+                stream.put(first + position, link, encode_stub_word(True, False, layer, stub))
+
+    # The model does not freeze, so the bound on aborts after freezes is left
+    # to the testbench, which requires every tile to keep ABORTED at zero.
+    apb = [(0, model.ADDR_CUT_CURVATURE, BUNCHED_CURVATURE)]
+    case = TopCase(name, stream.lines(), apb, BUNCHED_EVENTS, depth, expect_min=model.BUDGET, abort_bound=False)
+    note = check_bunched(name, run_top_case(case))
+    return case, [f"start {start:#010x}, skew {late}, CUT_CURVATURE {BUNCHED_CURVATURE}", note]
+
+
+def case_bunched_random(depth, start):
+    # The stubs come from the generator as in the fixed-skew case. Python's
+    # random, seeded with the start value, then draws each link's skew from 0
+    # to S-1 in every event and scatters the stub words over random links and
+    # free cycles of their event.
+    name = f"bunched_random_{start:08x}"
+    stubs = bunched_stubs(start)
+    rng = random.Random(start)
+    stream = TopStream()
+    for event in range(BUNCHED_EVENTS):
+        stream.start_event([PERIOD * event + rng.randint(0, model.SKEW_WINDOW - 1) for _ in range(model.LINKS)])
+    closing_start(stream, PERIOD * BUNCHED_EVENTS)
+    for event, sectors in enumerate(stubs):
+        stream.scatter(rng, event, [item for items in sectors for item in items])
+
+    # CUT_CURVATURE at the 12th percentile of the enumerated curvature magnitudes
+    case = TopCase(name, stream.lines(), [], BUNCHED_EVENTS, depth, expect_min=model.BUDGET, abort_bound=False)
+    fits = triplet_fits([event for tile in run_top_case(case).tiles for event in tile.enumerated()])
+    magnitudes = sorted(abs(fit.curvature) for fit in fits)
+    curvature = magnitudes[int(BUNCHED_PERCENTILE * len(magnitudes))]
+    case.apb = [(0, model.ADDR_CUT_CURVATURE, curvature)]
+    note = check_bunched(name, run_top_case(case))
+    return case, [f"start {start:#010x}, random skew, CUT_CURVATURE {curvature}", note]
+
+
+def bunched_family(fixed, scattered):
+    cases = []
+    for start in fixed:
+        cases.append(lambda depth, start=start: case_bunched(depth, start, f"bunched_{start:08x}"))
+    for start in scattered:
+        cases.append(lambda depth, start=start: case_bunched_random(depth, start))
+    return cases
 
 
 # router
@@ -1434,6 +1552,7 @@ TOP_CASES = {
     "workload": case_workload,
     "burst": case_burst,
     "dense_sector": case_dense_sector,
+    "bunched": case_bunched,
     "router": case_router,
     "alignment": case_alignment,
     "config": case_config,
@@ -1454,7 +1573,7 @@ TILE_CASES = {
 }
 
 
-def generate(names, depth, output=CASES):
+def generate(names, depth, output=CASES, extra=()):
     OUTPUT[0] = Path(output)
     summaries = []
     for name in names:
@@ -1464,6 +1583,11 @@ def generate(names, depth, output=CASES):
         else:
             case, notes = TILE_CASES[name](depth)
             summary, _ = write_tile_case(case)
+        summary.notes = notes
+        summaries.append(summary)
+    for build_case in extra:
+        case, notes = build_case(depth)
+        summary, _ = write_top_case(case)
         summary.notes = notes
         summaries.append(summary)
     return summaries
@@ -1483,9 +1607,18 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names, all when omitted")
     parser.add_argument("--stub-depth", type=int, default=model.STUB_DEPTH)
     parser.add_argument("--out", default=str(CASES), help="folder that receives the case folders")
+    parser.add_argument("--bunched-start", type=lambda text: int(text, 0), action="append", default=[],
+                        metavar="START", help="a bunched case with the fixed skew from this generator start")
+    parser.add_argument("--bunched-random", type=lambda text: int(text, 0), action="append", default=[],
+                        metavar="START", help="a bunched case with random skews and cycles from this start")
+    parser.add_argument("--bunched-family", type=int, default=0, metavar="COUNT",
+                        help="COUNT bunched cases of each kind from the listed start values")
     arguments = parser.parse_args()
-    names = arguments.cases or list(TOP_CASES) + list(TILE_CASES)
-    summaries = generate(names, arguments.stub_depth, arguments.out)
+    fixed = arguments.bunched_start + bunched_starts(arguments.bunched_family)
+    scattered = arguments.bunched_random + bunched_starts(arguments.bunched_family, -1)
+    extra = bunched_family(fixed, scattered)
+    names = arguments.cases or ([] if extra else list(TOP_CASES) + list(TILE_CASES))
+    summaries = generate(names, arguments.stub_depth, arguments.out, extra)
     text = report(summaries)
     print(text)
     if Path(arguments.out).resolve() == CASES:

@@ -7,6 +7,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import dts_model as model
+import gen_cases
 from dts_model import Stub, encode_stub_word, encode_tile_stub, window_entry
 
 MODEL = Path(__file__).resolve().parent
@@ -286,6 +287,16 @@ def test_generator_is_deterministic():
         assert outputs[0] == outputs[1]
         assert outputs[0][Path("latency/seed_count.hex")].split() == [b"00000000"] * 4 + [b"00000001"] + \
             [b"00000000"] * 7
+
+
+def test_bunched_case():
+    case, _ = gen_cases.case_bunched(model.STUB_DEPTH)
+    first = model.decode_stub_word(model.split_links(case.lines[20])[0])
+    assert first.valid and first.layer == 2 and first.stub == Stub(29, -7505, -7, -39)
+    assert gen_cases.sector_centre(3) == -3414
+    tile = gen_cases.run_top_case(case).tiles[3]
+    assert [len(event.triplets) for event in tile.enumerated()] == [model.BUDGET] * 4
+    assert [len(event.kept) for event in tile.enumerated()] == [17, 87, 52, 39]
 
 
 if __name__ == "__main__":

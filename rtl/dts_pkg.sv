@@ -11,6 +11,9 @@ package dts_pkg;
   localparam int STUB_DEPTH = 8;
   localparam int INDEX_W = $clog2(STUB_DEPTH);
 
+  // link FIFO entries of each column at its link merge
+  localparam int LINK_FIFO_DEPTH = 12;
+
   // tile array
   localparam int TILES = 12;
   localparam int COLUMNS = 4;

@@ -30,6 +30,7 @@ module dts_tile_tb;
   logic event_close_bank;
   logic seed_valid;
   logic [157:0] seed_data;
+  logic seed_backlog;
   logic seed_credit;
   logic cfg_write;
   logic [5:0] cfg_addr;
@@ -51,6 +52,7 @@ module dts_tile_tb;
     .event_close_bank(event_close_bank),
     .seed_valid(seed_valid),
     .seed_data(seed_data),
+    .seed_backlog(seed_backlog),
     .seed_credit(seed_credit),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
@@ -254,6 +256,39 @@ module dts_tile_tb;
       take_seed(seed_data);
     end
   end
+
+  // seed backlog
+  int backlog_cycles = 0;
+  bit backlog_required = 1'b0;
+
+  always @(posedge clk) begin
+    if (check_live && seed_backlog === 1'bx)
+      fail($sformatf("seed_backlog unknown at cycle %0d", cycle_now));
+    if (check_live && seed_backlog === 1'b1)
+      backlog_cycles++;
+  end
+
+`ifdef BACKLOG_PROBE
+  // The FIFO takes its reset one cycle after rst_n and shows a send at seed_valid one cycle
+  // later, so the fill is rebuilt for the cycle before last. Sign-off accepts no bench that
+  // reads inside the design, and its netlists have no such name, so only this build does.
+  logic push_before = 1'b0;
+  logic [1:0] rst_n_before = '0;
+  int fifo_fill = 0;
+  bit fill_known = 1'b0;
+
+  always @(posedge clk) begin
+    int fill;
+    fill = rst_n_before[1] ? fifo_fill + int'(push_before) - int'(seed_valid === 1'b1) : 0;
+    if ((fill_known || !rst_n_before[1]) && seed_backlog !== (fill >= 2))
+      fail($sformatf("seed_backlog is %b at cycle %0d with %0d seeds in the FIFO", seed_backlog, cycle_now, fill));
+
+    fifo_fill <= fill;
+    fill_known <= fill_known || !rst_n_before[1];
+    push_before <= dut.u_seed_fifo.push;
+    rst_n_before <= {rst_n_before[0], rst_n};
+  end
+`endif
 
   task automatic cfg_read(input logic [5:0] index, output logic [31:0] data);
     @(posedge clk);
@@ -863,6 +898,7 @@ module dts_tile_tb;
       $fatal(1, "BENCH FAIL case %s has no abort well before its second close", case_dir);
     hold_from = 0;
     hold_to = abort_cycle;
+    backlog_required = 1'b1;
     prefix_seeds = 0;
     $display("credits held back until the abort at cycle %0d", abort_cycle);
 
@@ -909,6 +945,7 @@ module dts_tile_tb;
       hold_from = close_cycle[busiest];
       hold_to = close_cycle[busiest] + FREEZE_HOLD_CYCLES;
       pop_percent = 50;
+      backlog_required = 1'b1;
       $display("credits withheld from cycle %0d to %0d, event %0d has %0d seeds", hold_from, hold_to, busiest, event_seeds[busiest]);
     end
 
@@ -917,6 +954,7 @@ module dts_tile_tb;
       busiest = busiest_event();
       hold_from = close_cycle[busiest];
       hold_to = close_cycle[busiest] + FREEZE_HOLD_CYCLES;
+      backlog_required = 1'b1;
       while (cycle_now < hold_from + FREEZE_HOLD_CYCLES / 2)
         @(posedge clk);
       $display("reset at cycle %0d with credits withheld since cycle %0d", cycle_now, hold_from);
@@ -987,6 +1025,10 @@ module dts_tile_tb;
     check_registers();
     reset_tile(RESET_CYCLES, 1'b0);
     check_reset_values();
+
+    $display("FIGURE seed_backlog_cycles %0d", backlog_cycles);
+    if (backlog_required && backlog_cycles == 0)
+      fail("seed_backlog never rose with credits held back");
 
     $display("run %s: %0d clk cycles", test_name, clk_count);
     if (failures == 0) begin

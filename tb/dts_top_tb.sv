@@ -155,8 +155,9 @@ module dts_top_tb;
   int seed_base [0:SECTORS-1];
   int prefix_event;
 
-  task automatic load_case(input string name);
-    if (!$value$plusargs("case=%s", case_dir))
+  // a case chained after the run's own case ignores +case
+  task automatic load_case(input string name, input bit chained = 1'b0);
+    if (chained || !$value$plusargs("case=%s", case_dir))
       case_dir = {"tests/cases/", name, "/"};
     $readmemh({case_dir, "meta.hex"}, meta);
     line_count = meta[0];
@@ -1327,6 +1328,34 @@ module dts_top_tb;
       fail($sformatf("ABORTED adds up to %0d over the tiles with seed_ready high throughout", aborted_total));
   endtask
 
+  // A tile whose kept triplets bunch together may freeze while its neighbours on the link also
+  // hold seeds. With seed_ready high no event may be aborted or end short of the budget.
+  task automatic run_bunched();
+    int freeze_total;
+    int aborted_total;
+    logic [31:0] aborted;
+    logic [31:0] least;
+    logic [31:0] freeze;
+    play_case();
+    finish_case();
+    freeze_total = 0;
+    aborted_total = 0;
+    for (int t = 0; t < SECTORS; t++) begin
+      apb_read(ADDR_TILE + 16'(t) * 16'h0100 + TILE_ABORTED, aborted);
+      apb_read(ADDR_TILE + 16'(t) * 16'h0100 + TILE_TRIPLETS_MIN, least);
+      apb_read(ADDR_TILE + 16'(t) * 16'h0100 + TILE_FREEZE_CYCLES, freeze);
+      freeze_total += int'(freeze);
+      aborted_total += int'(aborted);
+      $display("tile %0d ABORTED %0d TRIPLETS_MIN %0d FREEZE_CYCLES %0d", t, aborted, least, freeze);
+      if (aborted != 0)
+        fail($sformatf("tile %0d ABORTED reads %0d with seed_ready high throughout", t, aborted));
+      if (least != B_TRIPLETS)
+        fail($sformatf("tile %0d TRIPLETS_MIN reads %0d, expected %0d", t, least, B_TRIPLETS));
+    end
+    $display("FIGURE bunched_freeze_cycles %0d", freeze_total);
+    $display("FIGURE bunched_aborted %0d", aborted_total);
+  endtask
+
   // random ready on both links, then a long stall over the end of the last enumeration
   task automatic run_backpressure();
     int freeze_total;
@@ -1381,7 +1410,7 @@ module dts_top_tb;
     // saturated arithmetic in every tile, after a compute reset so that the case starts at event 0
     reset_pulse(1'b1, 1'b0, 1'b0, 1'b0);
     settle_after_reset();
-    load_case("extremes");
+    load_case("extremes", 1'b1);
     scan_events();
     play_case();
     finish_case();
@@ -1660,6 +1689,14 @@ module dts_top_tb;
     finish_case();
   endtask
 
+  // a second case after a compute reset
+  task automatic chain_case(input string name);
+    reset_pulse(1'b1, 1'b0, 1'b0, 1'b0);
+    settle_after_reset();
+    load_case(name, 1'b1);
+    scan_events();
+  endtask
+
   initial begin
     int seed_value;
     logic [31:0] params;
@@ -1707,16 +1744,19 @@ module dts_top_tb;
       fail($sformatf("PARAMS reads 0x%h", params));
 
     case (test_name)
-      "workload": run_workload();
+      "workload": begin
+        run_workload();
+        chain_case("bunched");
+        watchdog_cycles = clk_count + 80000 + 4 * longint'(line_count);
+        run_bunched();
+      end
       "burst": begin
         run_burst();
-        reset_pulse(1'b1, 1'b0, 1'b0, 1'b0);
-        settle_after_reset();
-        load_case("dense_sector");
-        scan_events();
+        chain_case("dense_sector");
         run_dense_sector();
       end
       "dense_sector": run_dense_sector();
+      "bunched": run_bunched();
       "backpressure": run_backpressure();
       "abort": run_abort();
       "latency": run_latency(int'(params[7:0]));

@@ -24,6 +24,7 @@ module dts_tile_reset_tb;
   logic [23:0] scan_in = '0;
 
   wire seed_valid;
+  wire seed_backlog;
   wire [157:0] seed_data;
   wire [31:0] cfg_rdata;
   wire [23:0] scan_out;
@@ -40,6 +41,7 @@ module dts_tile_reset_tb;
     .event_close_bank(event_close_bank),
     .seed_valid(seed_valid),
     .seed_data(seed_data),
+    .seed_backlog(seed_backlog),
     .seed_credit(seed_credit),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
@@ -52,7 +54,7 @@ module dts_tile_reset_tb;
 
   initial forever #(CLK_HALF_NS) clk = ~clk;
 
-  // control output
+  // control outputs
   logic released = 1'b0;
   int unknown = 0;
   int seeds = 0;
@@ -62,6 +64,11 @@ module dts_tile_reset_tb;
       unknown++;
       if (unknown <= 10)
         $display("unknown: seed_valid is %b at %0t ps", seed_valid, $realtime);
+    end
+    if (released && seed_backlog !== 1'b0 && seed_backlog !== 1'b1) begin
+      unknown++;
+      if (unknown <= 10)
+        $display("unknown: seed_backlog is %b at %0t ps", seed_backlog, $realtime);
     end
     seeds += seed_valid === 1'b1;
   end

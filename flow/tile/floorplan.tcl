@@ -71,8 +71,8 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # pins
 # Every pin is on the south edge, since all tile traffic comes from the top
 # logic below. West to east: stub inputs and strobes, configuration writes,
-# reset, clock and scan, configuration reads, seed output and credit. Each
-# chain's scan_in and scan_out sit side by side, because a chain leaves and
+# reset, clock and scan, configuration reads, seed credit, backlog and output.
+# Each chain's scan_in and scan_out sit side by side, because a chain leaves and
 # returns to the south edge.
 set port_names [lmap port [get_ports *] {get_name $port}]
 
@@ -89,7 +89,7 @@ set order [concat \
   [bus rst_n] [bus clk] [bus scan_en] \
   {*}[lmap in [bus scan_in] out [bus scan_out] {list $in $out}] \
   [bus cfg_rdata] \
-  [bus seed_credit] [bus seed_valid] [bus seed_data]]
+  [bus seed_credit] [bus seed_backlog] [bus seed_valid] [bus seed_data]]
 
 set unplaced $port_names
 foreach name $order {

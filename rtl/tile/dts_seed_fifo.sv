@@ -9,27 +9,31 @@ module dts_seed_fifo
   input  logic                   credit,
   output logic                   seed_valid,
   output logic [TILE_SEED_W-1:0] seed_data,
+  output logic                   backlog,
   output logic                   freeze
 );
 
   localparam int ENTRIES = 8;
+  localparam int POINTER_W = $clog2(ENTRIES);
   // one credit for each entry of the leaf FIFO at the column foot, whose
   // credit loop is five cycles long
   localparam int CREDITS = 5;
+  // seeds held here beyond which the merge network serves this tile first
+  localparam int BACKLOG_ENTRIES = 2;
 
   logic [ENTRIES-1:0][TILE_SEED_W-1:0] entry;
-  logic [2:0]                          write_pointer;
+  logic [POINTER_W-1:0]                write_pointer;
   logic [ENTRIES-1:0]                  read_select;
   logic [TILE_SEED_W-1:0]              head;
-  logic [2:0]                          fill;
-  logic [2:0]                          fill_next;
+  logic [POINTER_W-1:0]                fill;
+  logic [POINTER_W-1:0]                fill_next;
   logic [2:0]                          credits;
   logic                                send;
 
   // The freeze for the next cycle is taken from the fill after this cycle, so a push can
-  // only follow a cycle that ended with six or fewer entries and the fill never passes seven.
+  // only follow a cycle that ended with one entry free and the fill never reaches ENTRIES.
   assign send = (fill != '0) && (credits != '0);
-  assign fill_next = fill + 3'(push) - 3'(send);
+  assign fill_next = fill + POINTER_W'(push) - POINTER_W'(send);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -38,16 +42,18 @@ module dts_seed_fifo
       fill <= '0;
       credits <= 3'(CREDITS);
       seed_valid <= 1'b0;
+      backlog <= 1'b0;
       freeze <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 3'(push);
+      write_pointer <= write_pointer + POINTER_W'(push);
       if (send) begin
         read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
       end
       fill <= fill_next;
       credits <= credits + 3'(credit) - 3'(send);
       seed_valid <= send;
-      freeze <= fill_next >= 3'd7;
+      backlog <= fill_next >= POINTER_W'(BACKLOG_ENTRIES);
+      freeze <= fill_next >= POINTER_W'(ENTRIES - 1);
     end
   end
 
@@ -57,7 +63,7 @@ module dts_seed_fifo
 
     dts_clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (push && (write_pointer == 3'(e))),
+      .enable     (push && (write_pointer == POINTER_W'(e))),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );

@@ -14,6 +14,7 @@ module dts_tile
   input  logic                               event_close_bank,
   output logic                               seed_valid,
   output logic [TILE_SEED_W-1:0]             seed_data,
+  output logic                               seed_backlog,
   input  logic                               seed_credit,
   input  logic                               cfg_write,
   input  logic [5:0]                         cfg_addr,
@@ -361,6 +362,7 @@ module dts_tile
     .credit    (credit_q),
     .seed_valid(seed_valid),
     .seed_data (seed_data),
+    .backlog   (seed_backlog),
     .freeze    (freeze)
   );
 

@@ -23,9 +23,11 @@ module dts_column_foot
 
   input  logic [ROWS-1:0]              seed_valid,
   input  logic [ROWS*TILE_SEED_W-1:0]  seed_data,
+  input  logic [ROWS-1:0]              seed_backlog,
   output logic [ROWS-1:0]              seed_credit,
   output logic                         column_valid,
   output logic [SEED_W-1:0]            column_data,
+  output logic                         column_urgent,
   input  logic                         column_credit,
 
   input  logic [ROWS-1:0]              request_write,
@@ -56,6 +58,7 @@ module dts_column_foot
   logic [ROWS-1:0] head_valid;
   logic [ROWS*TILE_SEED_W-1:0] head_data;
   logic [ROWS-1:0] pop;
+  logic [ROWS-1:0] backlog;
   logic request_clk;
   logic sample_clk;
   logic [1:0] read_row;
@@ -135,6 +138,15 @@ module dts_column_foot
     );
   end
 
+  // tile backlog flags
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      backlog <= '0;
+    end else begin
+      backlog <= seed_backlog;
+    end
+  end
+
   dts_column_merge #(
     .COLUMN (COLUMN)
   ) u_merge (
@@ -143,9 +155,11 @@ module dts_column_foot
     .scan_en      (scan_en),
     .head_valid   (head_valid),
     .head_data    (head_data),
+    .head_urgent  (backlog),
     .pop          (pop),
     .column_valid (column_valid),
     .column_data  (column_data),
+    .column_urgent(column_urgent),
     .column_credit(column_credit)
   );
 

@@ -8,13 +8,15 @@ module dts_column_merge
   input  logic                        scan_en,
   input  logic [ROWS-1:0]             head_valid,
   input  logic [ROWS*TILE_SEED_W-1:0] head_data,
+  input  logic [ROWS-1:0]             head_urgent,
   output logic [ROWS-1:0]             pop,
   output logic                        column_valid,
   output logic [SEED_W-1:0]           column_data,
+  output logic                        column_urgent,
   input  logic                        column_credit
 );
 
-  localparam int LINK_DEPTH = 4;
+  localparam int CREDIT_W = $clog2(LINK_FIFO_DEPTH + 1);
   localparam logic [3:0] FIRST_SECTOR = 4'(COLUMN * ROWS);
 
   function automatic logic [3:0] fixed_sector_bits();
@@ -29,9 +31,11 @@ module dts_column_merge
   localparam logic [3:0] FIXED_SECTOR_BITS = fixed_sector_bits();
 
   logic [1:0] last_row;
+  logic [ROWS-1:0] urgent_valid;
+  logic [ROWS-1:0] candidate;
   logic [ROWS-1:0] grant;
   logic [1:0] grant_row;
-  logic [2:0] credits;
+  logic [CREDIT_W-1:0] credits;
   logic load;
   logic [TILE_SEED_W-1:0] chosen;
   logic [3:0] sector;
@@ -43,11 +47,17 @@ module dts_column_merge
   // only registers cross the distance
   assign load = (|head_valid) && credits != '0;
 
+  // A tile whose seed FIFO holds a backlog is served ahead of the others, so that
+  // its share of the link follows its need and a burst of kept triplets does not
+  // freeze it while its neighbours still have room.
+  assign urgent_valid = head_valid & head_urgent;
+  assign candidate = (|urgent_valid) ? urgent_valid : head_valid;
+
   // round-robin, the row after the last one served has the highest priority
   always_comb begin
     grant = '0;
     for (int offset = ROWS; offset >= 1; offset--) begin
-      if (head_valid[(int'(last_row) + offset) % ROWS]) begin
+      if (candidate[(int'(last_row) + offset) % ROWS]) begin
         grant = '0;
         grant[(int'(last_row) + offset) % ROWS] = 1'b1;
       end
@@ -70,13 +80,15 @@ module dts_column_merge
     if (!rst_n) begin
       last_row <= 2'(ROWS - 1);
       column_valid <= 1'b0;
-      credits <= 3'(LINK_DEPTH);
+      column_urgent <= 1'b0;
+      credits <= CREDIT_W'(LINK_FIFO_DEPTH);
     end else begin
       column_valid <= load;
+      column_urgent <= |head_urgent;
       if (load) begin
         last_row <= grant_row;
       end
-      credits <= credits - 3'(load) + 3'(column_credit);
+      credits <= credits - CREDIT_W'(load) + CREDIT_W'(column_credit);
     end
   end
 

@@ -28,7 +28,9 @@ module dts_leaf_fifo
   // variable of its own, since synthesis packs an array of copies into one
   // memory word and the copies lose their names.
   logic [DEPTH-1:0] read_select [SELECT_COPIES];
-  logic [2:0] count;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic [COUNT_W-1:0] count;
 
   for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_copy
     (* keep *) logic [DEPTH-1:0] pointer;
@@ -72,7 +74,7 @@ module dts_leaf_fifo
       if (push) begin
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
-      count <= count + 3'(push) - 3'(pop);
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
       credit <= pop;
     end
   end

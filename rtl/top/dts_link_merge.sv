@@ -6,6 +6,7 @@ module dts_link_merge
   input  logic                scan_en,
   input  logic [1:0]          column_valid,
   input  logic [2*SEED_W-1:0] column_data,
+  input  logic [1:0]          column_urgent,
   output logic [1:0]          column_credit,
   output logic                merge_valid,
   output logic [SEED_W-1:0]   merge_data,
@@ -25,6 +26,8 @@ module dts_link_merge
   logic [1:0] head_valid;
   logic [SEED_W-1:0] head_data [2];
   logic [1:0] grant;
+  logic [1:0] urgent;
+  logic take_first;
   logic favour_second;
   logic load;
   logic merge_clk;
@@ -33,7 +36,7 @@ module dts_link_merge
   for (genvar c = 0; c < 2; c++) begin : g_column
     dts_leaf_fifo #(
       .WIDTH (SEED_W),
-      .DEPTH (4)
+      .DEPTH (LINK_FIFO_DEPTH)
     ) u_fifo (
       .clk        (clk),
       .rst_n      (reset_n),
@@ -49,15 +52,19 @@ module dts_link_merge
 
   assign load = !merge_valid || merge_ready;
 
-  // round-robin between the two columns
-  assign grant[0] = load && head_valid[0] && (!head_valid[1] || !favour_second);
-  assign grant[1] = load && head_valid[1] && (!head_valid[0] || favour_second);
+  // round-robin between the two columns, a column with a tile backlog first
+  assign take_first = head_valid[0] && (!head_valid[1] || (urgent[0] && !urgent[1])
+                      || (urgent[0] == urgent[1] && !favour_second));
+  assign grant[0] = load && take_first;
+  assign grant[1] = load && head_valid[1] && !take_first;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       favour_second <= 1'b0;
       merge_valid <= 1'b0;
+      urgent <= '0;
     end else begin
+      urgent <= column_urgent;
       if (|grant) begin
         favour_second <= grant[0];
       end

@@ -78,12 +78,14 @@ module dts_top
   logic [TILES-1:0] tile_seed_valid;
   logic [TILES*TILE_SEED_W-1:0] tile_seed_data;
   logic [TILES-1:0] tile_seed_credit;
+  logic [TILES-1:0] tile_seed_backlog;
   logic [TILES-1:0] tile_cfg_write;
   logic [TILES*32-1:0] tile_cfg_rdata;
 
   logic [COLUMNS-1:0] column_valid;
   logic [SEED_W-1:0] column_data [COLUMNS];
   logic [COLUMNS-1:0] column_credit;
+  logic [COLUMNS-1:0] column_urgent;
   logic [1:0] merge_valid;
   logic [SEED_W-1:0] merge_data [2];
   logic [1:0] merge_ready;
@@ -201,9 +203,11 @@ module dts_top
       .event_close_bank  (foot_close_bank[c]),
       .seed_valid        (tile_seed_valid[c*ROWS +: ROWS]),
       .seed_data         (tile_seed_data[c*ROWS*TILE_SEED_W +: ROWS*TILE_SEED_W]),
+      .seed_backlog      (tile_seed_backlog[c*ROWS +: ROWS]),
       .seed_credit       (tile_seed_credit[c*ROWS +: ROWS]),
       .column_valid      (column_valid[c]),
       .column_data       (column_data[c]),
+      .column_urgent     (column_urgent[c]),
       .column_credit     (column_credit[c]),
       .request_write     (hub_write[c*ROWS +: ROWS]),
       .request_load      (hub_load),
@@ -226,6 +230,7 @@ module dts_top
     .scan_en      (scan_en),
     .column_valid (column_valid[1:0]),
     .column_data  ({column_data[1], column_data[0]}),
+    .column_urgent(column_urgent[1:0]),
     .column_credit(column_credit[1:0]),
     .merge_valid  (merge_valid[0]),
     .merge_data   (merge_data[0]),
@@ -250,6 +255,7 @@ module dts_top
     .scan_en      (scan_en),
     .column_valid (column_valid[3:2]),
     .column_data  ({column_data[3], column_data[2]}),
+    .column_urgent(column_urgent[3:2]),
     .column_credit(column_credit[3:2]),
     .merge_valid  (merge_valid[1]),
     .merge_data   (merge_data[1]),
@@ -284,6 +290,7 @@ module dts_top
     .event_close_bank  (foot_close_bank[0]),
     .seed_valid        (tile_seed_valid[0]),
     .seed_data         (tile_seed_data[0*TILE_SEED_W +: TILE_SEED_W]),
+    .seed_backlog      (tile_seed_backlog[0]),
     .seed_credit       (tile_seed_credit[0]),
     .cfg_write         (tile_cfg_write[0]),
     .cfg_addr          (foot_cfg_addr[0]),
@@ -306,6 +313,7 @@ module dts_top
     .event_close_bank  (foot_close_bank[0]),
     .seed_valid        (tile_seed_valid[1]),
     .seed_data         (tile_seed_data[1*TILE_SEED_W +: TILE_SEED_W]),
+    .seed_backlog      (tile_seed_backlog[1]),
     .seed_credit       (tile_seed_credit[1]),
     .cfg_write         (tile_cfg_write[1]),
     .cfg_addr          (foot_cfg_addr[0]),
@@ -328,6 +336,7 @@ module dts_top
     .event_close_bank  (foot_close_bank[0]),
     .seed_valid        (tile_seed_valid[2]),
     .seed_data         (tile_seed_data[2*TILE_SEED_W +: TILE_SEED_W]),
+    .seed_backlog      (tile_seed_backlog[2]),
     .seed_credit       (tile_seed_credit[2]),
     .cfg_write         (tile_cfg_write[2]),
     .cfg_addr          (foot_cfg_addr[0]),
@@ -350,6 +359,7 @@ module dts_top
     .event_close_bank  (foot_close_bank[1]),
     .seed_valid        (tile_seed_valid[3]),
     .seed_data         (tile_seed_data[3*TILE_SEED_W +: TILE_SEED_W]),
+    .seed_backlog      (tile_seed_backlog[3]),
     .seed_credit       (tile_seed_credit[3]),
     .cfg_write         (tile_cfg_write[3]),
     .cfg_addr          (foot_cfg_addr[1]),
@@ -372,6 +382,7 @@ module dts_top
     .event_close_bank  (foot_close_bank[1]),
     .seed_valid        (tile_seed_valid[4]),
     .seed_data         (tile_seed_data[4*TILE_SEED_W +: TILE_SEED_W]),
+    .seed_backlog      (tile_seed_backlog[4]),
     .seed_credit       (tile_seed_credit[4]),
     .cfg_write         (tile_cfg_write[4]),
     .cfg_addr          (foot_cfg_addr[1]),
@@ -394,6 +405,7 @@ module dts_top
     .event_close_bank  (foot_close_bank[1]),
     .seed_valid        (tile_seed_valid[5]),
     .seed_data         (tile_seed_data[5*TILE_SEED_W +: TILE_SEED_W]),
+    .seed_backlog      (tile_seed_backlog[5]),
     .seed_credit       (tile_seed_credit[5]),
     .cfg_write         (tile_cfg_write[5]),
     .cfg_addr          (foot_cfg_addr[1]),
@@ -416,6 +428,7 @@ module dts_top
     .event_close_bank  (foot_close_bank[2]),
     .seed_valid        (tile_seed_valid[6]),
     .seed_data         (tile_seed_data[6*TILE_SEED_W +: TILE_SEED_W]),
+    .seed_backlog      (tile_seed_backlog[6]),
     .seed_credit       (tile_seed_credit[6]),
     .cfg_write         (tile_cfg_write[6]),
     .cfg_addr          (foot_cfg_addr[2]),
@@ -438,6 +451,7 @@ module dts_top
     .event_close_bank  (foot_close_bank[2]),
     .seed_valid        (tile_seed_valid[7]),
     .seed_data         (tile_seed_data[7*TILE_SEED_W +: TILE_SEED_W]),
+    .seed_backlog      (tile_seed_backlog[7]),
     .seed_credit       (tile_seed_credit[7]),
     .cfg_write         (tile_cfg_write[7]),
     .cfg_addr          (foot_cfg_addr[2]),
@@ -460,6 +474,7 @@ module dts_top
     .event_close_bank  (foot_close_bank[2]),
     .seed_valid        (tile_seed_valid[8]),
     .seed_data         (tile_seed_data[8*TILE_SEED_W +: TILE_SEED_W]),
+    .seed_backlog      (tile_seed_backlog[8]),
     .seed_credit       (tile_seed_credit[8]),
     .cfg_write         (tile_cfg_write[8]),
     .cfg_addr          (foot_cfg_addr[2]),
@@ -482,6 +497,7 @@ module dts_top
     .event_close_bank  (foot_close_bank[3]),
     .seed_valid        (tile_seed_valid[9]),
     .seed_data         (tile_seed_data[9*TILE_SEED_W +: TILE_SEED_W]),
+    .seed_backlog      (tile_seed_backlog[9]),
     .seed_credit       (tile_seed_credit[9]),
     .cfg_write         (tile_cfg_write[9]),
     .cfg_addr          (foot_cfg_addr[3]),
@@ -504,6 +520,7 @@ module dts_top
     .event_close_bank  (foot_close_bank[3]),
     .seed_valid        (tile_seed_valid[10]),
     .seed_data         (tile_seed_data[10*TILE_SEED_W +: TILE_SEED_W]),
+    .seed_backlog      (tile_seed_backlog[10]),
     .seed_credit       (tile_seed_credit[10]),
     .cfg_write         (tile_cfg_write[10]),
     .cfg_addr          (foot_cfg_addr[3]),
@@ -526,6 +543,7 @@ module dts_top
     .event_close_bank  (foot_close_bank[3]),
     .seed_valid        (tile_seed_valid[11]),
     .seed_data         (tile_seed_data[11*TILE_SEED_W +: TILE_SEED_W]),
+    .seed_backlog      (tile_seed_backlog[11]),
     .seed_credit       (tile_seed_credit[11]),
     .cfg_write         (tile_cfg_write[11]),
     .cfg_addr          (foot_cfg_addr[3]),
