@@ -69,7 +69,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # scan chains
 # The scan pins keep the shift mode's budgets, with the flops of the bridge's pclk side on the
 # last chain and every other chain on clk.
-set pclk_chain 331
+set pclk_chain 343
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < $pclk_chain} {incr chain} {

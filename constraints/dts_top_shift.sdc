@@ -26,7 +26,7 @@ set_load 10 [all_outputs]
 # chain is on clk.
 set outside [at_mean_arrival clk]
 set apb_side [at_mean_arrival pclk]
-set pclk_chain 331
+set pclk_chain 343
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < $pclk_chain} {incr chain} {

@@ -58,11 +58,11 @@ so those inputs get the same 462 ps as the seed outputs.
      - ``pclk``
      - 4.5 ns, 0
      - 4.5 ns, 0
-   * - ``scan_in[0]`` to ``[330]``, ``scan_out[0]`` to ``[330]``
+   * - ``scan_in[0]`` to ``[342]``, ``scan_out[0]`` to ``[342]``
      - ``clk``
      - 4.5 ns, 0, cut
      - 4.5 ns, 0
-   * - ``scan_in[331]``, ``scan_out[331]``
+   * - ``scan_in[343]``, ``scan_out[343]``
      - ``pclk``
      - 4.5 ns, 0, cut
      - 4.5 ns, 0
@@ -74,7 +74,7 @@ so those inputs get the same 462 ps as the seed outputs.
 The tester drives and samples the scan pins with the same 4.5 ns budget in
 both modes. In the functional mode the paths from and to them are then cut,
 because the chains carry no functional data while ``scan_en`` is low. The
-flops of the bridge's ``pclk`` side form scan chain 331, so that pair of
+flops of the bridge's ``pclk`` side form scan chain 343, so that pair of
 ports is timed on ``pclk``. Every other chain must stay on ``clk``.
 
 Tile ports

@@ -57,11 +57,11 @@ Pins
 Every signal pin is a rectangle 0.4 um long from the die edge, at the
 minimum width of its layer (0.024 um on M4 and M5, 0.032 um on M7). Each
 group of pins is spread at one pitch, a whole number of routing tracks, and
-centred on its span. The positions and pitches below are read from the T13
-rebuild floorplan (8fc84d7). The west edge pins span the band, which has
-been taller since T15b and T22, so their positions on the current floorplan
-differ from those below and have not been read again. The pin order check
-passed on the final database of T25s (c2d95b1).
+centred on its span. The positions and pitches below are read from the T27
+floorplan (591.408 x 416.610 um, 344 scan chains), and the south edge is as
+in the T13 rebuild floorplan (8fc84d7). The west edge pins span the band.
+The pin order check passed on the final database of T26p (e055b6d), which
+has 332 scan chains.
 
 The full order is in the hand-off file ``dts_top_pins.txt``, one pin a line
 as edge, position from 0 and name. Positions run from west to east on the
@@ -92,8 +92,8 @@ South edge, M5, from west to east:
      - 0.864 um
      - x = 443.340 to 584.172 um
 
-West edge, M4, 0.336 um pitch, from south to north (pin centres y = 3.036 to
-32.604 um):
+West edge, M4, 0.864 um pitch, from south to north (pin centres y = 2.172 to
+78.204 um):
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +113,8 @@ West edge, M4, 0.336 um pitch, from south to north (pin centres y = 3.036 to
    * - 87, 88
      - ``apb_pready``, ``apb_pslverr``
 
-North edge, M7, 0.832 um pitch, from west to east (pin centres x = 19.472 to
-571.920 um, read from the T26 floorplan with 332 scan chains, 66dd6a9):
+North edge, M7, 0.832 um pitch, from west to east (pin centres x = 9.488 to
+581.904 um):
 
 .. list-table::
    :header-rows: 1
@@ -124,9 +124,9 @@ North edge, M7, 0.832 um pitch, from west to east (pin centres x = 19.472 to
    * - 0
      - ``scan_en``
    * - 1 + 2n
-     - ``scan_in[n]``, n = 0 to 331
+     - ``scan_in[n]``, n = 0 to 343
    * - 2 + 2n
-     - ``scan_out[n]``, n = 0 to 331
+     - ``scan_out[n]``, n = 0 to 343
 
 Port budgets
 ------------
@@ -171,11 +171,11 @@ that is, with the insertion delay of the next section ahead of them.
      - ``pclk``
      - 4.5 ns, 0
      - 4.5 ns, 0
-   * - ``scan_in[0]`` to ``[330]``, ``scan_out[0]`` to ``[330]``
+   * - ``scan_in[0]`` to ``[342]``, ``scan_out[0]`` to ``[342]``
      - ``clk``
      - 4.5 ns, 0, paths cut
      - 4.5 ns, 0
-   * - ``scan_in[331]``, ``scan_out[331]``
+   * - ``scan_in[343]``, ``scan_out[343]``
      - ``pclk``
      - 4.5 ns, 0, paths cut
      - 4.5 ns, 0
@@ -261,9 +261,9 @@ is given in the interface description (Resets).
 Scan chains
 -----------
 
-Every flop is a scan flop on one of 332 chains. The five-entry leaf FIFOs
-of eacb330 give the top about 1,900 more flops than the 14,272 of T25s, so
-the top has 44 chains of its own, where 40 would need 414 flops a chain. The
+Every flop is a scan flop on one of 344 chains. The twelve-entry link FIFOs
+of 78c15a6 give the top about 22,000 flops, which need 501 flops a chain on
+44 chains, so the top has 56 chains of its own. The
 final database of T25s (c2d95b1), with 328 chains, held 113,476 flops on
 chains of 91 to 364 flops, within the limit of 400, and every chain shifted
 in the scan shift check.
@@ -278,10 +278,10 @@ in the scan shift check.
      - tile chains, 24 a tile, tile t on chains 24t to 24t+23, passed from
        ``scan_in`` through the tile to ``scan_out`` without a top flop
      - ``clk``
-   * - 288 to 330
+   * - 288 to 342
      - the top's own flops
      - ``clk``
-   * - 331
+   * - 343
      - the flops of the bridge's ``pclk`` side
      - ``pclk``
 
@@ -289,7 +289,7 @@ In shift mode ``scan_en`` is held high, which selects the scan inputs and
 opens every clock gate, and both ``clk`` and ``pclk`` run at 10 ns. No chain
 crosses between the clocks, and the clocks stay asynchronous in shift. The
 scan ports have the 4.5 ns budgets of the table above in both modes, against
-``pclk`` for chain 331 and ``clk`` for the others. In the functional mode
+``pclk`` for chain 343 and ``clk`` for the others. In the functional mode
 ``scan_en`` must be held low. Note that the ASAP7 scan flop has only an
 inverting output, so a bit is inverted once for each flop and each inverter
 along its chain.

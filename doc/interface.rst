@@ -29,14 +29,14 @@ apb_prdata          out        32     APB read data
 apb_pready          out        1      APB ready
 apb_pslverr         out        1      APB error
 scan_en             in         1      scan shift enable, low in functional mode
-scan_in             in         332    scan chain inputs
-scan_out            out        332    scan chain outputs
+scan_in             in         344    scan chain inputs
+scan_out            out        344    scan chain outputs
 ==================  =========  =====  ===================================================
 
 Every output is driven from a register. ``seed_ready_0`` and ``seed_ready_1``
 are registered at their pins. Scan chains 0 to 287 are the tile chains, 24
-per tile, tile t on chains 24t to 24t+23. Chains 288 to 331 are the top's
-own, and chain 331 holds the ``pclk`` flops.
+per tile, tile t on chains 24t to 24t+23. Chains 288 to 343 are the top's
+own, and chain 343 holds the ``pclk`` flops.
 
 Pin order
 ---------
@@ -55,7 +55,7 @@ On the west edge from south to north: ``clk``, ``rst_n``, ``pclk``,
 ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]``
 to ``[15]``, ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to ``[31]``,
 ``apb_pready``, ``apb_pslverr``. On the north edge from west to east:
-``scan_en``, then ``scan_in[n]`` and ``scan_out[n]`` for n = 0 to 331.
+``scan_en``, then ``scan_in[n]`` and ``scan_out[n]`` for n = 0 to 343.
 
 Seed link
 ---------

@@ -409,10 +409,12 @@ column, the router in the west half by the stub pins and the two link merges
 in the east half by the seed pins. The configuration hub has a region of its
 own, 43.2 um wide, in the middle of the band's strip, because it writes to
 every column foot in one cycle. The band's height follows from the
-synthesized area of its blocks at 33% utilization (44.0 um at 591.4 um
-width, a die 382.3 um high, T22; 382.6 um in T25, with the read pointer
-copies), which leaves room for the buses that leave
-the west half along it. At the plan's 24 um the band's global route
+synthesized area of its blocks at 33% utilization, which leaves room for
+the buses that leave the west half along it. The feet take 28.9 um under
+their columns and the strip below them 49.4 um, set by the link merges'
+twelve-entry FIFOs in the east half, so the band is 78.3 um and the die
+591.4 x 416.6 um (T27; 44.0 um and 382.6 um high with four-entry link FIFOs
+in T25). At the plan's 24 um the band's global route
 overflowed, and at 33.5 um it reached no overflow only by running short nets
 of the west half several hundred microns around (T15). Stub pins are on the
 west half of the south edge and seed pins on the east half, in the order of
@@ -552,7 +554,7 @@ the placement grid, gives as 136.08 x 102.06 um (13,378.6 um2 of core). An
 RTL change after the freeze needs a reason from a report, a review or a
 failing test, named in its commit.
 
-Five commits change the RTL after the freeze. The first two change the
+Six commits change the RTL after the freeze. The first two change the
 column merge. It ties the sector bits that every row of its column
 shares (bits 7:6 in column 0, bit 7 in column 1, bits 7:6 in column 3)
 instead of registering them. The rtl check of the T12 sign-off run found
@@ -588,10 +590,15 @@ testbench run). Each read pointer copy of the leaf FIFO is a variable of its
 own, because synthesis packed the link merges' copies into one memory word
 and renamed them (rtl check of the T25s sign-off run).
 
-The fifth commit changes both levels. The tile sends ``seed_backlog``, and
-the column and link merges serve backlogged tiles first (Merge network).
+The fifth commit (78c15a6) changes both levels. The tile sends
+``seed_backlog``, the column and link merges serve backlogged tiles first,
+and the link FIFOs have twelve entries instead of four (Merge network).
 With round-robin alone a tile got one seed in six cycles while its
 neighbours also held seeds, so a burst of kept triplets froze it for longer
 than the budget allows and the open strobe of event N+2 aborted event N: on
 the ``bunched`` case tile 3 froze for 39 cycles, aborted event 1 after 427
 triplets and lost three seeds (top testbench run ``+test=bunched``).
+
+The sixth commit gives the top 56 scan chains of its own instead of 44
+(scan ports 0 to 343), because the larger link FIFOs bring the top to about
+22,000 flops, which the T27 placement stopped on as 501 flops a chain.

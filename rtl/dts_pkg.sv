@@ -26,7 +26,7 @@ package dts_pkg;
 
   // scan
   localparam int TILE_SCAN_CHAINS = 24;
-  localparam int TOP_SCAN_CHAINS = 44;
+  localparam int TOP_SCAN_CHAINS = 56;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // configuration word indices inside a tile

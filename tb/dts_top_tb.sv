@@ -66,8 +66,8 @@ module dts_top_tb;
   logic apb_pready;
   logic apb_pslverr;
   logic scan_en;
-  logic [331:0] scan_in;
-  logic [331:0] scan_out;
+  logic [343:0] scan_in;
+  logic [343:0] scan_out;
 
   dts_top dut (
     .clk(clk),

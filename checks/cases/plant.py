@@ -77,16 +77,16 @@ def chain_joined(database, block):
 
 
 def chain_mixed_clocks(database, block):
-    # The first flop of chain 330 takes its clock from a flop of the pclk chain 331.
-    pclk_flop = chain_flops(block, 331)[-1]
-    clock_pin = chain_flops(block, 330)[0].findITerm("CLK")
+    # The first flop of chain 342 takes its clock from a flop of the pclk chain 343.
+    pclk_flop = chain_flops(block, 343)[-1]
+    clock_pin = chain_flops(block, 342)[0].findITerm("CLK")
     clock_pin.disconnect()
     clock_pin.connect(pclk_flop.findITerm("CLK").getNet())
 
 
 def chain_ends_on_sync(database, block):
     # The synchronizer stage at the head of a top chain moves to its tail.
-    for chain in range(288, 332):
+    for chain in range(288, 344):
         flops = chain_flops(block, chain)
         if flops and re.search(r"sync/stage1\b", flops[0].getName()):
             break

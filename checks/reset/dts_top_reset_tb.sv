@@ -21,7 +21,7 @@ module dts_top_reset_tb;
   logic apb_pwrite = 1'b0;
   logic [31:0] apb_pwdata = '0;
   logic scan_en = 1'b0;
-  logic [319:0] scan_in = '0;
+  logic [343:0] scan_in = '0;
 
   wire [161:0] seed_data_0;
   wire [161:0] seed_data_1;
@@ -30,7 +30,7 @@ module dts_top_reset_tb;
   wire [31:0] apb_prdata;
   wire apb_pready;
   wire apb_pslverr;
-  wire [319:0] scan_out;
+  wire [343:0] scan_out;
 
   dts_top dut (
     .clk(clk),

@@ -20,7 +20,7 @@ def expected_order():
     west += bus("apb_paddr", 16) + bus("apb_pwdata", 32) + bus("apb_prdata", 32)
     west += ["apb_pready", "apb_pslverr"]
     north = ["scan_en"]
-    for chain in range(332):
+    for chain in range(344):
         north += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
     return {"south": south, "west": west, "north": north, "east": []}, stub_count
 

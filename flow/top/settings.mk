@@ -66,7 +66,7 @@ TOP_PDN := TOP_HALO=1.08 TOP_M5_PITCH=10.8 TOP_M6_WIDTH=0.288 TOP_M6_PITCH=11.39
 # untimed on purpose.
 TOP_EXCEPTED := EXCEPTED_INPUTS="scan_in* rst_n presetn"
 TOP_LEGALIZE := TOP_MAX_DISPLACEMENT="80 60"
-TOP_SCAN := TOP_SCAN_FIRST=288 TOP_SCAN_CHAINS=44 SCAN_MAX_LENGTH=400
+TOP_SCAN := TOP_SCAN_FIRST=288 TOP_SCAN_CHAINS=56 SCAN_MAX_LENGTH=400
 # At 0.75 the global placer packs each column foot to 75 to 80% in 10 um
 # bins next to its merge, while the foot region is 44% full, and the clock
 # tree and hold buffers then fill those bins to 100%.
