@@ -88,17 +88,18 @@ top-eco: top-route tile-views
 # cells or a new route, for a sign-off run while the full stage runs
 TOP_ECO_2_MODE ?= full
 
-# Where the edit stage comes from: "route" makes it on the first route and
-# its swap stage, as above; "patch" (the default) applies the committed
-# patch of an earlier edit stage (TOP_ECO_PATCH, written by make
-# top-eco-patch after make top-eco-2-edit TOP_ECO_2_EDIT_FROM=route) to the
-# kept guides, and then needs neither the first route nor, up to the route
-# stage's end, the routed tile's views, so that the route stage starts
-# beside the tile's route. The patch stage stops unless the kept guides are
-# the ones that the patch was written against and its result has the edit
-# stage's cells, places and connections; where the stages before the kept
-# guides change, the patch is written again by the route path.
-TOP_ECO_2_EDIT_FROM ?= patch
+# Where the edit stage comes from: "route" (the default) makes it on the
+# first route and its swap stage, as above; "patch" applies the patch of an
+# earlier edit stage (TOP_ECO_PATCH, written by make top-eco-patch after make
+# top-eco-2-edit TOP_ECO_2_EDIT_FROM=route) to the kept guides, and then
+# needs neither the first route nor, up to the route stage's end, the routed
+# tile's views, so that the route stage starts beside the tile's route. The
+# patch stage stops unless the kept guides are the ones that the patch was
+# written against and its result has the edit stage's cells, places and
+# connections; where the stages before the kept guides change, the patch is
+# written again by the route path. No patch has been written for the RTL of
+# 78c15a6 yet, so the route path is the default.
+TOP_ECO_2_EDIT_FROM ?= route
 TOP_ECO_PATCH ?= flow/top/eco_2_edit.patch
 
 ifeq ($(TOP_ECO_2_EDIT_FROM),patch)
