@@ -501,7 +501,9 @@ buffers and 701 tie cells; the full stage's 588 hold cells and 687 slew
 buffers count as logic there, since the hold chains' cells carry no
 ``TIMING`` source type and T26p's patch did not carry that of the slew
 buffers. The twelve tiles alone hold 722,544 placed
-cells.
+cells. The RTL of 78c15a6 and ef21a6f has no finished top layout yet. Its
+tile (T27) has 61,795 cells after finish, and its top 87,177 at the kept
+guides, most of the increase in the link merges' twelve-entry FIFOs.
 
 The tile's synthesized cells by unit, at STUB_DEPTH 8:
 
@@ -599,6 +601,6 @@ than the budget allows and the open strobe of event N+2 aborted event N: on
 the ``bunched`` case tile 3 froze for 39 cycles, aborted event 1 after 427
 triplets and lost three seeds (top testbench run ``+test=bunched``).
 
-The sixth commit gives the top 56 scan chains of its own instead of 44
+The sixth commit (ef21a6f) gives the top 56 scan chains of its own instead of 44
 (scan ports 0 to 343), because the larger link FIFOs bring the top to about
 22,000 flops, which the T27 placement stopped on as 501 flops a chain.

@@ -682,3 +682,15 @@ Commits name the state of the repository that the run was made from.
      - tile 61,882; top 74,282
      - not measured
      - tile_backend.rst, top_backend.rst
+   * - T27
+     - dts_tile, dts_top
+     - ef21a6f (RTL of 78c15a6: ``seed_backlog``, backlog priority, twelve-entry link FIFOs; 56 top scan chains), from an empty build folder
+     - tile to GDS and its whole sign-off run (electrical open: 17 slew pins at SS, 28 at FF, all on one read-address decode net of ``u_config``; every other check passes); top global placement first stopped on 501 flops a chain with 44 chains, then with 56 chains to its kept guides on the tile's early views (die 591.4 x 416.6 um); the top's first detailed route stopped at its start, since it could not finish in the session
+     - tile +18.6; top +9.0 on the kept guides (early views)
+     - 0
+     - tile +4.3 (FF); top +7.9 (SS) and +4.5 (FF) on the kept guides
+     - 0 (tile and top global routes)
+     - tile router 0; top not routed
+     - tile 61,795; top 87,177 at the kept guides
+     - not measured
+     - tile_backend.rst, top_backend.rst, rtl_bunched.rst

@@ -133,3 +133,44 @@ T26p rebuilt it once more from an empty build folder at 69ba4ef: the route
 and then its route), the finish report and the views came out as in T26,
 and its sign-off run (08:20 to 08:52, ``-j 3``) ends SIGNOFF PASS with 28
 checks passed and the same figures.
+
+T27: the tile with ``seed_backlog``
+-----------------------------------
+
+T27 rebuilt the tile from an empty build folder with the RTL of 78c15a6,
+whose seed FIFO raises the registered ``seed_backlog`` output (a new pin on
+the south edge between ``seed_credit`` and ``seed_valid``). The floorplan
+reads a scan area of 7,709.8 um2, needing 13,292.7 of the 13,378.6 um2 of
+core, so the outline stays 136.08 x 102.06 um. The route took 188.8 minutes
+on 8 threads beside the top's stages, as long as T26's 187 (T26p 83.6),
+with 0 violations, 275,291 um of wire and 630,939 vias. After finish
+(``reports/6_final.rpt``)::
+
+    corner     setup_ps     tns_ps    hold_ps hold_tns_ps
+    slow           18.6        0.0       18.9        0.0
+    fast          324.6        0.0        4.3        0.0
+    cells 61795
+    slvt 8675 (14.0%)
+
+against +17.4 ps and +3.7 ps (FF) and 61,882 cells in T26.
+
+Its whole sign-off run (``signoff run signoff/dts_tile.toml --record
+-j 4``, ef21a6f, 18:59 to 19:41, excerpt in
+``runs/signoff_dts_tile_T27.txt``) ends SIGNOFF FAIL: 27 checks pass,
+among them slack (+18.6 ps, +4.3 ps), bench (448 triplets an event, 32
+freeze cycles), mutants (the same survivor as in T26), coverage, gatesim,
+drc, lvs and ir, with 11.68 mW on the tile workload, and electrical fails::
+
+    fail slew/func/SS: 17 pins over; worst u_config/_4980_/A 0.3275 ns (at most 0.32), u_config/_4977_/A 0.3275 ns (at most 0.32)
+    fail slew/func/FF: 28 pins over; worst u_config/_4980_/A 0.3453 ns (at most 0.32), u_config/_4977_/A 0.3452 ns (at most 0.32)
+
+Every one of the 28 pins is a load of ``u_config/net2763``, which the
+placement buffer ``u_config/place2764`` (BUFx10, LVT) drives to 91 loads
+of the read-address decode; the finish report lists the same 28 pins. The
+repair at the global route left the net, and T26's layout of the earlier
+RTL had no such net. On the final database with its extraction, the
+driver's SLVT flavour brings the worst pin at FF only to 0.3427 ns, so the
+net needs a split by a repair stage on the routed tile and a new route of
+the nets that it changes. That stage is not yet written. The final views
+of T27 were being written when the session ended (slow and typical
+finished), and no top stage has used them.
