@@ -171,6 +171,9 @@ repair at the global route left the net, and T26's layout of the earlier
 RTL had no such net. On the final database with its extraction, the
 driver's SLVT flavour brings the worst pin at FF only to 0.3427 ns, so the
 net needs a split by a repair stage on the routed tile and a new route of
-the nets that it changes. That stage is not yet written. The final views
-of T27 were being written when the session ended (slow and typical
-finished), and no top stage has used them.
+the nets that it changes. That stage is not yet written. The final views of T27 (``make
+tile-views``, 19:00 to 20:10 beside the sign-off run) read setup +18.6 ps
+and hold +19.0 ps at SS, setup +325.7 ps and hold +4.3 ps at FF, with a
+320 ps ``max_transition`` on 240 data pins and buses in each view, and the
+abstract equals the early one byte for byte. No top stage has used them,
+and the repair stage for the slew net will change them.
