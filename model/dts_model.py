@@ -166,7 +166,10 @@ class Fit:
     saturated: int
 
 
-def fit_triplet(inner, middle, outer):
+def fit_triplet(inner, middle, outer, table=RECIP):
+    # table stands for the reciprocal table of the three divisions by radius differences; a test
+    # passes a changed copy to see which seeds an error in one entry would change. The projection
+    # radii are constants and keep RECIP.
     r1, r2, r3 = inner.r, middle.r, outer.r
     p1, p2, p3 = inner.phi, middle.phi, outer.phi
     z1, z3 = inner.z, outer.z
@@ -180,10 +183,10 @@ def fit_triplet(inner, middle, outer):
     dp23 = p3 - p2
     dz13 = z3 - z1
 
-    d12 = sat(18, (dp12 * recip(dr12)) >> 8)
-    d23 = sat(18, (dp23 * recip(dr23)) >> 8)
-    t = sat(14, (dz13 * recip(dr13)) >> 8)
-    e = sat(16, ((d12 - d23) * recip(dr13)) >> 16)
+    d12 = sat(18, (dp12 * table[dr12 & 127]) >> 8)
+    d23 = sat(18, (dp23 * table[dr23 & 127]) >> 8)
+    t = sat(14, (dz13 * table[dr13 & 127]) >> 8)
+    e = sat(16, ((d12 - d23) * table[dr13 & 127]) >> 16)
     b2 = e * r3 - d12
     curvature = sat(14, b2 >> 2)
     c8 = e * (r1 * r2 * r3)

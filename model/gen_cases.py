@@ -1548,6 +1548,194 @@ def case_tile_extremes(depth):
     return case, [f"{len(tile.seeds())} seeds", f"saturated {sorted(reached['clamps'])}"]
 
 
+# reciprocal table
+
+# An entry of the reciprocal table reaches the seed word only through the three divisions of a kept
+# triplet by its radius differences dr12, dr23 and dr13. RECIP(0) reaches none: a triplet with dr12 = 0
+# or dr23 = 0 fails the geometry, and dr13 = dr12 + dr23 is then at least 2. The reciprocal cases hold
+# probe triplets chosen so that each entry from 1 to 127, one higher, one lower or with one of its bits
+# 0 to 14 inverted, changes at least one expected seed. The datapath keeps bits 14:0 of RECIP(dr13), so
+# a changed value with bit 15 set counts only where the entry is not dr13.
+RECIP_CHANGES = ("+1", "-1") + tuple(f"bit{bit}" for bit in range(15))
+RECIP_PROBE_SPAN = 1100
+
+
+def changed_entry(value, change):
+    if change == "+1":
+        return value + 1
+    if change == "-1":
+        return value - 1
+    return value ^ (1 << int(change[3:]))
+
+
+def recip_changes(entry):
+    # the changes that a 16-bit entry can hold (65535 + 1 cannot)
+    value = model.RECIP[entry]
+    return [change for change in RECIP_CHANGES if 0 <= changed_entry(value, change) <= 0xFFFF]
+
+
+def recip_observed(inner, middle, outer):
+    """(entry, change) pairs that alter the seed fields of this triplet."""
+    base = model.fit_triplet(inner, middle, outer)
+    if not base.geometry_ok:
+        return set()
+    dr13 = outer.r - inner.r
+    seen = set()
+    for entry in {middle.r - inner.r, outer.r - middle.r, dr13}:
+        for change in recip_changes(entry):
+            value = changed_entry(model.RECIP[entry], change)
+            if value >> 15 and entry == dr13:
+                continue
+            table = list(model.RECIP)
+            table[entry] = value
+            if model.fit_triplet(inner, middle, outer, table) != base:
+                seen.add((entry, change))
+    return seen
+
+
+def recip_required():
+    return {(entry, change) for entry in range(1, 128) for change in recip_changes(entry)}
+
+
+def recip_probe_shape(rng, entry, low, high):
+    # (r1, r2, r3, p1, dp12, dp23, z1, z3) with entry as one of dr12, dr23 or dr13, inside both reset
+    # windows, and with all three phi values in [low, high]
+    while True:
+        role = rng.choice(("dr12", "dr23", "dr13") if entry >= 2 else ("dr12", "dr23"))
+        if role == "dr13":
+            r1 = rng.randint(0, 127 - entry)
+            r3 = r1 + entry
+            r2 = rng.randint(r1 + 1, r3 - 1)
+        else:
+            other = rng.randint(1, 127 - entry)
+            r1 = rng.randint(0, 127 - entry - other)
+            r2 = r1 + (entry if role == "dr12" else other)
+            r3 = r1 + entry + other
+        dp12 = rng.randint(-600, 600)
+        dp23 = dp12 + rng.randint(-255, 255)
+        first, last = min(0, dp12, dp12 + dp23), max(0, dp12, dp12 + dp23)
+        if last - first > high - low:
+            continue
+        p1 = rng.randint(low - first, high - last)
+        return (r1, r2, r3, p1, dp12, dp23, rng.randint(-128, 127), rng.randint(-128, 127))
+
+
+def shape_stubs(shape):
+    r1, r2, r3, p1, dp12, dp23, z1, z3 = shape
+    return Stub(r1, p1, z1, 0), Stub(r2, p1 + dp12, 0, 0), Stub(r3, p1 + dp12 + dp23, z3, 0)
+
+
+def probe_items(rng, shape):
+    inner, middle, outer = shape_stubs(shape)
+    return [(2, Stub(inner.r, inner.phi, inner.z, rng.randint(-64, 63))),
+            (3, Stub(middle.r, middle.phi, rng.randint(-128, 127), 0)),
+            (4, outer)]
+
+
+def recip_probes(slot_range, slots_per_event, seed, draws=40, rounds=20):
+    """Probe shapes that together observe every change of recip_required(): for each entry in turn,
+    the best of some random shapes by the changes still missing, until the entry is done. Probe n
+    lies in slot_range(n), and the last event is filled with random probes."""
+    rng = random.Random(seed)
+    missing = recip_required()
+    shapes = []
+    for entry in range(1, 128):
+        for _ in range(rounds):
+            if not any(pair[0] == entry for pair in missing):
+                break
+            low, high = slot_range(len(shapes))
+            best, best_seen, best_gain = None, set(), (0, 0)
+            for _ in range(draws):
+                shape = recip_probe_shape(rng, entry, low, high)
+                seen = recip_observed(*shape_stubs(shape)) & missing
+                gain = (sum(1 for pair in seen if pair[0] == entry), len(seen))
+                if gain > best_gain:
+                    best, best_seen, best_gain = shape, seen, gain
+            if best is not None and best_gain[0]:
+                shapes.append(best)
+                missing -= best_seen
+    while len(shapes) % slots_per_event:
+        shapes.append(recip_probe_shape(rng, rng.randint(1, 127), *slot_range(len(shapes))))
+    return shapes
+
+
+def recip_coverage(events):
+    seen = set()
+    for event in events:
+        if event.aborted:
+            continue
+        inner, middle, outer = event.buffers
+        for position in event.kept:
+            i, j, k = event.triplets[position]
+            seen |= recip_observed(inner[i], middle[j], outer[k])
+    return seen
+
+
+def check_recip(name, seen):
+    missing = sorted(recip_required() - seen)
+    if missing:
+        shown = ", ".join(f"RECIP({entry}) {change}" for entry, change in missing[:8])
+        raise AssertionError(f"{name}: {len(missing)} table changes alter no seed, {shown}")
+
+
+def sector_range(sector):
+    # phi values routed to this sector alone at the reset overlap
+    return (SECTOR_EDGES[sector] + model.OVERLAP_RESET - 8192, SECTOR_EDGES[sector + 1] - model.OVERLAP_RESET - 8192 - 1)
+
+
+def case_reciprocal(depth):
+    rng = random.Random(1011)
+    # probe n goes to sector n mod 12, so that every tile has one probe in every event
+    shapes = recip_probes(lambda slot: sector_range(slot % model.TILES), model.TILES, 3001)
+    events = len(shapes) // model.TILES
+    stream = TopStream()
+    regular_starts(stream, rng, events)
+    for index, shape in enumerate(shapes):
+        stream.scatter(rng, index // model.TILES, probe_items(rng, shape), length=120, ride=0.0)
+    closing_start(stream, PERIOD * events)
+    case = TopCase("reciprocal", stream.lines(), [], events, depth)
+    result = run_top_case(case)
+    events_seen = [event for tile in result.tiles for event in tile.enumerated()]
+    if sum(len(event.triplets) for event in events_seen) != len(shapes):
+        raise AssertionError("reciprocal: a probe is routed to two tiles, or stubs of two probes form a triplet")
+    check_recip("reciprocal", recip_coverage(events_seen))
+    return case, [f"{len(shapes)} probe triplets in {events} events", f"{len(recip_required())} table changes observed"]
+
+
+# four phi bands, each 1200 wide and 3400 from the next, so that no stub pairs with a stub of
+# another band inside the reset pair window [-2048, 2047]
+TILE_RECIP_BANDS = (-5700, -2300, 1100, 4500)
+TILE_RECIP_WIDTH = 1200
+TILE_RECIP_PERIOD = 120
+
+
+def case_tile_reciprocal(depth):
+    rng = random.Random(2011)
+    per_event = len(TILE_RECIP_BANDS)
+    shapes = recip_probes(lambda slot: (TILE_RECIP_BANDS[slot % per_event],
+                                        TILE_RECIP_BANDS[slot % per_event] + TILE_RECIP_WIDTH), per_event, 3002)
+    events = len(shapes) // per_event
+    stream = TileStream()
+    for event in range(events):
+        bank = event % 2
+        cycle = TILE_RECIP_PERIOD * event
+        stream.open(cycle, bank, event % 16)
+        if event > 0:
+            stream.close(cycle + 2, 1 - bank)
+        items = []
+        for shape in shapes[per_event * event:per_event * (event + 1)]:
+            items.extend(probe_items(rng, shape))
+        stream.spread(rng, cycle + 3, cycle + 40, bank, items)
+    stream.open(TILE_RECIP_PERIOD * events, events % 2, events % 16)
+    stream.close(TILE_RECIP_PERIOD * events + 2, 1 - events % 2)
+    case = TileCase("tile_reciprocal", stream.lines(), [], events, depth)
+    tile = run_tile_case(case)
+    events_seen = tile.enumerated()
+    if sum(len(event.triplets) for event in events_seen) != len(shapes):
+        raise AssertionError("tile_reciprocal: stubs of different probes form triplets")
+    check_recip("tile_reciprocal", recip_coverage(events_seen))
+    return case, [f"{len(shapes)} probe triplets in {events} events", f"{len(recip_required())} table changes observed"]
+
 TOP_CASES = {
     "workload": case_workload,
     "burst": case_burst,
@@ -1560,6 +1748,7 @@ TOP_CASES = {
     "latency": case_latency,
     "empty_pairs": case_empty_pairs,
     "extremes": case_extremes,
+    "reciprocal": case_reciprocal,
 }
 TILE_CASES = {
     "tile_workload": case_tile_workload,
@@ -1570,6 +1759,7 @@ TILE_CASES = {
     "tile_drop": case_tile_drop,
     "tile_cut_tail": case_tile_cut_tail,
     "tile_extremes": case_tile_extremes,
+    "tile_reciprocal": case_tile_reciprocal,
 }
 
 

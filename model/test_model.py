@@ -299,6 +299,46 @@ def test_bunched_case():
     assert [len(event.kept) for event in tile.enumerated()] == [17, 87, 52, 39]
 
 
+
+def test_reciprocal_probes_see_entry_101():
+    # 648 read as 647 changes a seed of the tile case, and without the probes that show it the
+    # coverage check refuses the case
+    case, _ = gen_cases.case_tile_reciprocal(model.STUB_DEPTH)
+    events = gen_cases.run_tile_case(case).enumerated()
+    seen = gen_cases.recip_coverage(events)
+    assert (101, "-1") in seen and seen == gen_cases.recip_required()
+    changed = list(model.RECIP)
+    changed[101] = 647
+    differing = 0
+    for event in events:
+        inner, middle, outer = event.buffers
+        for position in event.kept:
+            i, j, k = event.triplets[position]
+            if model.fit_triplet(inner[i], middle[j], outer[k], changed) != \
+                    model.fit_triplet(inner[i], middle[j], outer[k]):
+                differing += 1
+    assert differing > 0
+    for event in events:
+        inner, middle, outer = event.buffers
+        event.kept = [position for position in event.kept
+                      if (101, "-1") not in gen_cases.recip_observed(inner[event.triplets[position][0]],
+                                                                    middle[event.triplets[position][1]],
+                                                                    outer[event.triplets[position][2]])]
+    try:
+        gen_cases.check_recip("tile_reciprocal", gen_cases.recip_coverage(events))
+    except AssertionError as error:
+        assert "RECIP(101) -1" in str(error)
+    else:
+        raise AssertionError("the coverage check passed a case that cannot show RECIP(101) - 1")
+
+
+def test_reciprocal_entry_zero_is_unseen():
+    # dr12 = 0 or dr23 = 0 fails the geometry, so no seed can show RECIP(0)
+    assert model.RECIP[0] == 0
+    assert not model.fit_triplet(Stub(40, 0, 0, 0), Stub(40, 10, 0, 0), Stub(60, 20, 0, 0)).geometry_ok
+    assert gen_cases.recip_observed(Stub(40, 0, 0, 0), Stub(40, 10, 0, 0), Stub(60, 20, 0, 0)) == set()
+    assert all(entry >= 1 for entry, _ in gen_cases.recip_required())
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0

@@ -43,6 +43,13 @@ workload = "test=tile_workload"
 patch = "tests/faults/seed_fifo_credit_reset.patch"
 fails = "bench"
 
+# Entry 101 of the reciprocal table one low changes the seeds of the probe
+# triplets with a radius difference of 101 cm, so the tile_extremes run, which
+# ends with the tile_reciprocal case, must fail.
+[[fault]]
+patch = "tests/faults/recip_table_entry_101.patch"
+fails = "bench"
+
 [[coverage.exclude]]
 module = "dts_triplet_calc"
 text = ["e_clamp ? {e_full[25]"]

@@ -106,8 +106,9 @@ module dts_tile_tb;
   int seed_total;
   int prefix_event;
 
-  task automatic load_case(input string name);
-    if (!$value$plusargs("case=%s", case_dir))
+  // a chained case is always read from tests/cases/
+  task automatic load_case(input string name, input bit chained = 1'b0);
+    if (chained || !$value$plusargs("case=%s", case_dir))
       case_dir = {"tests/cases/", name, "/"};
     $readmemh({case_dir, "meta.hex"}, meta);
     line_count = meta[0];
@@ -1017,9 +1018,19 @@ module dts_tile_tb;
     if (test_name == "tile_abort") begin
       abort_drain_sweep();
       reset_tile(RESET_CYCLES, 1'b0);
-      load_case("tile_abort_frozen");
+      load_case("tile_abort_frozen", 1'b1);
       scan_case();
       abort_while_frozen();
+    end
+
+    // probe triplets on which any entry of the reciprocal table one off, or with one of bits 14:0
+    // inverted, changes a seed
+    if (test_name == "tile_extremes") begin
+      reset_tile(RESET_CYCLES, 1'b0);
+      load_case("tile_reciprocal", 1'b1);
+      scan_case();
+      watchdog_cycles = clk_count + 20000 + 3 * longint'(line_count);
+      run_case();
     end
 
     check_registers();

@@ -1415,6 +1415,12 @@ module dts_top_tb;
     play_case();
     finish_case();
 
+    // probe triplets on which any entry of the reciprocal table one off, or with one of bits 14:0
+    // inverted, changes a seed
+    chain_case("reciprocal");
+    play_case();
+    finish_case();
+
     // 237 and 403 were chosen so that the edge bounds E +- W take both values in most of their bits
     run_drop_event(depth, int'(OVERLAP_RESET));
     run_drop_event(depth, 237);
@@ -1757,6 +1763,10 @@ module dts_top_tb;
       end
       "dense_sector": run_dense_sector();
       "bunched": run_bunched();
+      "extremes", "reciprocal": begin
+        play_case();
+        finish_case();
+      end
       "backpressure": run_backpressure();
       "abort": run_abort();
       "latency": run_latency(int'(params[7:0]));
