@@ -74,3 +74,7 @@ sign-off configurations list it (``[[fault]]``, fails the bench). The
 
 Not tested: an inverted bit 15 of any entry; changes of several entries at
 once were not tried. No layout was rebuilt, since the RTL is unchanged.
+
+Clean-clone CI on 39c822e (``bash .ci/run``, empty HOME) passed in about
+28 minutes, with lock, design, bench, mutants and coverage passing on both
+levels. The runs of this record are F1 to F4 in the run table.

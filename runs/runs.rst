@@ -694,3 +694,44 @@ Commits name the state of the repository that the run was made from.
      - tile 61,795; top 87,177 at the kept guides
      - not measured
      - tile_backend.rst, top_backend.rst, rtl_bunched.rst
+
+Function and fault runs
+-----------------------
+
+Runs of the testbenches, the sign-off command's function and fault checks
+and CI that decided something without a flow run. Levels are the sign-off
+configurations; every run here is on the RTL of 78c15a6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - What was run
+     - Result
+     - Record
+   * - F1
+     - dts_tile, dts_top
+     - 58ba8ad with ``tests/faults/recip_table_entry_101.patch``
+     - ``signoff run ... --only bench`` on both levels
+     - tile 15 of 15 and top 16 of 16 items pass: no run saw entry 101 of the reciprocal table read as 647
+     - rtl_reciprocal.rst
+   * - F2
+     - dts_tile
+     - 2e692b2 before the chaining, ``tile_reciprocal`` as a thirteenth run
+     - ``signoff run ... --only design``
+     - design fails, ``bench/runs: 13 runs (at most 12)``, so the case is chained in the ``tile_extremes`` run
+     - rtl_reciprocal.rst
+   * - F3
+     - dts_tile, dts_top
+     - 2e692b2
+     - ``signoff run ... --only design,bench`` and ``--only faults`` on both levels
+     - benches pass (tile 15 of 15, top 16 of 16); faults caught, tile 2 of 2 (``tile_extremes`` fails on 2 seeds of ``tile_reciprocal``), top 1 of 1 (``latency`` fails on 1 seed of ``reciprocal``)
+     - rtl_reciprocal.rst
+   * - F4
+     - dts_tile, dts_top
+     - 39c822e
+     - clean-clone CI, ``bash .ci/run`` with an empty HOME
+     - passed in about 28 minutes; lock, design, bench, mutants and coverage pass on both levels
+     - rtl_reciprocal.rst

@@ -21,7 +21,7 @@ logic.
 | tile sign-off | SIGNOFF PASS | T27 (RTL of 78c15a6): SIGNOFF FAIL, 27 checks passed, electrical failed (17 slew pins at SS, worst 0.3275 ns, 28 at FF, all on one net of `u_config`), 6 not applicable; the tile of the earlier RTL SIGNOFF PASS, 28 checks passed | T27 tile sign-off run, ef21a6f (`runs/signoff_dts_tile_T27.txt`); T26, 3c1ff16 (`runs/signoff_dts_tile.txt`), and again with the same figures on T26n (1d7e575) and T26p (69ba4ef) |
 | top sign-off | SIGNOFF PASS | not signed off, and no top layout of the mended RTL is finished (T27 stopped at its kept guides). T26p has had only a run of slack and electrical: both open (hold above; 208 pins over the slew limit at SS, 22 at TT, 35 at FF, 140 of those at SS tile pins, worst `u_tile_10/scan_en` 1.361 ns). Its last whole run is of T26s: SIGNOFF OPEN, 27 checks pass (drc, lvs, ir, clocks, rtl, equiv, gatesim, mutants, coverage and the rest), slack and electrical (490 slew pins at SS) open (`runs/signoff_dts_top_T26s_whole.txt`) | T26p run of two checks, e055b6d; T26s whole sign-off run, 09d4a27 |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`); on the bunched-triplet input of Throughput and budget 448 in every tile and event, ABORTED 0 and 0 freeze cycles (`+test=bunched`, end of `workload`), and over 200 generator starts no abort and one tile frozen for 4 cycles (`make check-bunched` and a sweep, `runs/rtl_bunched.rst`); one tile keeping every triplet sends 1,792 of 1,792 seeds in four events with 0 freeze cycles and no abort (`+test=burst`, its `dense_sector` part) | bench check of the top function run, 78c15a6; the sweep on 78c15a6 |
-| seeds against the model | bit-exact | every seed of the 12 top and 12 tile runs matched, including the `reciprocal` and `tile_reciprocal` cases, on which each reciprocal-table entry 1 to 127 one off or with one of bits 0 to 14 inverted changes a seed; the table fault of entry 101 (648 read as 647) fails the `latency` and `tile_extremes` runs (`runs/rtl_reciprocal.rst`) | bench and faults checks, 2e692b2 (RTL of 78c15a6) |
+| seeds against the model | bit-exact | every seed of the 12 top and 12 tile runs matched, including the `reciprocal` and `tile_reciprocal` cases, on which each reciprocal-table entry 1 to 127 one off or with one of bits 0 to 14 inverted changes a seed; the table fault of entry 101 (648 read as 647) fails the `latency` and `tile_extremes` runs (`runs/rtl_reciprocal.rst`) | F3 bench and faults checks, 2e692b2; F4 clean-clone CI, 39c822e (RTL of 78c15a6) |
 | stub pin to tile buffer | at most 6 cycles | 5 (291 samples, `make check-latency`) | RTL of eacb330, run at 09d4a27 |
 | tile seed register to seed pin | at most 6 cycles | 5 (`make check-latency`) | RTL of eacb330, run at 09d4a27 |
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20 (T26s); tile 30 of 30 and 19 of 20 (T26) | T26s whole sign-off run, 09d4a27; T26 tile sign-off, 3c1ff16 |
