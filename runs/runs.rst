@@ -727,7 +727,7 @@ configurations; every run here is on the RTL of 78c15a6.
      - dts_tile, dts_top
      - 2e692b2
      - ``signoff run ... --only design,bench`` and ``--only faults`` on both levels
-     - benches pass (tile 15 of 15, top 16 of 16); faults caught, tile 2 of 2 (``tile_extremes`` fails on 2 seeds of ``tile_reciprocal``), top 1 of 1 (``latency`` fails on 1 seed of ``reciprocal``)
+     - benches pass (tile 15 of 15, top 16 of 16); faults caught, tile 2 of 2 (``tile_extremes`` fails on 2 seeds of ``tile_reciprocal``), top 1 of 1 (``latency`` fails on 1 seed of ``reciprocal``); the top fault run was made before the top testbench gained its ``extremes`` and ``reciprocal`` entries for running those cases alone, which leave the ``latency`` run as it was
      - rtl_reciprocal.rst
    * - F4
      - dts_tile, dts_top
