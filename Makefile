@@ -70,7 +70,7 @@ tile-place: tile-gpl
 	  -- $(OPENROAD) flow/tile/place.tcl
 
 # clock tree, routing and finish
-.PHONY: tile-cts tile-grt tile-route tile-final
+.PHONY: tile-cts tile-grt tile-route tile-route-repair tile-final
 
 tile-cts: tile-place
 	$(STAGE) $(TILE_DIR) 5_cts --outputs 5_cts.odb \
@@ -90,9 +90,17 @@ tile-route: tile-grt
 	  --set $(TILE_COMMON) $(TILE_ROUTE) \
 	  -- $(OPENROAD) flow/tile/route.tcl
 
-tile-final: tile-route
+# electrical repair of the routed tile, with a new route of the nets that it
+# changes (flow/tile/route_repair.tcl)
+tile-route-repair: tile-route
+	$(STAGE) $(TILE_DIR) 6_2_repair --outputs 6_2_repair.odb 6_2_repair.spef \
+	  --inputs $(TILE_DIR)/6_route.odb $(TILE_DIR)/6_route.spef $(TILE_SDC) flow/tile/route_repair.tcl flow/top/route_common.tcl flow/top/scan_case.tcl flow/top/restart.sh $(COMMON_TCL) \
+	  --set $(TILE_COMMON) $(TILE_ROUTE) $(TILE_ROUTE_REPAIR) \
+	  -- bash flow/top/restart.sh $(OPENROAD) flow/tile/route_repair.tcl
+
+tile-final: tile-route-repair
 	$(STAGE) $(TILE_DIR) 6_final --outputs 6_final.odb 6_final.def 6_final.v 6_final.spef \
-	  --inputs $(TILE_DIR)/6_route.odb $(TILE_SDC) flow/tile/finish.tcl $(COMMON_TCL) \
+	  --inputs $(TILE_DIR)/6_2_repair.odb $(TILE_SDC) flow/tile/finish.tcl $(COMMON_TCL) \
 	  --set $(TILE_COMMON) $(TILE_FINISH) \
 	  -- $(OPENROAD) flow/tile/finish.tcl
 	$(STAGE) $(TILE_DIR) 6_gds --outputs 6_final.gds \

@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 
 set ::clock_tree_built 1
-load_checkpoint $level_dir/6_route.odb
+load_checkpoint $level_dir/6_2_repair.odb
 
 # filler
 # Only plain fillers are used. Decap cells placed after routing can break

@@ -38,6 +38,13 @@ TILE_CTS := CTS_BUFFERS=BUFx12 CTS_ROOT_BUFFER=BUFx16f CTS_DELAY_BUFFER=BUFx2 CT
 # router gets eight threads.
 TILE_ROUTE := SETUP_MARGIN=10 HOLD_MARGIN=10 THREADS=8
 
+# electrical repair after the detailed route (flow/tile/route_repair.tcl), on
+# the route's extraction. The margins make it repair every net within a tenth
+# of its slew or capacitance limit, since sign-off extracts on its own: on
+# T27's final database OpenROAD's extraction listed the same 28 pins over the
+# limit as sign-off did.
+TILE_ROUTE_REPAIR := REPAIR_SLEW_MARGIN=10 REPAIR_CAP_MARGIN=10 REPAIR_ROUNDS=3
+
 # finish
 TILE_FINISH := FILL_CELLS="FILLER FILLERxp5"
 PYTHON_EXE ?= python3

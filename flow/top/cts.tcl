@@ -1,6 +1,7 @@
 source flow/top/setup.tcl
 source flow/top/band.tcl
 source flow/top/clock.tcl
+source flow/top/scan_case.tcl
 
 set ::clock_tree_built 1
 load_top_checkpoint $level_dir/5_2_cts_balance.odb
@@ -35,7 +36,7 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 
 # setup and hold at both corners
-repair_design
+with_scan_en_free {repair_design}
 repair_timing -setup -hold \
   -setup_margin $::env(SETUP_MARGIN) \
   -hold_margin $::env(HOLD_MARGIN) \

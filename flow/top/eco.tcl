@@ -4,6 +4,7 @@ source flow/top/route_common.tcl
 source flow/top/clock.tcl
 source flow/top/clock_balance.tcl
 source flow/top/hold_chains.tcl
+source flow/top/scan_case.tcl
 
 # Post-route ECO on the routed top, in three stages, each on the extraction
 # of the stage before it (ECO_SOURCE, written as ECO_NAME):
@@ -180,7 +181,7 @@ if {$mode eq "route" && $decision eq "keep"} {
   foreach corner {slow fast} {
     lappend worst [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
   }
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set electrical [with_scan_en_free {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}}]
   puts [format "eco %s from %s: worst setup %.1f (SS) %.1f (FF), hold %.1f (SS) %.1f (FF) ps, %d slew and capacitance violations" \
     $mode $source [lindex $worst 0] [lindex $worst 2] [lindex $worst 1] [lindex $worst 3] $electrical]
 
@@ -213,7 +214,7 @@ if {$mode eq "route" && $decision eq "keep"} {
     set split_sources {}
     balance_clock "routed"
     fix_hold $::env(ECO_HOLD_MARGIN) $hold_setup_room
-    repair_design
+    with_scan_en_free {repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)}
     repair_timing -setup \
       -setup_margin $::env(ECO_SETUP_MARGIN) \
       -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \

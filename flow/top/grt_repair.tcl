@@ -5,6 +5,7 @@ source flow/top/grt_common.tcl
 source flow/top/clock.tcl
 source flow/top/clock_balance.tcl
 source flow/top/hold_chains.tcl
+source flow/top/scan_case.tcl
 
 # Timing repair on global routing parasitics. The stage ends with the repaired
 # cells legalized, and the next stage (flow/top/global_route.tcl) keeps this
@@ -149,7 +150,7 @@ report_top_clock $level_dir/reports/6_1_clock_clock.rpt
 # sign-off 280 of the 415 pins over the slew limit at SS were within a fifth
 # of it, and three input buffers drove up to 20% over their capacitance
 # limit. The repair keeps that much room.
-repair_design -slew_margin 20 -cap_margin 20
+with_scan_en_free {repair_design -slew_margin 20 -cap_margin 20}
 step_time "repair_design"
 global_route -start_incremental
 # tie cells

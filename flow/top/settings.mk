@@ -108,8 +108,13 @@ TOP_GRT += $(TOP_BALANCE)
 # the buffers that the clock balance puts ahead of a tile clock pin are timed
 # without the wire from the column buffer until they are routed. The swap
 # stages run on the route stage's pinned thread count; the full stage, which
-# routes the whole top again, on 14 of the machine's 15 cores.
-TOP_ECO := $(TOP_EXCEPTED) $(TOP_LEGALIZE) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 THREADS=12 $(TOP_BALANCE)
+# routes the whole top again, on 14 of the machine's 15 cores. The full
+# stage's slew and capacitance repair keeps a fifth of room, as the repair
+# at the global route does, since the route from its guides that follows
+# lengthens nets again: on T26p 181 of the 208 pins over the slew limit in
+# sign-off were within the limit on the first route's extraction.
+TOP_ECO := $(TOP_EXCEPTED) $(TOP_LEGALIZE) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ELECTRICAL_MARGIN=20 \
+  THREADS=12 $(TOP_BALANCE)
 TOP_ECO_2_THREADS := 14
 
 # finish

@@ -47,13 +47,13 @@ top-cts-balance: top-cts-tree
 
 top-cts: top-cts-balance
 	$(STAGE) $(TOP_DIR) 5_cts --outputs 5_cts.odb reports/5_cts_clock.rpt \
-	  --inputs $(TOP_DIR)/5_2_cts_balance.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/cts.tcl flow/top/band.tcl flow/top/clock.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/5_2_cts_balance.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/cts.tcl flow/top/band.tcl flow/top/clock.tcl flow/top/scan_case.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_CTS) \
 	  -- $(OPENROAD) flow/top/cts.tcl
 
 top-grt-repair: top-cts
 	$(STAGE) $(TOP_DIR) 6_1_repair --outputs 6_1_repair.odb \
-	  --inputs $(TOP_DIR)/5_cts.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/grt_repair.tcl flow/top/grt_common.tcl flow/top/band.tcl flow/top/centre_line.tcl flow/top/clock.tcl flow/top/clock_balance.tcl flow/top/hold_chains.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/5_cts.odb $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/grt_repair.tcl flow/top/grt_common.tcl flow/top/band.tcl flow/top/centre_line.tcl flow/top/clock.tcl flow/top/clock_balance.tcl flow/top/hold_chains.tcl flow/top/scan_case.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_EARLY) $(TOP_GRT) \
 	  -- $(OPENROAD) flow/top/grt_repair.tcl
 
@@ -80,7 +80,7 @@ top-route: top-grt
 top-eco: top-route tile-views
 	@cmp -s $(TOP_EARLY_LEF) $(TOP_TILE_LEF) || { echo "error: the tile abstract of the top's floorplan ($(TOP_EARLY_LEF)) differs from the routed tile's ($(TOP_TILE_LEF))"; exit 1; }
 	$(STAGE) $(TOP_DIR) 6_eco --outputs 6_eco.odb 6_eco.spef \
-	  --inputs $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl flow/top/scan_case.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=swap ECO_SOURCE=6_route ECO_NAME=6_eco \
 	  -- $(OPENROAD) flow/top/eco.tcl
 
@@ -108,7 +108,7 @@ TOP_ECO_2_VIEWS := $(TOP_EARLY)
 
 top-eco-2-edit: top-grt
 	$(STAGE) $(TOP_DIR) 6_eco_2_edit --outputs 6_eco_2_edit.odb reports/6_eco_2_edit_route.txt \
-	  --inputs $(TOP_DIR)/6_1_global_route.odb $(TOP_ECO_PATCH) $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/eco.tcl flow/top/eco_patch.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/6_1_global_route.odb $(TOP_ECO_PATCH) $(TOP_SDC) $(TOP_EARLY_LIBS) flow/top/eco.tcl flow/top/eco_patch.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl flow/top/scan_case.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_ECO) $(TOP_EARLY) ECO_MODE=patch ECO_SOURCE=6_1_global_route ECO_NAME=6_eco_2_edit ECO_PATCH=$(TOP_ECO_PATCH) \
 	  -- $(OPENROAD) flow/top/eco.tcl
 else ifeq ($(TOP_ECO_2_EDIT_FROM),route)
@@ -119,7 +119,7 @@ TOP_ECO_2_VIEWS :=
 # signal wires where it changed a cell (reports/6_eco_2_edit_route.txt)
 top-eco-2-edit: top-eco
 	$(STAGE) $(TOP_DIR) 6_eco_2_edit --outputs 6_eco_2_edit.odb reports/6_eco_2_edit_route.txt \
-	  --inputs $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl flow/top/scan_case.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=$(TOP_ECO_2_MODE) ECO_SOURCE=6_eco ECO_NAME=6_eco_2_edit \
 	  -- $(OPENROAD) flow/top/eco.tcl
 else
@@ -130,7 +130,7 @@ endif
 # kept; timed on the early views where the edits came from the patch
 top-eco-2: top-eco-2-edit
 	$(STAGE) $(TOP_DIR) 6_eco_2 --outputs 6_eco_2.odb 6_eco_2.spef \
-	  --inputs $(TOP_DIR)/6_eco_2_edit.odb $(TOP_DIR)/reports/6_eco_2_edit_route.txt $(wildcard $(TOP_DIR)/6_eco_2_edit.spef) $(TOP_SDC) $(TOP_ECO_2_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/restart.sh flow/top/band.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/6_eco_2_edit.odb $(TOP_DIR)/reports/6_eco_2_edit_route.txt $(wildcard $(TOP_DIR)/6_eco_2_edit.spef) $(TOP_SDC) $(TOP_ECO_2_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/restart.sh flow/top/band.tcl flow/top/scan_case.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_ECO) $(TOP_ECO_2_VIEWS) THREADS=$(TOP_ECO_2_THREADS) ECO_MODE=route ECO_SOURCE=6_eco_2_edit ECO_NAME=6_eco_2 \
 	  -- bash flow/top/restart.sh $(OPENROAD) flow/top/eco.tcl
 
@@ -157,7 +157,7 @@ check-eco-patch:
 top-eco-3: top-eco-2 tile-views
 	@cmp -s $(TOP_EARLY_LEF) $(TOP_TILE_LEF) || { echo "error: the tile abstract of the top's floorplan ($(TOP_EARLY_LEF)) differs from the routed tile's ($(TOP_TILE_LEF))"; exit 1; }
 	$(STAGE) $(TOP_DIR) 6_eco_3 --outputs 6_eco_3.odb 6_eco_3.spef \
-	  --inputs $(TOP_DIR)/6_eco_2.odb $(TOP_DIR)/6_eco_2.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl $(TOP_TCL) \
+	  --inputs $(TOP_DIR)/6_eco_2.odb $(TOP_DIR)/6_eco_2.spef $(TOP_SDC) $(TOP_TILE_LIBS) flow/top/eco.tcl flow/top/hold_chains.tcl flow/top/clock_balance.tcl flow/top/clock.tcl flow/top/route_common.tcl flow/top/band.tcl flow/top/scan_case.tcl $(TOP_TCL) \
 	  --set $(TOP_COMMON) $(TOP_ECO) ECO_MODE=swap ECO_SOURCE=6_eco_2 ECO_NAME=6_eco_3 \
 	  -- $(OPENROAD) flow/top/eco.tcl
 
