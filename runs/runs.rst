@@ -694,6 +694,18 @@ Commits name the state of the repository that the run was made from.
      - tile 61,795; top 87,177 at the kept guides
      - not measured
      - tile_backend.rst, top_backend.rst, rtl_bunched.rst
+   * - T28
+     - dts_tile, dts_top
+     - 174bcc8 (T27's inputs; the tile's post-route repair stage; the top's repairs from the tree stage on with scan_en's case analysis lifted, and the ECO's full stage with a fifth of slew and capacitance room), from an empty build folder
+     - tile to its detailed route (140 min on 8 threads, the same route as T27), then the post-route repair stage: one buffer, 4 nets unrouted, and its incremental route stopped with DRT-1231 in its first pass, again in its second pass after a restart, and the third attempt was stopped at the end of the session; top to its kept guides on the tile's early views, and its first detailed route (12 threads) started beside the tile's and stopped with the session
+     - tile +18.6 after the route; top +9.0 on the kept guides (early views)
+     - 0
+     - tile +4.3 (FF) after the route; top +7.9 (SS) and +4.5 (FF) on the kept guides
+     - 0 (tile and top global routes)
+     - tile router 0 after the route; the repair stage's route not finished; top not routed
+     - tile 61,795 after the route; top 87,179 at the kept guides
+     - not measured
+     - tile_backend.rst, top_backend.rst
 
 Function and fault runs
 -----------------------

@@ -177,3 +177,37 @@ and hold +19.0 ps at SS, setup +325.7 ps and hold +4.3 ps at FF, with a
 320 ps ``max_transition`` on 240 data pins and buses in each view, and the
 abstract equals the early one byte for byte. No top stage has used them,
 and the repair stage for the slew net will change them.
+
+T28: the post-route repair stage
+--------------------------------
+
+T28 built the tile again from an empty build folder at 174bcc8, whose
+tile flow adds ``make tile-route-repair`` (``flow/tile/route_repair.tcl``)
+between the detailed route and finish. Every stage up to the route came
+out as in T27: 61,795 cells, +18.6 ps setup (SS) and +4.3 ps hold (FF) on
+the route's extraction, 0 router violations, 275,291 um of wire and 630,939
+vias; the route took 140 minutes on 8 threads beside the top's stages.
+
+On the route's extraction the repair stage read the 28 pins of T27's
+sign-off run (``reports/6_2_repair_before.rpt``), worst
+``u_config/_4980_/A`` at 345.3 ps against 320 ps, all loads of
+``u_config/net2763`` (90 loads). On the global route's parasitics, the same
+loads read at most 198 ps (a scratch session on ``6_1_global_route.odb``),
+so the global route's repair could not see the net. ``repair_design``
+(10% of slew and capacitance room) inserted one buffer; with the abutting
+cell, 4 nets lost their wires. The router's incremental run then did not
+finish:
+
+- attempt 1: the first pass reached 837 violations at 90% (20 minutes)
+  and stopped with DRT-1231 on ``u_buffer_l3/entry[170]$_DFF_P_/SE``,
+  whose net ``net2921`` kept its wires;
+- attempt 2, from the unrouted checkpoint with ``net2921`` unrouted too:
+  1,011 violations after the first pass (24 minutes), then DRT-1231 on
+  ``u_seed_pipeline.u_cut.pass_curvature[0]$_DFF_P_/SE`` (``net3141``) at
+  70% of the second pass;
+- attempt 3 was stopped at the end of the session.
+
+So the router's incremental mode routes far more than the changed nets
+(about 1,000 violations from 4 unrouted nets), and it loses access to
+scan-enable pins of untouched flops. The tile of the mended RTL has no
+final database, views or sign-off run from T28.

@@ -6,7 +6,7 @@ source flow/top/scan_case.tcl
 #
 # The repair at the global route judges slew and capacitance on the global
 # router's parasitics, and the detailed route can leave a net over its limit
-# there (T27: a read-address decode net of u_config, a BUFx10 to 91 loads, at
+# there (T27: a read-address decode net of u_config, a BUFx10 to 90 loads, at
 # up to 0.3453 ns at FF in sign-off against the 0.32 ns limit). This stage reads the
 # route's extraction at each corner and, where any pin breaks its slew,
 # capacitance or fanout limit, repairs every such net with repair_design,

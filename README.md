@@ -18,7 +18,7 @@ logic.
 | compute clock, tile | 924 ps (1.082 GHz) at SS | T27: +18.6 ps setup (SS), +4.3 ps hold (FF), routed and extracted, 61,795 cells, 0 router violations; T26 before the mend +17.4 ps and +3.7 ps | T27 finish report, tile RTL of 78c15a6 (built at ef21a6f); T26 (66dd6a9) |
 | compute clock, top | 924 ps (1.082 GHz) at SS | T26p (RTL of 6116824, without the bunched-triplet mend): setup met, +5.7 ps (SS); hold -8.4 ps at SS (3 endpoints, -19.2 ps in all, a tile seed output into a foot's leaf FIFO) and met at FF (+5.0 ps finish report), open. T26s before it: hold -27.7 ps (SS, 260 endpoints) and -10.4 ps (FF, 196); T27 of the mended RTL +9.0 ps setup and +7.9 ps hold (SS) at its kept guides, not routed; flat timing of T26s +18.8 and -27.6 ps (SS), +214.1 and -10.5 ps (FF) | T26p sign-off run of slack and electrical (`runs/signoff_dts_top_T26p_partial.txt`) and finish report, e055b6d; T26s whole sign-off run and `make check-flat`, 09d4a27 |
 | top clock tree | port registers within 46 ps of the mean | T26s: clocks passes, port registers within 19.5 ps of the mean at SS (15.5 ps at FF), clock slew at most 34.3 ps at TT; the tiles -8.6 to -4.0 ps from the registers' mean at SS and 11.1 to 22.1 ps after it at FF after the swap stages | T26s whole sign-off run, 09d4a27; ECO log |
-| tile sign-off | SIGNOFF PASS | T27 (RTL of 78c15a6): SIGNOFF FAIL, 27 checks passed, electrical failed (17 slew pins at SS, worst 0.3275 ns, 28 at FF, all on one net of `u_config`), 6 not applicable; the tile of the earlier RTL SIGNOFF PASS, 28 checks passed | T27 tile sign-off run, ef21a6f (`runs/signoff_dts_tile_T27.txt`); T26, 3c1ff16 (`runs/signoff_dts_tile.txt`), and again with the same figures on T26n (1d7e575) and T26p (69ba4ef) |
+| tile sign-off | SIGNOFF PASS | T27 (RTL of 78c15a6): SIGNOFF FAIL, 27 checks passed, electrical failed (17 slew pins at SS, worst 0.3275 ns, 28 at FF, all on one net of `u_config`), 6 not applicable; T28's post-route repair stage for that net did not finish its route; the tile of the earlier RTL SIGNOFF PASS, 28 checks passed | T27 tile sign-off run, ef21a6f (`runs/signoff_dts_tile_T27.txt`); T26, 3c1ff16 (`runs/signoff_dts_tile.txt`), and again with the same figures on T26n (1d7e575) and T26p (69ba4ef) |
 | top sign-off | SIGNOFF PASS | not signed off, and no top layout of the mended RTL is finished (T27 stopped at its kept guides). T26p has had only a run of slack and electrical: both open (hold above; 208 pins over the slew limit at SS, 22 at TT, 35 at FF, 140 of those at SS tile pins, worst `u_tile_10/scan_en` 1.361 ns). Its last whole run is of T26s: SIGNOFF OPEN, 27 checks pass (drc, lvs, ir, clocks, rtl, equiv, gatesim, mutants, coverage and the rest), slack and electrical (490 slew pins at SS) open (`runs/signoff_dts_top_T26s_whole.txt`) | T26p run of two checks, e055b6d; T26s whole sign-off run, 09d4a27 |
 | triplets per event and tile | at least 448, no freeze | 448, 0 freeze cycles (`dts_top_tb +test=workload`); on the bunched-triplet input of Throughput and budget 448 in every tile and event, ABORTED 0 and 0 freeze cycles (`+test=bunched`, end of `workload`), and over 200 generator starts no abort and one tile frozen for 4 cycles (`make check-bunched` and a sweep, `runs/rtl_bunched.rst`); one tile keeping every triplet sends 1,792 of 1,792 seeds in four events with 0 freeze cycles and no abort (`+test=burst`, its `dense_sector` part) | bench check of the top function run, 78c15a6; the sweep on 78c15a6 |
 | seeds against the model | bit-exact | every seed of the 12 top and 12 tile runs matched, including the `reciprocal` and `tile_reciprocal` cases, on which each reciprocal-table entry 1 to 127 one off or with one of bits 0 to 14 inverted changes a seed; the table fault of entry 101 (648 read as 647) fails the `latency` and `tile_extremes` runs (`runs/rtl_reciprocal.rst`) | F3 bench and faults checks, 2e692b2; F4 clean-clone CI, 39c822e (RTL of 78c15a6) |
@@ -62,8 +62,14 @@ cells. Its whole sign-off run ends SIGNOFF FAIL with 27 checks passed and
 electrical failed (`runs/signoff_dts_tile_T27.txt`): 17 pins over the
 0.32 ns slew limit at SS (worst 0.3275 ns) and 28 at FF (0.3453 ns), every
 one a load of one read-address decode net of `u_config` that a BUFx10 drives
-to 91 loads. A post-route repair stage for it is not yet written, so the
-tile of this RTL is not signed off. The tile of the earlier RTL was signed off at T26
+to 90 loads. The tile flow now has a repair stage after the detailed route
+(`make tile-route-repair`, 174bcc8) for every net that the route leaves over
+a slew or capacitance limit. On T28, the same route rebuilt at 174bcc8, it
+read the same 28 pins, inserted one buffer and took the wires off 4 nets,
+but the router's incremental run of those nets did not finish: it stopped
+twice with DRT-1231 on the scan-enable pin of a flop whose net kept its
+wires, and the third attempt ended with the session. The tile of this RTL
+is therefore not signed off. The tile of the earlier RTL was signed off at T26
 (SIGNOFF PASS, 3c1ff16) and again on its rebuilds T26n and T26p. The views
 carry each setup and hold check as a table over the input slew (8810dc3),
 written one corner a session, and give each data input a 320 ps
@@ -74,7 +80,10 @@ The top is not signed off, and no top layout of this RTL is finished. T27
 reached its kept guides on the T27 tile's early views (0 overflow, setup
 +9.0 ps and hold +7.9 ps at SS, 87,177 cells, die 591.4 x 416.6 um with the
 link merges' larger strip); its first detailed route did not fit in the
-session. The last finished top layout is T26p (e055b6d), which carries the
+session. T28 (174bcc8) built it again to its kept guides with the tree
+stage's and global route's repairs judging `scan_en` with its case analysis
+lifted (`flow/top/scan_case.tcl`): the same setup and hold, 87,179 cells.
+Its first detailed route did not finish in the session either. The last finished top layout is T26p (e055b6d), which carries the
 RTL of 6116824, without this mend: T26 rebuilt with the ECO's full stage
 applied as a patch to its kept guides and routed once (96.7 minutes on 14
 threads, 0 violations), then the last swap stage. On T26p a sign-off run of
@@ -96,8 +105,10 @@ writes a patch for the new guides.
 Open (figures in `signoff/pending`, `runs/runs.rst` and
 `runs/top_backend.rst`):
 - tile electrical on T27: one read-address decode net of `u_config` over
-  the slew limit (28 pins, worst 0.3453 ns at FF), which needs a post-route
-  repair stage, then the tile's views and sign-off again;
+  the slew limit (28 pins, worst 0.3453 ns at FF); the post-route repair
+  stage exists, but its incremental route stopped twice with DRT-1231 on
+  T28 and has not finished, so the tile's final views and sign-off wait on
+  it;
 - the top layout of the mended RTL: T27's first route, the ECO's stages,
   its second route and finish, and then every top check below on it;
 - top slack: hold at SS from the tile seed outputs into the feet's leaf
@@ -105,7 +116,10 @@ Open (figures in `signoff/pending`, `runs/runs.rst` and
 - top electrical: slews at tile pins (`stub_data`, `cfg_wdata`) and at the
   full stage's slew buffers, which came with T26p's second route, and at
   the tiles' `scan_en` pins, whose net the repair left on both routes
-  (likely because the SDC holds `scan_en` by case analysis; not yet tested);
+  because the SDC holds `scan_en` by case analysis (reasoned; the top's
+  repairs after placement now lift it, and the ECO's full stage keeps a
+  fifth of slew and capacitance room, neither yet measured on a routed
+  top);
 - the whole sign-off run, flat timing (`make check-flat`) and the hand-off
   of the top's successor to T26p;
 - the top's timing models (`make check-models-top`) are not written from a
