@@ -165,7 +165,7 @@ drc, lvs and ir, with 11.68 mW on the tile workload, and electrical fails::
     fail slew/func/FF: 28 pins over; worst u_config/_4980_/A 0.3453 ns (at most 0.32), u_config/_4977_/A 0.3452 ns (at most 0.32)
 
 Every one of the 28 pins is a load of ``u_config/net2763``, which the
-placement buffer ``u_config/place2764`` (BUFx10, LVT) drives to 91 loads
+placement buffer ``u_config/place2764`` (BUFx10, LVT) drives to 90 loads
 of the read-address decode; the finish report lists the same 28 pins. The
 repair at the global route left the net, and T26's layout of the earlier
 RTL had no such net. On the final database with its extraction, the
