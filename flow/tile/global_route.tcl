@@ -16,6 +16,16 @@ estimate_parasitics -global_routing
 report_stage 6_1_global_route_unrepaired
 
 # repair on global route parasitics
+# The global route's parasitics read far less slew on a wide net than its
+# detailed route's extraction: T27's read-address decode net of u_config (90
+# loads on one BUFx10) read at most 198 ps here and 345 ps after the route,
+# against a 320 ps limit. A fanout limit splits such nets before the route.
+# On T27's tree stage a limit of 32 split 175 nets with 234 buffers, the
+# decode net among them, and setup after this stage's repair read +10.2 ps
+# at SS against +10.5 ps without it (T28, global route only). The
+# post-route repair stage (route_repair.tcl) takes what the route still
+# leaves over a limit.
+set_max_fanout $::env(GRT_MAX_FANOUT) [current_design]
 repair_design
 global_route -start_incremental
 detailed_placement

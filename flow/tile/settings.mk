@@ -36,7 +36,9 @@ TILE_CTS := CTS_BUFFERS=BUFx12 CTS_ROOT_BUFFER=BUFx16f CTS_DELAY_BUFFER=BUFx2 CT
 # routing
 # Global routing keeps LAYER_ADJUSTMENT on every layer, and the detailed
 # router gets eight threads.
-TILE_ROUTE := SETUP_MARGIN=10 HOLD_MARGIN=10 THREADS=8
+# The global route's repair splits nets of over GRT_MAX_FANOUT loads
+# (flow/tile/global_route.tcl).
+TILE_ROUTE := SETUP_MARGIN=10 HOLD_MARGIN=10 THREADS=8 GRT_MAX_FANOUT=32
 
 # electrical repair after the detailed route (flow/tile/route_repair.tcl), on
 # the route's extraction. The margins make it repair every net within a tenth
