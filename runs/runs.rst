@@ -697,7 +697,7 @@ Commits name the state of the repository that the run was made from.
    * - T28
      - dts_tile, dts_top
      - 174bcc8 (T27's inputs; the tile's post-route repair stage; the top's repairs from the tree stage on with scan_en's case analysis lifted, and the ECO's full stage with a fifth of slew and capacitance room), from an empty build folder
-     - tile to its detailed route (140 min on 8 threads, the same route as T27), then the post-route repair stage: one buffer, 4 nets unrouted, and its incremental route stopped with DRT-1231 in its first pass, again in its second pass after a restart, and the third attempt was stopped at the end of the session; top to its kept guides on the tile's early views, and its first detailed route (12 threads) started beside the tile's and stopped with the session
+     - tile to its detailed route (140 min on 8 threads, the same route as T27), then the post-route repair stage: one buffer, 4 nets unrouted, and its incremental route stopped with DRT-1231 in its first pass, again in its second pass after a restart, and the third attempt was stopped at the end of the session; a scratch global route stage with a fanout limit of 32 (e502fbd: 175 nets split, setup +10.2 ps); top to its kept guides on the tile's early views, and its first detailed route (12 threads) started beside the tile's and stopped with the session
      - tile +18.6 after the route; top +9.0 on the kept guides (early views)
      - 0
      - tile +4.3 (FF) after the route; top +7.9 (SS) and +4.5 (FF) on the kept guides

@@ -211,3 +211,12 @@ So the router's incremental mode routes far more than the changed nets
 (about 1,000 violations from 4 unrouted nets), and it loses access to
 scan-enable pins of untouched flops. The tile of the mended RTL has no
 final database, views or sign-off run from T28.
+
+A scratch run of the global route stage on T28's tree stage, with
+``set_max_fanout 32`` ahead of its ``repair_design`` (``/tmp``, 4 threads),
+split 175 nets with 234 buffers; ``u_config/net2763`` was left with 5
+loads. After the stage's timing repair setup read +10.2 ps at SS (+10.5 ps
+without the limit) and hold +8.8 ps at FF (+8.9 ps), with 62,024 cells
+(61,795) and 64.4% utilization (64.2%). The limit is in the tile flow
+from e502fbd (``GRT_MAX_FANOUT``); no detailed route has
+been made with it.

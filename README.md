@@ -107,8 +107,10 @@ Open (figures in `signoff/pending`, `runs/runs.rst` and
 - tile electrical on T27: one read-address decode net of `u_config` over
   the slew limit (28 pins, worst 0.3453 ns at FF); the post-route repair
   stage exists, but its incremental route stopped twice with DRT-1231 on
-  T28 and has not finished, so the tile's final views and sign-off wait on
-  it;
+  T28 and has not finished; the global route's repair now splits nets of
+  over 32 loads (e502fbd), which on T28's global route split that net and kept setup
+  within 0.3 ps, but no route has been made with it yet, so the tile's
+  final views and sign-off wait on the next route;
 - the top layout of the mended RTL: T27's first route, the ECO's stages,
   its second route and finish, and then every top check below on it;
 - top slack: hold at SS from the tile seed outputs into the feet's leaf
