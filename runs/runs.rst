@@ -747,3 +747,9 @@ configurations; every run here is on the RTL of 78c15a6.
      - clean-clone CI, ``bash .ci/run`` with an empty HOME
      - passed in about 28 minutes; lock, design, bench, mutants and coverage pass on both levels
      - rtl_reciprocal.rst
+   * - F5
+     - dts_tile, dts_top
+     - 174bcc8 and b5b299b
+     - clean-clone CI, ``bash .ci/run`` with an empty HOME, on the T28 flow changes and again on their records
+     - passed both times (rc 0, about 28 minutes each); lock, design, bench, mutants and coverage pass on both levels
+     - tile_backend.rst

@@ -220,3 +220,7 @@ without the limit) and hold +8.8 ps at FF (+8.9 ps), with 62,024 cells
 (61,795) and 64.4% utilization (64.2%). The limit is in the tile flow
 from e502fbd (``GRT_MAX_FANOUT``); no detailed route has
 been made with it.
+
+Clean-clone CI (``bash .ci/run`` with an empty HOME, run F5) passed with
+rc 0 on 174bcc8 and again on b5b299b; CI runs none of the stages that
+174bcc8 and e502fbd change.
